@@ -1,0 +1,154 @@
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who had no part in
+it, with the requirements and the plan as their only input. A second reading of the plan
+against the requirements added the cases S1 to S6. Every row below was fixed in the plan or
+in this specification, and names the bench run or flow run that covers it. Bench runs are
+named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After a bb reset the bb link is down and the FIFO fills. A stop request then blocks
+       the flush, so the FIFO never empties and the acknowledge never rises.
+     - high
+     - Drained also holds while the bb link is down (words left are dropped and counted).
+       The flush runs whenever a link is down and both domains are alive, even with a stop
+       pending.
+     - ``resets``: bb reset in mid-chirp, then a mod stop before the link is up
+   * - R2
+     - The flush cleared a Gray pointer while the far side still read it. With both
+       pointers at 13, clearing the write pointer first shows three stale words.
+     - high
+     - Pointers are never reset. The flush is sequenced: bb link down and reported, write
+       pointer to zero, then read pointer to zero. Each side is ready once its own pointer
+       and its copy of the far pointer read zero.
+     - ``stop_mod``, ``stop_bb`` (200 events each); crossing check
+   * - R3
+     - History from before a chirp entered its first words. At D = T = 64 after por_n,
+       word 0 used 192 never-written SRAM words, and later chirps used old samples.
+     - high
+     - A per-rail sample count from the chirp start makes every pre-chirp history operand
+       read as zero.
+     - ``fir`` (first chirp after reset at D = T = 64), ``resets`` (first chirp after
+       srst_mod_n from a random start state)
+   * - R4
+     - A bb stop reported drained while a word was in flight, and the restart flush lost it
+       without a count.
+     - high
+     - Drained comes from the mod side for both stops, once it has stopped writing and
+       sees the FIFO empty through its synchronized read pointer.
+     - ``stop_bb``: 200 events, no lost word
+   * - R5
+     - The LMS kept adapting during a stop while the DAC test bits were low, so the
+       estimates drifted and were stored.
+     - medium
+     - A mod stop freezes adaptation from the cycle the DAC bits go low and cancels that
+       slot's store write.
+     - ``cal_events``: stop in mid-slot, stored estimates unchanged
+   * - R6
+     - One complex gain cannot see I/Q mismatch, since E[u u] = 0 for the PRBS.
+     - high
+     - The loop model adds an image gain on conj(u). The IRC words come from the gain and
+       the image gain between chirps.
+     - ``calib``: Q-rail gain and phase error, image suppressed in the next chirp;
+       model test ``test_calibration.py``
+   * - R7
+     - A profile rewrite could go live half written.
+     - medium
+     - PROFILE_EN. A disabled profile is never selected, and writes go only into disabled
+       profiles.
+     - ``profiles``
+   * - R8
+     - MACS_PER_RAIL = 5 cannot be built in this memory map.
+     - medium
+     - MACS_PER_RAIL is 3 or 4.
+     - first synthesis, cell count in the run record
+   * - R9
+     - The first sample of each chirp and slot was lost behind the clock gate that its own
+       level opened.
+     - high
+     - dfe_input and the DAC flops are on the ungated root. Gate enables come from the
+       registered level and are held for the drain.
+     - ``workload``, ``fir``: first word of each chirp equal to the model's
+   * - R10
+     - Enable flops on the early root branch sat about 2.5 ns from the balanced sinks.
+     - medium
+     - Enable flops sit at the balanced latency.
+     - skew script on the routed run; gating checks in sign-off
+   * - R11
+     - The insertion budget left out the port buffer, the clock mux and the derate.
+     - high
+     - Budget from the pin with derate, 3.36 ns against 3.5 ns. No mod_clk sink east of
+       the last macro column.
+     - insertion-delay script on every routed run
+   * - R12
+     - Asynchronous reset of flops that feed reset-free state can corrupt a word or an
+       SRAM write in flight.
+     - medium
+     - Those flops take the domain reset synchronously (see also S1).
+     - ``reset_min``: resets in every cycle of a FIFO write and an SRAM write
+   * - R13
+     - The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell at ss.
+     - medium
+     - clkinv_16 drivers next to each pin, max_transition 0.12 ns in the SDC with its
+       reason, pins listed under timing.macro_pin.
+     - sign-off electrical check
+   * - R14
+     - The SRAM rings sit inside a met3 and met4 obstruction frame, so a met1 to met4 grid
+       cannot reach them.
+     - high
+     - met5 straps of the chip's pattern, at most 200 um apart, joined by via4 to the
+       rings and the met4 stripes. They are the supply pins.
+     - check_power_grid at the floorplan; sign-off grid, lvs and ir
+   * - S1
+     - srst_mod_n falls just before the edge that loads an SRAM address and write enable.
+       The write enable captures 1 while some address bits capture cleared values, and the
+       next edge writes another entry. The FIFO write enable and pointer are exposed alike.
+     - high
+     - Writes into state that survives reset pass through three reset-free stages. A
+       two-flop synchronized copy of the domain reset clears the last two, and the gate
+       enables stay on while the reset is low, so the clear acts before the SRAM or FIFO.
+     - ``reset_min``: srst_mod_n swept over every cycle of a coefficient and an estimate
+       write, entries read back
+   * - S2
+     - A profile disabled during a chirp is rewritten while the FIR still reads it.
+     - medium
+     - Coefficient writes are checked in the mod domain. A write into the profile latched
+       by a running or draining chirp, or into an enabled profile, ends with ERROR.
+     - ``profiles``
+   * - S3
+     - A mod reset late in a slot clears the working estimates, and the end-of-slot write
+       stores the values adapted from zero over the converged entry.
+     - high
+     - After a mod reset, PRBS, adaptation and the store write stay off until mod_cal has
+       been seen low, and the working estimates are reloaded from the store.
+     - ``cal_events``: srst_mod_n in mid-slot, entry unchanged
+   * - S4
+     - mod_clk is stopped and the mod domain is reset during sleep. A bb stop request then
+       waits for a drained level that no clock can set.
+     - medium
+     - While the mod alive level is low, dfe_pmc drops the bb link and, once the bb side
+       reports it down, takes the mod side as drained.
+     - ``resets``: bb stop with mod_clk stopped after srst_mod_n
+   * - S5
+     - A reset of one domain leaves the registers and the mod-domain configuration copy
+       different.
+     - medium
+     - After a reset of either the hclk or the mod domain, the whole configuration is
+       applied to the mod domain before the links come up.
+     - ``resets``: D read back and used after each reset alone
+   * - S6
+     - CAL_INDEX written during a slot makes the end-of-slot write go to the new entry.
+     - medium
+     - CAL_INDEX is latched at slot start. A new entry is loaded only after the write of
+       the running slot has finished.
+     - ``cal_events``: CAL_INDEX change in mid-slot

@@ -1,0 +1,287 @@
+Domazlice-DFE specification
+===========================
+
+Domazlice-DFE is the digital back end of one receive channel of a continuous-time quadrature
+sigma-delta ADC. It takes four 4-bit samples per rail in every mod_clk cycle (330 MS/s on I
+and Q at 82.5 MHz), decimates them by 4 in a polyphase CIC filter, corrects the I/Q gain and
+phase, and decimates by D (4 to 64) in a polyphase FIR filter. One complex 16-bit word
+leaves every D cycles through an asynchronous FIFO to the baseband. Between chirps, the
+block drives a PRBS into the modulator's feedback DAC and adapts a digital model of the
+loop, whose estimates set the image-rejection words and select the FIR profile.
+
+The block is hardened as one flat level named ``dfe`` in sky130hd, with eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros. The chip places four copies. The ports and
+registers are given in the interface specification, the review findings in the design
+review.
+
+Data path
+---------
+
+Every unit of the data path runs on mod_clk and takes one complex sample in every cycle of
+a chirp or calibration slot. Nothing stalls the modulator stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - output
+     - pipeline (cycles)
+   * - dfe_input
+     - port registers for mod_data, mod_ovld, mod_chirp, mod_cal, and the DAC test flops,
+       on the ungated root
+     - 4 x 4 bits per rail
+     - 2
+   * - dfe_cic (two)
+     - fourth-order CIC, decimation by 4, one output per cycle
+     - 12 bits
+     - 2
+   * - dfe_irc
+     - Q' = Q + gamma Q + phi I, rounded and saturated
+     - 16 bits
+     - 3
+   * - dfe_fir
+     - MACS_PER_RAIL MACs per rail (16 x 16, 40-bit accumulator), decimation by D
+     - 16 bits
+     - 2 per MAC, 3 at the output
+   * - dfe_ofifo
+     - asynchronous FIFO to bb_clk, 8 words of 34 bits {first, ovld, Q, I}
+     - 34 bits
+     -
+   * - dfe_lms, dfe_est
+     - PRBS, loop model, LMS adaptation, estimate store
+     - estimates
+     -
+   * - dfe_ahb, dfe_regs, dfe_cmd
+     - AHB-Lite slave, registers, mod-domain configuration copy and memory commands
+     -
+     -
+   * - dfe_pmc
+     - reset, stop and link control
+     -
+     -
+
+Wrappers hold every kit cell that the RTL names: dfe_sram (the SRAM macro and its pin
+drivers), dfe_icg (sky130_fd_sc_hd__sdlclkp_4), dfe_clk_mux (sky130_fd_sc_hd__mux2_8),
+dfe_sync and dfe_rst_sync.
+
+Arithmetic
+~~~~~~~~~~
+
+Within a chirp, sample n = 0 is the word captured at the first rising edge of mod_clk at
+which mod_chirp is 1. Sample j of word n on a rail is v[4n + j], with j = 0 the oldest. A
+calibration slot is counted alike from mod_cal (taken only while mod_chirp is low).
+
+The CIC output of a rail is
+
+    y[n] = sum over k = 0..12 of h[k] v[4n + 3 - k],  h = 1, 4, 10, 20, 31, 40, 44, 40, 31, 20, 10, 4, 1
+
+with v[i] = 0 before the chirp or slot start. y is a 12-bit signed value in
+[-2048, 1792].
+
+The image-rejection stage gives x_i = 16 y_i and
+x_q = sat16((y_q (32768 + gamma) + y_i phi + 1024) >> 11), where gamma and phi are 16-bit
+signed words latched at the chirp start and sat16 clamps to [-32768, 32767]. The words come
+from the estimates when CTRL.IRC_AUTO is set, else from IRC_GAMMA and IRC_PHI.
+
+The FIR filter has L = M T taps (M = MACS_PER_RAIL, T taps per MAC). Word k of a chirp is
+made from samples kD to kD + D - 1 of each rail:
+
+    acc = sum over j = 0..L-1 of h[j] x[kD + D - 1 - j],  x[i] = 0 for i < 0
+    out = sat16((acc + r) >> FIR_SHIFT),  r = 2^(FIR_SHIFT-1), or 0 when FIR_SHIFT = 0
+
+A block that the end of the chirp cuts short gives no word. The word is {Q, I}, and its
+ovld flag is the OR of both overload flags over the input words kD to kD + D - 1. The
+profile is latched at the chirp start: PROFILE_SEL, or the profile that the estimate tau
+selects when CTRL.PROFILE_AUTO is set. A chirp whose profile is disabled in PROFILE_EN
+gives no words, and each of its blocks counts as a dropped word.
+
+Valid settings are 4 <= D <= 64 and 1 <= T <= D. A FIR_CFG write outside them ends with
+an AHB ERROR and leaves the register unchanged.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - content
+     - port 0 (read and write)
+     - port 1 (read)
+   * - u_hist_i0, u_hist_i1
+     - I-rail sample history, two samples a word ([15:0] even sample), both copies equal
+     - writes every second cycle, extra reads between
+     - steady reads of the history MACs
+   * - u_hist_q0, u_hist_q1
+     - Q-rail sample history, as above
+     - as above
+     - as above
+   * - u_coef0
+     - rows {h[T+i], h[i]}, row = profile x 64 + i
+     - AHB writes and reads
+     - one row a cycle during a block
+   * - u_coef1
+     - rows {h[3T+i], h[2T+i]}
+     - as above
+     - as above
+   * - u_est0
+     - gains g and gc of 128 entries (16 gain steps x 8 temperature bins)
+     - LMS first, then AHB
+     - deselected
+   * - u_est1
+     - pole, tau and model state of the same entries
+     - as above
+     - deselected
+
+A rail's history holds 512 samples, against at most M T + D + 2 = 322 at M = 4 and
+D = T = 64. SRAM content is never cleared, so coefficients and estimates survive every
+reset and every stop. History from before a chirp is never read, so its content after a
+reset does not matter.
+
+The macros give read data 0.34 to 0.48 ns after the falling edge of their clock at the
+typical corner, which is their only Liberty view. Read data goes straight into a flop, and
+address, data and selects come straight from flops. Address and mask pins are driven by a
+clkinv_16 next to the pin from the inverted value held in the flop. Every figure that rests
+on the macros' typical-only view is an estimate.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - mod_clk
+     - 12.121 ns
+     - 0.364 ns
+     - 0.050 ns
+     - input, CIC, IRC, FIR, LMS, estimate store, FIFO write side, all SRAMs
+   * - bb_clk
+     - 16.0 ns
+     - 0.480 ns
+     - 0.050 ns
+     - FIFO read side, baseband port
+   * - hclk
+     - 20.0 ns
+     - 0.600 ns
+     - 0.050 ns
+     - AHB slave, registers, dfe_pmc
+   * - scan_clk
+     - 40.0 ns
+     - 1.200 ns
+     - 0.050 ns
+     - every flop, shift mode only
+
+The functional clocks are asynchronous to each other. The modes are ``func``
+(scan_mode = 0, scan_en = 0) and ``shift`` (scan_mode = 1, scan_en = 1). A dfe_clk_mux
+at each functional root selects scan_clk in shift mode.
+
+mod_clk has four clock gates near its root. The front-end gate clocks the CIC and IRC,
+the FIR gate the FIR with the history and coefficient SRAMs, the calibration gate dfe_lms
+and dfe_est with the estimate SRAMs, and the command gate dfe_cmd. dfe_input, the gate
+enable flops, the DAC flops, the FIFO write side and the synchronizers stay on the ungated
+root. A gate opens one cycle after the registered chirp or slot level rises, which is why
+dfe_input has a second register stage, and stays open for the pipeline's drain.
+
+Crossings use Gray pointers through dfe_sync (the FIFO), four-phase request and
+acknowledge with the payload held from request to acknowledge (configuration apply, memory
+commands, status), and dfe_sync on levels (stop, flush, link, alive, drained). Each
+crossing is bounded by set_max_delay -ignore_clock_latency 6.0 ns with its hold check
+removed. 6 ns is half the mod_clk period, so a Gray pointer moves by at most one step
+within a sampling window.
+
+Reset, stop and restart
+-----------------------
+
+The resets are por_n, hresetn, srst_mod_n and srst_bb_n, all active low and asserted
+asynchronously. Each domain's reset is por_n AND its own soft reset, released by that
+domain's dfe_rst_sync. A domain reset clears that domain's logic alone. In shift mode the
+domain resets follow por_n directly.
+
+Writes into state that survives reset (coefficient and estimate SRAM writes, FIFO
+storage and pointers) pass through three reset-free register stages. A two-flop
+synchronized copy of the domain reset clears the last two stages, and the gate enables stay
+on while the reset is low, so a write that an asynchronous assertion has damaged never
+reaches the SRAM or the FIFO.
+
+After a mod reset, dfe_input recognizes a chirp or slot start only after it has seen the
+level low, so a reset released in mid-chirp starts no false chirp. The rest of that chirp
+gives no words.
+
+The stop handshakes, the flush, the word emission rules and each reset's minimum length
+are given in the control unit's section below.
+
+Floorplan
+---------
+
+The outline is a landscape rectangle of at most 1.5:1. Utilization is standard-cell and
+macro area over core area, as OpenROAD reports it at the floorplan before the tree and
+repair, and starts at 46%. The outline is fixed at RTL freeze from the measured area.
+
+::
+
+                         north: h*, pm_*, irq, resets, scan_*
+    +--------------------------------------------------------------------+
+    |  AHB slave, registers, dfe_pmc          coefficient port 0 logic   |
+    |          [ est0 R0 ][ est1 R0 ]   [ coef0 MX ][ coef1 MX ]         |
+    | front    LMS engine      FIR MACs, I rail     FIR MACs, Q rail  out|
+    | end                                                           FIFO |
+    | (CIC,    [ hist_i0 R0 ][ hist_i1 R0 ][ hist_q0 R0 ][ hist_q1 R0 ] bb|
+    |  IRC)           history write bus                                  |
+    +--------------------------------------------------------------------+
+    west: mod_*                                              east: bb_*
+
+The macros stand in two rows of four with 60 um between neighbours. The history SRAMs
+face port 1 up into the MAC channel. The coefficient SRAMs are mirrored, so port 1 faces
+down into the channel. Pins are on met3 on the west and east edges and on met2 on the north
+edge, with mod_clk at the middle of the west edge. Signals route on met1 to met4. The grid
+has met1 rails and met4 stripes, and met5 carries the chip's straps, joined by via4 to
+the SRAM rings. These straps are the block's supply pins.
+
+Insertion delay budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay (ns)
+   * - port buffer and dfe_clk_mux (mux2_8)
+     - 0.55
+   * - clock gate
+     - 0.40
+   * - trunk, four clkbuf_16 about 600 um apart
+     - 1.55
+   * - two leaf levels
+     - 0.70
+   * - total with 5% derate
+     - 3.36, against 3.5
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input and output delay
+   * - mod_* (west)
+     - mod_clk
+     - 4.2 ns (35%)
+   * - bb_* (east)
+     - bb_clk
+     - 7.2 ns (45%)
+   * - h*, pm_*, irq (north)
+     - hclk
+     - 10.0 ns (50%)
+   * - every port in shift mode
+     - scan_clk
+     - 20.0 ns (50%)
+
+Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 10 fF.

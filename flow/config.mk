@@ -1,0 +1,60 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+VIEWS_DIR := $(PROJECT_DIR)/build/flow/views
+SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+HD_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export DESIGN_NAME = dfe
+export DESIGN_NICKNAME = dfe
+export PLATFORM = sky130hd
+
+# design
+export VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/rtl_files.py)
+export SDC_FILE = $(PROJECT_DIR)/constraints/dfe_func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# macro views, run-time copies made by flow/macro_views.py
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/build/flow/views/layer_rc.tcl
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export ABC_CLOCK_PERIOD_IN_PS = 12121
+
+# floorplan
+# Core 2550 um by 1700 um: 46% with the measured cell area and the eight macros.
+export CORE_WIDTH = 2550
+export CORE_HEIGHT = 1700
+export CORE_MARGIN = 10
+export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_HALO_X = 6
+export MACRO_HALO_Y = 10
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PLACE_DENSITY = 0.55
+export SCAN_CHAINS = mod_clk 6 hclk 1 bb_clk 1
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,1851 @@
+`timescale 1ns/1ps
+
+module dfe_tb;
+
+  localparam int STIM_MAX = 262144;
+  localparam int REGS_MAX = 16384;
+  localparam int WORDS_MAX = 65536;
+  localparam int EST_MAX = 1024;
+  localparam int CHIRP_MAX = 8192;
+  localparam int WINDOW_MAX = 8192;
+  localparam int LOG_MAX = 4096;
+  localparam int FIFO_DEPTH = 8;
+  localparam int ERROR_LIMIT = 20;
+  localparam int NEVER = 32'h7fffffff;
+
+  // mod_clk cycles from the capture of a block's last sample to its FIFO write
+  localparam int LATENCY_MIN = 4;
+  localparam int LATENCY_MAX = 40;
+
+  // mod_clk cycles for a stop request to reach the write side
+  localparam int STOP_SEEN_MAX = 12;
+
+  // mod_clk cycles after a release or reset during which a chirp may still be lost
+  localparam int RESUME_GUARD = 200;
+
+  // minimum reset lengths in cycles of hclk, mod_clk and bb_clk
+  localparam int RESET_HCLK_CYCLES = 8;
+  localparam int RESET_MOD_CYCLES = 14;
+  localparam int RESET_BB_CYCLES = 10;
+
+  localparam real BB_PERIOD = 16.0;
+  localparam real HCLK_PERIOD = 20.0;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_FIR_CFG = 16'h008;
+  localparam logic [15:0] REG_PROFILE_EN = 16'h00C;
+  localparam logic [15:0] REG_IRC_GAMMA = 16'h010;
+  localparam logic [15:0] REG_IRC_PHI = 16'h014;
+  localparam logic [15:0] REG_CAL_CFG = 16'h018;
+  localparam logic [15:0] REG_CAL_INDEX = 16'h01C;
+  localparam logic [15:0] REG_TAU_THR0 = 16'h020;
+  localparam logic [15:0] REG_TAU_THR1 = 16'h024;
+  localparam logic [15:0] REG_TAU_THR2 = 16'h028;
+  localparam logic [15:0] REG_STATUS = 16'h030;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h034;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h038;
+  localparam logic [15:0] REG_IRQ_EN = 16'h03C;
+  localparam logic [15:0] COEF0_BASE = 16'h1000;
+  localparam logic [15:0] COEF1_BASE = 16'h1400;
+  localparam logic [15:0] EST0_BASE = 16'h2000;
+  localparam logic [15:0] EST1_BASE = 16'h2400;
+
+  localparam int STATUS_MOD_ALIVE = 0;
+  localparam int STATUS_LINK_UP = 4;
+  localparam int STATUS_CFG_APPLIED = 6;
+  localparam int STATUS_MOD_AVAILABLE = 10;
+
+  // ports
+  logic        mod_clk;
+  logic [31:0] mod_data;
+  logic [1:0]  mod_ovld;
+  logic        mod_chirp;
+  logic        mod_cal;
+  logic [1:0]  mod_dac_test;
+  logic        mod_dac_test_en;
+  logic        bb_clk;
+  logic [31:0] bb_data;
+  logic        bb_first;
+  logic        bb_ovld;
+  logic        bb_valid;
+  logic        bb_ready;
+  logic        hclk;
+  logic        hresetn;
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        pm_mod_stop_req;
+  logic        pm_mod_stop_ack;
+  logic        pm_bb_stop_req;
+  logic        pm_bb_stop_ack;
+  logic        irq;
+  logic        por_n;
+  logic        srst_mod_n;
+  logic        srst_bb_n;
+  logic        scan_clk;
+  logic        scan_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  dfe dut (
+    .mod_clk(mod_clk),
+    .mod_data(mod_data),
+    .mod_ovld(mod_ovld),
+    .mod_chirp(mod_chirp),
+    .mod_cal(mod_cal),
+    .mod_dac_test(mod_dac_test),
+    .mod_dac_test_en(mod_dac_test_en),
+    .bb_clk(bb_clk),
+    .bb_data(bb_data),
+    .bb_first(bb_first),
+    .bb_ovld(bb_ovld),
+    .bb_valid(bb_valid),
+    .bb_ready(bb_ready),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hrdata(hrdata),
+    .hresp(hresp),
+    .pm_mod_stop_req(pm_mod_stop_req),
+    .pm_mod_stop_ack(pm_mod_stop_ack),
+    .pm_bb_stop_req(pm_bb_stop_req),
+    .pm_bb_stop_ack(pm_bb_stop_ack),
+    .irq(irq),
+    .por_n(por_n),
+    .srst_mod_n(srst_mod_n),
+    .srst_bb_n(srst_bb_n),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // single slave, so the bus ready is the slave's own
+  assign hready = hreadyout;
+
+  // run state
+  string test_name;
+  string case_name;
+  int errors = 0;
+  bit checks_on = 0;
+  realtime last_progress = 0;
+
+  task automatic fail(input string message);
+    /*verilator no_inline_task*/
+    errors++;
+    $display("BENCH FAIL: %0.1f ns %s", $realtime, message);
+    if (errors >= ERROR_LIMIT) begin
+      abort($sformatf("stopped after %0d errors", errors));
+    end
+  endtask
+
+  // the simulator still ends the time step after $finish, so the caller is parked here
+  task automatic abort(input string message);
+    /*verilator no_inline_task*/
+    $display("BENCH FAIL: %0.1f ns %s", $realtime, message);
+    $finish;
+    forever #1000;
+  endtask
+
+  task automatic note(input string message);
+    /*verilator no_inline_task*/
+    $display("%0.1f ns %s", $realtime, message);
+  endtask
+
+  // clocks
+  real mod_period = 12.121;
+  bit mod_run = 1;
+  bit bb_run = 1;
+
+  initial begin
+    mod_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", mod_period)) begin
+      mod_period = 12.121;
+    end
+    forever begin
+      #(mod_period / 2.0);
+      wait (mod_run);
+      mod_clk = ~mod_clk;
+    end
+  end
+
+  initial begin
+    bb_clk = 1'b0;
+    forever begin
+      #(BB_PERIOD / 2.0);
+      wait (bb_run);
+      bb_clk = ~bb_clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      hclk = ~hclk;
+    end
+  end
+
+  // scan is held off in every functional run
+  initial begin
+    scan_clk = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+  end
+
+  // case files
+  logic [35:0] stim_mem [0:STIM_MAX-1];
+  logic [31:0] len_mem [0:0];
+  logic [31:0] regs_mem [0:REGS_MAX-1];
+  logic [63:0] words_mem [0:WORDS_MAX-1];
+  logic [63:0] est_mem [0:EST_MAX-1];
+  int stim_len = 0;
+  int regs_len = 0;
+  int est_len = 0;
+
+  // expected words, with the stim line of each word's last sample
+  int word_count = 0;
+  int word_chirp [0:WORDS_MAX-1];
+  int word_block [0:WORDS_MAX-1];
+  logic [31:0] word_data [0:WORDS_MAX-1];
+  bit word_ovld [0:WORDS_MAX-1];
+  int word_end [0:WORDS_MAX-1];
+  int word_start [0:WORDS_MAX-1];
+  int word_decim [0:WORDS_MAX-1];
+  bit word_seen [0:WORDS_MAX-1];
+
+  // chirps and slots found in the stim
+  int chirp_count = 0;
+  int chirp_start [0:CHIRP_MAX-1];
+  int chirp_last [0:CHIRP_MAX-1];
+  int chirp_decim [0:CHIRP_MAX-1];
+  int chirp_taken [0:CHIRP_MAX-1];
+  int slot_count = 0;
+  int slot_start [0:CHIRP_MAX-1];
+  int slot_last [0:CHIRP_MAX-1];
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return 0;
+    end
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int position;
+    int wait_line;
+    int decim;
+    int change_count;
+    int change_line [0:255];
+    int change_decim [0:255];
+    bit level;
+
+    dir = {"tests/cases/", name, "/"};
+    if (!file_exists({dir, "len.hex"}) || !file_exists({dir, "stim.hex"}) ||
+        !file_exists({dir, "regs.hex"}) || !file_exists({dir, "words.hex"})) begin
+      abort({"case files missing in ", dir});
+    end
+
+    for (int i = 0; i < REGS_MAX; i++) begin
+      regs_mem[i] = 32'hFFFFFFFF;
+    end
+    for (int i = 0; i < WORDS_MAX; i++) begin
+      words_mem[i] = '1;
+    end
+    for (int i = 0; i < EST_MAX; i++) begin
+      est_mem[i] = '1;
+    end
+    $readmemh({dir, "len.hex"}, len_mem);
+    stim_len = int'(len_mem[0]);
+    if (stim_len <= 0 || stim_len > STIM_MAX) begin
+      abort($sformatf("stim length %0d outside 1 to %0d", stim_len, STIM_MAX));
+    end
+    $readmemh({dir, "stim.hex"}, stim_mem, 0, stim_len - 1);
+    $readmemh({dir, "regs.hex"}, regs_mem);
+    $readmemh({dir, "words.hex"}, words_mem);
+    if (file_exists({dir, "est.hex"})) begin
+      $readmemh({dir, "est.hex"}, est_mem);
+    end
+
+    regs_len = 0;
+    while (regs_len < REGS_MAX - 1 && regs_mem[regs_len] != 32'hFFFFFFFF) begin
+      regs_len += 2;
+    end
+    est_len = 0;
+    while (est_len < EST_MAX && est_mem[est_len] != '1) begin
+      est_len++;
+    end
+
+    // decimation in force at each stim line, from the FIR_CFG writes
+    change_count = 1;
+    change_line[0] = -1;
+    change_decim[0] = 4;
+    wait_line = -1;
+    for (int i = 0; i < regs_len; i += 2) begin
+      if (regs_mem[i] == 32'hFFFFFFFE) begin
+        wait_line = int'(regs_mem[i + 1]);
+      end else if (regs_mem[i][15:0] == REG_FIR_CFG && change_count < 256) begin
+        change_line[change_count] = wait_line;
+        change_decim[change_count] = int'(regs_mem[i + 1][6:0]);
+        change_count++;
+      end
+    end
+
+    // chirps and slots
+    chirp_count = 0;
+    slot_count = 0;
+    level = 0;
+    for (int n = 0; n < stim_len; n++) begin
+      if (stim_mem[n][33] && !level && chirp_count < CHIRP_MAX) begin
+        decim = change_decim[0];
+        for (int c = 0; c < change_count; c++) begin
+          if (change_line[c] <= n) begin
+            decim = change_decim[c];
+          end
+        end
+        chirp_start[chirp_count] = n;
+        chirp_decim[chirp_count] = decim;
+        chirp_taken[chirp_count] = 0;
+        chirp_count++;
+      end
+      if (stim_mem[n][33]) begin
+        chirp_last[chirp_count - 1] = n;
+      end
+      level = stim_mem[n][33];
+    end
+    level = 0;
+    for (int n = 0; n < stim_len; n++) begin
+      if (stim_mem[n][32] && !stim_mem[n][33] && !level && slot_count < CHIRP_MAX) begin
+        slot_start[slot_count] = n;
+        slot_count++;
+      end
+      if (stim_mem[n][32] && !stim_mem[n][33]) begin
+        slot_last[slot_count - 1] = n;
+      end
+      level = stim_mem[n][32] && !stim_mem[n][33];
+    end
+
+    // expected words
+    word_count = 0;
+    position = 0;
+    while (position < WORDS_MAX && words_mem[position] != '1) begin
+      word_chirp[position] = int'(words_mem[position][63:48]);
+      word_block[position] = int'(words_mem[position][47:36]);
+      word_ovld[position] = words_mem[position][32];
+      word_data[position] = words_mem[position][31:0];
+      word_seen[position] = 0;
+      if (word_chirp[position] >= chirp_count) begin
+        abort($sformatf("words.hex line %0d names chirp %0d of %0d", position, word_chirp[position], chirp_count));
+      end
+      word_decim[position] = chirp_decim[word_chirp[position]];
+      word_start[position] = chirp_start[word_chirp[position]];
+      word_end[position] = word_start[position] + (word_block[position] + 1) * word_decim[position] - 1;
+      position++;
+    end
+    word_count = position;
+    note($sformatf("case %s: %0d stim lines, %0d chirps, %0d slots, %0d words, %0d register items, %0d estimate words",
+                   name, stim_len, chirp_count, slot_count, word_count, regs_len / 2, est_len));
+  endtask
+
+  // modulator stimulus, presented on the falling edge and captured on the rising one
+  int stim_index = 0;
+  bit stim_on = 0;
+  longint mod_cycles = 0;
+
+  initial begin
+    mod_data = '0;
+    mod_ovld = '0;
+    mod_chirp = 1'b0;
+    mod_cal = 1'b0;
+  end
+
+  always @(negedge mod_clk) begin
+    mod_cycles++;
+    if (stim_on && stim_index < stim_len) begin
+      mod_ovld = stim_mem[stim_index][35:34];
+      mod_chirp = stim_mem[stim_index][33];
+      mod_cal = stim_mem[stim_index][32];
+      mod_data = stim_mem[stim_index][31:0];
+      stim_index++;
+      last_progress = $realtime;
+    end else begin
+      mod_ovld = '0;
+      mod_chirp = 1'b0;
+      mod_cal = 1'b0;
+      mod_data = '0;
+    end
+  end
+
+  task automatic wait_stim(input int line);
+    /*verilator no_inline_task*/
+    while (stim_index < line) begin
+      @(negedge hclk);
+    end
+  endtask
+
+  task automatic wait_mod_cycles(input int count);
+    /*verilator no_inline_task*/
+    repeat (count) @(negedge mod_clk);
+  endtask
+
+  task automatic wait_hclk(input int count);
+    /*verilator no_inline_task*/
+    repeat (count) @(negedge hclk);
+  endtask
+
+  function automatic int chirp_at(input int line);
+    for (int c = chirp_count - 1; c >= 0; c--) begin
+      if (chirp_start[c] <= line) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int decim_at(input int line);
+    int c;
+    c = chirp_at(line);
+    return (c < 0) ? 64 : chirp_decim[c];
+  endfunction
+
+  // windows in which the rules let words go missing
+  int window_count = 0;
+  int window_low [0:WINDOW_MAX-1];
+  int window_high [0:WINDOW_MAX-1];
+  bit window_whole_chirp [0:WINDOW_MAX-1];
+  int window_forbid_low [0:WINDOW_MAX-1];
+  int window_forbid_release [0:WINDOW_MAX-1];
+  bit window_forbid_by_start [0:WINDOW_MAX-1];
+  int events_open = 0;
+  bit need_first = 0;
+  bit first_allowed = 0;
+
+  // a window covers words ending at or after low, of chirps that start before high;
+  // an overflow window covers words ending between low and high only
+  function automatic int open_window(input int low, input bit whole_chirp);
+    int w;
+    if (window_count >= WINDOW_MAX) begin
+      return WINDOW_MAX - 1;
+    end
+    w = window_count;
+    window_low[w] = low;
+    window_high[w] = NEVER;
+    window_whole_chirp[w] = whole_chirp;
+    window_forbid_low[w] = NEVER;
+    window_forbid_release[w] = NEVER;
+    window_forbid_by_start[w] = 0;
+    window_count++;
+    events_open++;
+    first_allowed = 1;
+    return w;
+  endfunction
+
+  function automatic void close_window(input int w, input int high);
+    window_high[w] = high;
+    events_open--;
+  endfunction
+
+  function automatic bit excused(input int j);
+    for (int w = 0; w < window_count; w++) begin
+      if (window_whole_chirp[w]) begin
+        if (word_end[j] >= window_low[w] && word_start[j] < window_high[w]) begin
+          return 1;
+        end
+      end else begin
+        if (word_end[j] >= window_low[w] && word_end[j] <= window_high[w]) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int forbidden(input int j);
+    for (int w = 0; w < window_count; w++) begin
+      if (word_end[j] > window_forbid_low[w]) begin
+        if (window_forbid_by_start[w]) begin
+          if (word_start[j] < window_forbid_release[w]) begin
+            return w;
+          end
+        end else if (word_start[j] + word_decim[j] - 1 + LATENCY_MAX < window_forbid_release[w]) begin
+          return w;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // scoreboard
+  int next_word = 0;
+  int words_taken = 0;
+  int words_missing = 0;
+  realtime last_word_time = 0;
+
+  task automatic take_word(input logic [31:0] data, input bit first, input bit ovld);
+    /*verilator no_inline_task*/
+    int j;
+    int gap;
+    int w;
+
+    if (pm_mod_stop_ack || pm_bb_stop_ack) begin
+      fail($sformatf("word %08x taken while a stop acknowledge is high", data));
+    end
+    j = next_word;
+    while (j < word_count) begin
+      if (word_data[j] == data && word_ovld[j] == ovld) begin
+        break;
+      end
+      if (!excused(j)) begin
+        fail($sformatf("word %08x ovld %0d taken, expected %08x ovld %0d (chirp %0d block %0d), which may not be missing",
+                       data, ovld, word_data[j], word_ovld[j], word_chirp[j], word_block[j]));
+        return;
+      end
+      j++;
+    end
+    if (j >= word_count) begin
+      fail($sformatf("word %08x taken after the last expected word or matching none of them", data));
+      return;
+    end
+
+    gap = j - next_word;
+    w = forbidden(j);
+    if (w >= 0) begin
+      fail($sformatf("chirp %0d block %0d taken although window %0d (lines %0d to %0d) forbids it",
+                     word_chirp[j], word_block[j], w, window_forbid_low[w], window_forbid_release[w]));
+    end
+    if (gap > 0 && !first) begin
+      fail($sformatf("chirp %0d block %0d follows %0d lost words without bb_first", word_chirp[j], word_block[j], gap));
+    end
+    if (need_first && !first) begin
+      fail($sformatf("chirp %0d block %0d is the first word after a restart or reset but lacks bb_first",
+                     word_chirp[j], word_block[j]));
+    end
+    if (first && gap == 0 && !need_first && !first_allowed && next_word > 0) begin
+      fail($sformatf("chirp %0d block %0d carries bb_first with no reset, restart or drop before it",
+                     word_chirp[j], word_block[j]));
+    end
+
+    word_seen[j] = 1;
+    chirp_taken[word_chirp[j]]++;
+    words_missing += gap;
+    words_taken++;
+    next_word = j + 1;
+    need_first = 0;
+    if (events_open == 0) begin
+      first_allowed = 0;
+    end
+    last_word_time = $realtime;
+    last_progress = $realtime;
+  endtask
+
+  // every word of a complete block that ends before line must have been taken
+  task automatic check_taken_before(input int line, input string reason);
+    /*verilator no_inline_task*/
+    for (int j = next_word; j < word_count && word_end[j] < line; j++) begin
+      if (!excused(j)) begin
+        fail($sformatf("%s: chirp %0d block %0d (last sample at line %0d) was not taken", reason,
+                       word_chirp[j], word_block[j], word_end[j]));
+        return;
+      end
+    end
+  endtask
+
+  // baseband side, sampled and driven on the falling edge
+  int ready_mode = 0;
+  bit ready_hold_low = 0;
+  int ready_low_run = 0;
+  int ready_high_run = 0;
+  bit bb_take = 0;
+  bit bb_reset_hit = 0;
+  logic [31:0] bb_take_data;
+  bit bb_take_first;
+  bit bb_take_ovld;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+
+  initial begin
+    bb_ready = 1'b0;
+  end
+
+  always @(negedge por_n or negedge srst_bb_n) begin
+    bb_reset_hit = 1;
+  end
+
+  always @(negedge bb_clk) begin
+    bit ready_next;
+
+    if (checks_on && (!por_n || !srst_bb_n) && bb_valid) begin
+      fail("bb_valid high while the bb domain is in reset");
+    end
+
+    if (ready_hold_low) begin
+      ready_next = 0;
+    end else if (ready_mode == READY_RANDOM) begin
+      // short low runs keep the baseband faster than one word in four mod_clk cycles
+      if (ready_low_run >= 3 || ready_high_run < 2) begin
+        ready_next = 1;
+      end else begin
+        ready_next = ($urandom_range(0, 99) >= 35);
+      end
+    end else begin
+      ready_next = 1;
+    end
+    if (ready_next) begin
+      ready_low_run = 0;
+      ready_high_run++;
+    end else begin
+      ready_low_run++;
+      ready_high_run = 0;
+    end
+    bb_ready = ready_next;
+
+    bb_take = checks_on && bb_valid && ready_next;
+    bb_take_data = bb_data;
+    bb_take_first = bb_first;
+    bb_take_ovld = bb_ovld;
+    bb_reset_hit = 0;
+  end
+
+  always @(posedge bb_clk) begin
+    if (bb_take && !bb_reset_hit && por_n && srst_bb_n) begin
+      take_word(bb_take_data, bb_take_first, bb_take_ovld);
+    end
+    bb_take = 0;
+  end
+
+  // modulator side checks
+  always @(negedge mod_clk) begin
+    if (checks_on && (!por_n || !srst_mod_n) && mod_dac_test_en) begin
+      fail("mod_dac_test_en high while the mod domain is in reset");
+    end
+    if (checks_on && mod_dac_test_en === 1'bx) begin
+      fail("mod_dac_test_en unknown");
+    end
+  end
+
+  // stop handshake rules, on hclk
+  bit mod_req_seen = 0;
+  bit bb_req_seen = 0;
+  bit mod_ack_seen = 0;
+  bit bb_ack_seen = 0;
+
+  always @(negedge hclk) begin
+    if (checks_on && por_n && hresetn) begin
+      if (pm_mod_stop_ack && !mod_ack_seen && !pm_mod_stop_req) begin
+        fail("pm_mod_stop_ack rose with no request");
+      end
+      if (!pm_mod_stop_ack && mod_ack_seen && pm_mod_stop_req && mod_req_seen) begin
+        fail("pm_mod_stop_ack fell while the request was high");
+      end
+      if (pm_bb_stop_ack && !bb_ack_seen && !pm_bb_stop_req) begin
+        fail("pm_bb_stop_ack rose with no request");
+      end
+      if (!pm_bb_stop_ack && bb_ack_seen && pm_bb_stop_req && bb_req_seen) begin
+        fail("pm_bb_stop_ack fell while the request was high");
+      end
+    end
+    mod_req_seen = pm_mod_stop_req;
+    bb_req_seen = pm_bb_stop_req;
+    mod_ack_seen = pm_mod_stop_ack;
+    bb_ack_seen = pm_bb_stop_ack;
+  end
+
+  // AHB-Lite master, one transfer at a time, driven on the falling edge of hclk
+  bit ahb_lock = 0;
+  int ahb_waits;
+  bit ahb_error;
+  bit ahb_error_at_once;
+  bit ahb_aborted;
+  logic [31:0] ahb_rdata;
+
+  initial begin
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    hwdata = '0;
+  end
+
+  function automatic bit h_in_reset();
+    return !por_n || !hresetn;
+  endfunction
+
+  task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input logic [2:0] size);
+    /*verilator no_inline_task*/
+    int cycles;
+    bit first_error;
+
+    while (ahb_lock) begin
+      @(negedge hclk);
+    end
+    ahb_lock = 1;
+    ahb_aborted = 0;
+    ahb_error = 0;
+    ahb_error_at_once = 0;
+    ahb_waits = 0;
+    ahb_rdata = '0;
+
+    // address phase
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    hburst = 3'd0;
+    hprot = 4'b0011;
+    #1;
+    cycles = 0;
+    while (!hreadyout) begin
+      @(negedge hclk);
+      #1;
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("AHB address phase at %04x never accepted", address));
+        break;
+      end
+    end
+
+    // data phase
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = write ? data : 32'h0;
+    #1;
+    cycles = 1;
+    first_error = hresp;
+    while (!hreadyout) begin
+      if (h_in_reset()) begin
+        ahb_aborted = 1;
+        break;
+      end
+      @(negedge hclk);
+      #1;
+      cycles++;
+      if (cycles > 4000) begin
+        fail($sformatf("AHB data phase at %04x never ends", address));
+        break;
+      end
+    end
+    ahb_waits = cycles;
+    ahb_error = hresp;
+    ahb_rdata = hrdata;
+    ahb_error_at_once = ahb_error && first_error;
+    if (ahb_error && cycles < 2 && !ahb_aborted) begin
+      fail($sformatf("AHB ERROR at %04x without the first response cycle", address));
+    end
+    if (h_in_reset()) begin
+      ahb_aborted = 1;
+    end
+    @(negedge hclk);
+    ahb_lock = 0;
+    last_progress = $realtime;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    /*verilator no_inline_task*/
+    ahb_access(1, address, data, 3'd2);
+    if (ahb_error || ahb_aborted) begin
+      fail($sformatf("write %08x to %04x ended with %s", data, address, ahb_aborted ? "reset" : "ERROR"));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    /*verilator no_inline_task*/
+    ahb_access(0, address, 32'h0, 3'd2);
+    if (ahb_error || ahb_aborted) begin
+      fail($sformatf("read of %04x ended with %s", address, ahb_aborted ? "reset" : "ERROR"));
+    end
+    data = ahb_rdata;
+  endtask
+
+  task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input bit at_once, input string reason);
+    /*verilator no_inline_task*/
+    ahb_access(write, address, data, size);
+    if (!ahb_error) begin
+      fail($sformatf("%s: %s of %04x size %0d gave OKAY", reason, write ? "write" : "read", address, size));
+    end else if (at_once && !ahb_error_at_once) begin
+      fail($sformatf("%s: ERROR at %04x came after %0d wait cycles, not at once", reason, address, ahb_waits - 2));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
+                             input string reason);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: %04x reads %08x, expected %08x under mask %08x", reason, address, data, value, mask));
+    end
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int limit, input string reason);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_access(0, REG_STATUS, 32'h0, 3'd2);
+      data = ahb_rdata;
+      if (!ahb_error && !ahb_aborted && data[bit_index] == level) begin
+        break;
+      end
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s: STATUS[%0d] not %0d after %0d reads (STATUS %08x)", reason, bit_index, level, tries, data));
+        break;
+      end
+      wait_hclk(4);
+    end
+  endtask
+
+  // register list of the case, with the writes kept for a replay after an hclk reset
+  int regs_position = 0;
+  bit regs_done = 0;
+  int log_count = 0;
+  logic [15:0] log_address [0:LOG_MAX-1];
+  logic [31:0] log_data [0:LOG_MAX-1];
+  logic [31:0] profile_en_value = 0;
+  logic [31:0] ctrl_value = 0;
+  logic [31:0] fir_cfg_value = 32'h404;
+  logic [31:0] cal_index_value = 0;
+  bit mod_busy_reason = 0;
+
+  function automatic bit mod_unavailable();
+    return pm_mod_stop_req || pm_mod_stop_ack || !srst_mod_n || !por_n || !hresetn || mod_busy_reason;
+  endfunction
+
+  task automatic case_write(input logic [15:0] address, input logic [31:0] data);
+    /*verilator no_inline_task*/
+    int tries;
+    tries = 0;
+    forever begin
+      while (h_in_reset()) begin
+        @(negedge hclk);
+      end
+      ahb_access(1, address, data, 3'd2);
+      if (!ahb_error && !ahb_aborted) begin
+        break;
+      end
+      // a mod-domain write meets a stop or reset, or a write is cut by a reset: try again later
+      if (!ahb_aborted && !mod_unavailable() && address < 16'h1000) begin
+        fail($sformatf("case write %08x to %04x ended with ERROR", data, address));
+        break;
+      end
+      tries++;
+      if (tries > 2000) begin
+        fail($sformatf("case write to %04x refused %0d times", address, tries));
+        break;
+      end
+      wait_hclk(8);
+    end
+    if (address < 16'h1000 && log_count < LOG_MAX) begin
+      log_address[log_count] = address;
+      log_data[log_count] = data;
+      log_count++;
+    end
+    case (address)
+      REG_PROFILE_EN: profile_en_value = data;
+      REG_CTRL: ctrl_value = data;
+      REG_FIR_CFG: fir_cfg_value = data;
+      REG_CAL_INDEX: cal_index_value = data;
+      default: ;
+    endcase
+  endtask
+
+  // apply the list up to the next wait marker, or all of it
+  task automatic run_regs(input bit stop_at_wait);
+    /*verilator no_inline_task*/
+    logic [31:0] address;
+    logic [31:0] data;
+    while (regs_position < regs_len) begin
+      address = regs_mem[regs_position];
+      data = regs_mem[regs_position + 1];
+      if (address == 32'hFFFFFFFE) begin
+        if (stop_at_wait) begin
+          return;
+        end
+        wait_stim(int'(data));
+      end else begin
+        case_write(address[15:0], data);
+      end
+      regs_position += 2;
+    end
+    regs_done = 1;
+  endtask
+
+  // an hclk reset clears the registers, so they are written again with PROFILE_EN last
+  int replay_line = 0;
+
+  task automatic replay_registers();
+    /*verilator no_inline_task*/
+    for (int i = 0; i < log_count; i++) begin
+      if (log_address[i] != REG_PROFILE_EN && log_address[i] != REG_IRQ_STATUS) begin
+        ahb_access(1, log_address[i], log_data[i], 3'd2);
+        if (ahb_error) begin
+          fail($sformatf("replay write %08x to %04x ended with ERROR", log_data[i], log_address[i]));
+        end
+      end
+    end
+    replay_line = stim_index;
+    reg_write(REG_PROFILE_EN, profile_en_value);
+  endtask
+
+  // reset and start
+  real reset_ns;
+
+  function automatic real min_reset_ns(input bit mod_domain, input bit bb_domain);
+    real length;
+    length = RESET_HCLK_CYCLES * HCLK_PERIOD;
+    if (mod_domain && RESET_MOD_CYCLES * mod_period > length) begin
+      length = RESET_MOD_CYCLES * mod_period;
+    end
+    if (bb_domain && RESET_BB_CYCLES * BB_PERIOD > length) begin
+      length = RESET_BB_CYCLES * BB_PERIOD;
+    end
+    return length;
+  endfunction
+
+  task automatic power_on();
+    por_n = 1'b0;
+    hresetn = 1'b0;
+    srst_mod_n = 1'b0;
+    srst_bb_n = 1'b0;
+    pm_mod_stop_req = 1'b0;
+    pm_bb_stop_req = 1'b0;
+    #(min_reset_ns(1, 1) + 1.0 * $urandom_range(0, 40));
+    @(negedge hclk);
+    por_n = 1'b1;
+    hresetn = 1'b1;
+    srst_mod_n = 1'b1;
+    srst_bb_n = 1'b1;
+    checks_on = 1;
+    wait_hclk(4);
+  endtask
+
+  task automatic check_id();
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    reg_read(REG_ID, data);
+    if (data[31:16] !== 16'hDFE0 || data[3:0] !== 4'd1 || (data[7:4] !== 4'd3 && data[7:4] !== 4'd4)) begin
+      fail($sformatf("ID reads %08x", data));
+    end
+  endtask
+
+  task automatic start_case(input string name);
+    load_case(name);
+    power_on();
+    check_id();
+    run_regs(1);
+    wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before the stim");
+    wait_status(STATUS_LINK_UP, 1, 200, "link after power-on");
+    stim_on = 1;
+    fork
+      run_regs(0);
+    join_none
+  endtask
+
+  // end of a case: drain, then every word still expected must be excused
+  task automatic finish_case();
+    wait (stim_index >= stim_len);
+    while (!regs_done) begin
+      @(negedge hclk);
+    end
+    wait_mod_cycles(LATENCY_MAX + 64 * (FIFO_DEPTH + 2));
+    for (int j = next_word; j < word_count; j++) begin
+      if (!word_seen[j] && !excused(j)) begin
+        fail($sformatf("chirp %0d block %0d never taken (%0d words taken, %0d of %0d expected)",
+                       word_chirp[j], word_block[j], words_taken, j, word_count));
+        break;
+      end
+    end
+    note($sformatf("%0d of %0d expected words taken, %0d missing inside allowed windows, %0d windows",
+                   words_taken, word_count, words_missing + (word_count - next_word), window_count));
+  endtask
+
+  // stop and restart of one domain
+  int stop_events = 0;
+
+  task automatic stop_event(input bit mod_domain, input int situation, input bit access_while_stopped);
+    /*verilator no_inline_task*/
+    int w;
+    int raise_line;
+    int release_line;
+    int count;
+    real stop_ns;
+
+    // situation 1 waits for mid-chirp, 2 for mid-block with bb_ready low, 3 for a gap between chirps
+    if (situation == 1) begin
+      count = 0;
+      while (!mod_chirp && count < 4000 && stim_index < stim_len) begin
+        @(negedge mod_clk);
+        count++;
+      end
+      wait_mod_cycles($urandom_range(0, 40));
+    end else if (situation == 2) begin
+      ready_hold_low = 1;
+      wait_mod_cycles($urandom_range(2, 12));
+    end else if (situation == 3) begin
+      count = 0;
+      while (mod_chirp && count < 4000 && stim_index < stim_len) begin
+        @(negedge mod_clk);
+        count++;
+      end
+    end
+
+    @(negedge hclk);
+    if (mod_domain) begin
+      pm_mod_stop_req = 1'b1;
+    end else begin
+      pm_bb_stop_req = 1'b1;
+    end
+    raise_line = stim_index;
+    w = open_window(raise_line - LATENCY_MAX - 2, 1);
+    window_forbid_low[w] = raise_line + STOP_SEEN_MAX - LATENCY_MIN;
+    if (situation == 2) begin
+      wait_hclk($urandom_range(1, 6));
+      ready_hold_low = 0;
+    end
+
+    // the acknowledge comes once every finished word reached the baseband
+    count = 0;
+    while (!(mod_domain ? pm_mod_stop_ack : pm_bb_stop_ack)) begin
+      @(negedge hclk);
+      count++;
+      if (count > 2000) begin
+        fail($sformatf("%s stop acknowledge missing 40 us after the request", mod_domain ? "mod" : "bb"));
+        break;
+      end
+    end
+    check_taken_before(raise_line - LATENCY_MAX - 2, "stop acknowledged before the FIFO drained");
+    need_first = 1;
+
+    // stop the clock at a random phase for a random time
+    #(1.0 * $urandom_range(0, 15));
+    if (mod_domain) begin
+      mod_run = 0;
+    end else begin
+      bb_run = 0;
+    end
+    stop_ns = 20.0 + 1.0 * $urandom_range(0, 600);
+    if (access_while_stopped && mod_domain) begin
+      expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while mod_clk is stopped");
+      expect_error(1, COEF1_BASE + 16'h3FC, 32'h0, 3'd2, 1, "coefficient write while mod_clk is stopped");
+    end else begin
+      #(stop_ns);
+    end
+    if (mod_domain) begin
+      mod_run = 1;
+    end else begin
+      bb_run = 1;
+    end
+    wait_hclk($urandom_range(1, 4));
+
+    // release and wait for the acknowledge to fall
+    @(negedge hclk);
+    if (mod_domain) begin
+      pm_mod_stop_req = 1'b0;
+    end else begin
+      pm_bb_stop_req = 1'b0;
+    end
+    count = 0;
+    while (mod_domain ? pm_mod_stop_ack : pm_bb_stop_ack) begin
+      @(negedge hclk);
+      count++;
+      if (count > 2000) begin
+        fail($sformatf("%s stop acknowledge still high 40 us after the release", mod_domain ? "mod" : "bb"));
+        break;
+      end
+    end
+    release_line = stim_index;
+    window_forbid_release[w] = release_line;
+    close_window(w, release_line + RESUME_GUARD);
+    stop_events++;
+  endtask
+
+  task automatic stop_run(input bit mod_domain);
+    int situation;
+    start_case("chirps");
+    ready_mode = READY_RANDOM;
+    wait_mod_cycles(200);
+    while (stop_events < 200 && stim_index + 400 < stim_len) begin
+      situation = $urandom_range(0, 3);
+      stop_event(mod_domain, situation, mod_domain && (stop_events % 20 == 7));
+      wait_mod_cycles($urandom_range(10, 120));
+    end
+    note($sformatf("%0d %s stop and restart events within %0d mod_clk cycles", stop_events,
+                   mod_domain ? "mod" : "bb", stim_index));
+    if (stop_events < 200) begin
+      fail($sformatf("only %0d stop events fit into the case", stop_events));
+    end
+    finish_case();
+  endtask
+
+  // resets
+  localparam int RESET_HCLK = 0;
+  localparam int RESET_MOD = 1;
+  localparam int RESET_BB = 2;
+  localparam int RESET_POR = 3;
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      RESET_HCLK: return "hresetn";
+      RESET_MOD: return "srst_mod_n";
+      RESET_BB: return "srst_bb_n";
+      default: return "por_n";
+    endcase
+  endfunction
+
+  task automatic drive_reset(input int kind, input logic level);
+    case (kind)
+      RESET_HCLK: hresetn = level;
+      RESET_MOD: srst_mod_n = level;
+      RESET_BB: srst_bb_n = level;
+      default: por_n = level;
+    endcase
+  endtask
+
+  // assert one reset for length ns, release it, then an access and a transfer in the first cycle
+  task automatic reset_event(input int kind, input real length, input bit first_cycle_access);
+    /*verilator no_inline_task*/
+    int w;
+    int assert_line;
+    int release_line;
+    int low;
+    logic [31:0] data;
+
+    assert_line = stim_index;
+    low = assert_line - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(assert_line);
+    w = open_window(low, 1);
+    if (kind == RESET_MOD || kind == RESET_POR) begin
+      window_forbid_low[w] = assert_line;
+      window_forbid_by_start[w] = 1;
+    end else begin
+      window_forbid_low[w] = assert_line + 100;
+    end
+    drive_reset(kind, 1'b0);
+
+    // no port takes a transfer while the logic behind it is in reset
+    if ((kind == RESET_MOD) && length > 200.0) begin
+      expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while the mod domain is in reset");
+    end
+    if ((kind == RESET_HCLK || kind == RESET_POR) && length > 200.0) begin
+      ahb_access(1, REG_TAU_THR2, 32'h0000_0ABC, 3'd2);
+    end
+    #(length);
+
+    if (first_cycle_access) begin
+      @(negedge hclk);
+      drive_reset(kind, 1'b1);
+      fork
+        first_cycle_transfer(kind);
+      join_none
+    end else begin
+      drive_reset(kind, 1'b1);
+    end
+    release_line = stim_index;
+    if (kind == RESET_MOD || kind == RESET_BB || kind == RESET_POR) begin
+      need_first = 1;
+    end
+
+    if (kind == RESET_HCLK || kind == RESET_POR) begin
+      wait_hclk(2);
+      while (ahb_lock) @(negedge hclk);
+      expect_read(REG_TAU_THR2, 32'hFFF, 32'h0, "TAU_THR2 after the hclk reset");
+      expect_read(REG_PROFILE_EN, 32'hF, 32'h0, "PROFILE_EN after the hclk reset");
+      replay_registers();
+      release_line = replay_line;
+      window_forbid_by_start[w] = 1;
+    end
+    window_forbid_release[w] = release_line;
+    wait_status(STATUS_LINK_UP, 1, 400, {"link after ", reset_name(kind)});
+    close_window(w, (release_line > stim_index ? release_line : stim_index) + RESUME_GUARD);
+  endtask
+
+  // the AHB access in the first hclk cycle after the release, and a ready baseband
+  task automatic first_cycle_transfer(input int kind);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    ready_hold_low = 0;
+    if (kind == RESET_HCLK || kind == RESET_POR) begin
+      ahb_access(1, REG_IRC_PHI, 32'h0000_1234, 3'd2);
+      if (!ahb_error) begin
+        ahb_access(0, REG_IRC_PHI, 32'h0, 3'd2);
+        if (ahb_rdata[15:0] !== 16'h1234) begin
+          fail($sformatf("write in the first cycle after %s answered OKAY but IRC_PHI reads %08x",
+                         reset_name(kind), ahb_rdata));
+        end
+      end
+    end else if (kind == RESET_MOD) begin
+      ahb_access(0, REG_DROP_COUNT, 32'h0, 3'd2);
+      if (!ahb_error && ahb_rdata[15:0] !== 16'h0) begin
+        fail($sformatf("DROP_COUNT read in the first cycle after srst_mod_n gave %08x", ahb_rdata));
+      end
+    end else begin
+      ahb_access(0, REG_STATUS, 32'h0, 3'd2);
+      if (ahb_error) begin
+        fail("STATUS read in the first cycle after srst_bb_n ended with ERROR");
+      end
+    end
+  endtask
+
+  task automatic wait_mid_chirp();
+    /*verilator no_inline_task*/
+    int count;
+    count = 0;
+    while (!mod_chirp && count < 20000 && stim_index < stim_len) begin
+      @(negedge mod_clk);
+      count++;
+    end
+    wait_mod_cycles($urandom_range(8, 60));
+  endtask
+
+  task automatic resets_run();
+    int w;
+    int count;
+    start_case("chirps");
+    ready_mode = READY_RANDOM;
+    wait_mod_cycles(300);
+
+    // each reset alone in mid-traffic, longer than its minimum
+    for (int kind = 0; kind < 4; kind++) begin
+      wait_mid_chirp();
+      reset_event(kind, min_reset_ns(1, 1) + 250.0 + 1.0 * $urandom_range(0, 200), 1);
+      wait_mod_cycles(400);
+    end
+
+    // a bb reset in mid-chirp, then a mod stop before the link is up
+    wait_mid_chirp();
+    w = open_window(stim_index - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(stim_index), 1);
+    window_forbid_low[w] = stim_index + 100;
+    srst_bb_n = 1'b0;
+    #(min_reset_ns(0, 1));
+    srst_bb_n = 1'b1;
+    wait_bb_cycles(2);
+    stop_event(1, 0, 1);
+    need_first = 1;
+    window_forbid_release[w] = stim_index;
+    wait_status(STATUS_LINK_UP, 1, 400, "link after the bb reset and mod stop");
+    close_window(w, stim_index + RESUME_GUARD);
+
+    finish_case();
+  endtask
+
+  task automatic wait_bb_cycles(input int count);
+    /*verilator no_inline_task*/
+    repeat (count) @(negedge bb_clk);
+  endtask
+
+  // resets at their minimum length, alone and together, and across transfers between clocks
+  task automatic reset_together(input real length);
+    /*verilator no_inline_task*/
+    int w;
+    int assert_line;
+    assert_line = stim_index;
+    w = open_window(assert_line - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(assert_line), 1);
+    window_forbid_low[w] = assert_line;
+    window_forbid_by_start[w] = 1;
+    por_n = 1'b0;
+    hresetn = 1'b0;
+    srst_mod_n = 1'b0;
+    srst_bb_n = 1'b0;
+    #(length);
+    por_n = 1'b1;
+    hresetn = 1'b1;
+    srst_mod_n = 1'b1;
+    srst_bb_n = 1'b1;
+    need_first = 1;
+    wait_hclk(2);
+    replay_registers();
+    window_forbid_release[w] = replay_line;
+    wait_status(STATUS_LINK_UP, 1, 400, "link after all resets together");
+    close_window(w, stim_index + RESUME_GUARD);
+  endtask
+
+  // a coefficient row that no chirp of the case uses
+  int spare_row = 255;
+
+  task automatic reset_in_command(input int kind, input int offset);
+    /*verilator no_inline_task*/
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] value;
+    int w;
+
+    reg_read(COEF1_BASE + 16'(spare_row * 4), earlier);
+    value = ~earlier;
+
+    // the write and the reset race, offset hclk cycles after the address phase
+    fork
+      ahb_access(1, COEF1_BASE + 16'(spare_row * 4), value, 3'd2);
+      begin
+        wait (hsel && htrans == 2'b10);
+        wait_hclk(offset);
+        reset_event(kind, min_reset_ns(kind == RESET_MOD || kind == RESET_POR, kind == RESET_BB || kind == RESET_POR), 0);
+      end
+    join
+    while (ahb_lock) @(negedge hclk);
+    wait_status(STATUS_MOD_AVAILABLE, 1, 400, "mod domain after a reset in a command");
+    reg_read(COEF1_BASE + 16'(spare_row * 4), later);
+    if (later !== earlier && later !== value) begin
+      fail($sformatf("coefficient row %0d reads %08x after %s at cycle %0d of its write, expected %08x or %08x",
+                     spare_row, later, reset_name(kind), offset, earlier, value));
+    end
+  endtask
+
+  task automatic reset_min_run();
+    int kind;
+    logic [31:0] profile_keep;
+
+    start_case("chirps");
+    ready_mode = READY_RANDOM;
+    wait_mod_cycles($urandom_range(50, 400));
+
+    // each alone at its minimum, then all together, from random points of traffic
+    for (int round = 0; round < 2; round++) begin
+      for (kind = 0; kind < 4; kind++) begin
+        wait_mod_cycles($urandom_range(20, 300));
+        reset_event(kind, min_reset_ns(kind == RESET_MOD || kind == RESET_POR, kind == RESET_BB || kind == RESET_POR), 0);
+      end
+      wait_mod_cycles($urandom_range(20, 300));
+      reset_together(min_reset_ns(1, 1));
+    end
+
+    // srst_mod_n in each mod_clk cycle around a FIFO write
+    for (int offset = 0; offset < 16; offset++) begin
+      wait_mid_chirp();
+      wait_block_end(offset);
+      reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
+    end
+
+    // srst_bb_n in each bb_clk cycle around a FIFO read
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_mid_chirp();
+      wait (bb_valid);
+      wait_bb_cycles(offset);
+      reset_event(RESET_BB, min_reset_ns(0, 1), 0);
+    end
+
+    // mod and hclk resets in each hclk cycle of a coefficient write, in a disabled profile
+    profile_keep = profile_en_value;
+    spare_row = 64 * (3 - int'(ctrl_value[5:4])) + 63;
+    case_write(REG_PROFILE_EN, profile_en_value & ~(32'h1 << (spare_row / 64)));
+    for (int offset = 0; offset < 14; offset++) begin
+      reset_in_command(RESET_MOD, offset);
+    end
+    for (int offset = 0; offset < 6; offset++) begin
+      reset_in_command(RESET_HCLK, offset);
+    end
+    case_write(REG_PROFILE_EN, profile_keep);
+
+    finish_case();
+  endtask
+
+  // wait until offset mod_clk cycles after the last sample of a block
+  task automatic wait_block_end(input int offset);
+    /*verilator no_inline_task*/
+    int c;
+    int line;
+    c = chirp_at(stim_index);
+    if (c < 0) begin
+      return;
+    end
+    line = stim_index;
+    while ((line - chirp_start[c] + 1) % chirp_decim[c] != 0) begin
+      line++;
+    end
+    wait_stim(line + offset);
+  endtask
+
+  // workload figures
+  int long_chirp = 0;
+  realtime full_start_ns = 0;
+  realtime full_end_ns = 0;
+
+  task automatic workload_run();
+    real per_word;
+    int length;
+
+    start_case("workload");
+    ready_mode = READY_ALWAYS;
+
+    for (int c = 1; c < chirp_count; c++) begin
+      if (chirp_last[c] - chirp_start[c] > chirp_last[long_chirp] - chirp_start[long_chirp]) begin
+        long_chirp = c;
+      end
+    end
+    if (chirp_count == 0) begin
+      fail("the workload case has no chirp");
+      return;
+    end
+
+    // the full-load window leaves out the pipeline fill at each end
+    wait_stim(chirp_start[long_chirp] + 64);
+    full_start_ns = $realtime;
+    wait_stim(chirp_last[long_chirp]);
+    full_end_ns = $realtime;
+
+    finish_case();
+
+    length = chirp_last[long_chirp] - chirp_start[long_chirp] + 1;
+    if (chirp_taken[long_chirp] == 0) begin
+      fail("no word of the long chirp was taken");
+    end else begin
+      per_word = real'(length) / real'(chirp_taken[long_chirp]);
+      $display("FIGURE mod_cycles_per_word %0.4f", per_word);
+      if (per_word > 4.0) begin
+        fail($sformatf("%0d mod_clk cycles for %0d words is more than 4 a word", length, chirp_taken[long_chirp]));
+      end
+    end
+    $display("FIGURE cycles %0d", mod_cycles);
+    $display("FIGURE full_start_ns %0.1f", full_start_ns);
+    $display("FIGURE full_end_ns %0.1f", full_end_ns);
+
+    // idle, with mod_clk running and neither chirp nor slot nor bus traffic
+    wait_mod_cycles(200);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_mod_cycles(2000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (bb_valid) begin
+      fail("bb_valid high in the idle window");
+    end
+  endtask
+
+  task automatic fir_run();
+    start_case("fir");
+    ready_mode = READY_RANDOM;
+    finish_case();
+  endtask
+
+  // profile switching, with the R7 write checks added between the case's own writes
+  task automatic profiles_run();
+    logic [31:0] row;
+    int profile;
+    int c;
+    logic [31:0] keep;
+
+    start_case("profiles");
+    ready_mode = READY_RANDOM;
+
+    // a write into an enabled profile is refused and leaves the row
+    wait_stim(chirp_start[0] + 8);
+    for (int p = 0; p < 4; p++) begin
+      if (profile_en_value[p]) begin
+        reg_read(COEF0_BASE + 16'(p * 256), row);
+        expect_error(1, COEF0_BASE + 16'(p * 256), ~row, 3'd2, 0, "coefficient write into an enabled profile");
+        expect_read(COEF0_BASE + 16'(p * 256), '1, row, "row after a refused write");
+      end
+    end
+
+    // disable the running chirp's profile, then a write into it is refused until the chirp ends
+    c = -1;
+    for (int k = 0; k < chirp_count; k++) begin
+      if (chirp_last[k] - chirp_start[k] > 600 && c < 0 && chirp_start[k] > stim_index + 50) begin
+        c = k;
+      end
+    end
+    if (c < 0 || ctrl_value[2]) begin
+      fail("the profiles case has no long chirp with a fixed profile for the running-chirp write check");
+    end else begin
+      wait_stim(chirp_start[c] + 100);
+      profile = int'(ctrl_value[5:4]);
+      keep = profile_en_value;
+      mod_busy_reason = 1;
+      reg_write(REG_PROFILE_EN, keep & ~(32'h1 << profile));
+      reg_read(COEF0_BASE + 16'(profile * 256 + 1), row);
+      if (stim_index < chirp_last[c]) begin
+        expect_error(1, COEF0_BASE + 16'(profile * 256 + 1), ~row, 3'd2, 0,
+                     "coefficient write into the profile of the running chirp");
+      end
+      expect_read(COEF0_BASE + 16'(profile * 256 + 1), '1, row, "row of the running chirp's profile");
+      reg_write(REG_PROFILE_EN, keep);
+      mod_busy_reason = 0;
+    end
+
+    finish_case();
+  endtask
+
+  // register file, errors and interrupts
+  task automatic register_checks();
+    logic [31:0] data;
+    logic [15:0] rw_address [0:10];
+    logic [31:0] rw_mask [0:10];
+    logic [31:0] rw_reset [0:10];
+    logic [31:0] value;
+
+    rw_address = '{REG_CTRL, REG_FIR_CFG, REG_PROFILE_EN, REG_IRC_GAMMA, REG_IRC_PHI, REG_CAL_CFG,
+                   REG_CAL_INDEX, REG_TAU_THR0, REG_TAU_THR1, REG_TAU_THR2, REG_IRQ_EN};
+    rw_mask = '{32'h37, 32'h1F7F7F, 32'hF, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'h7F, 32'hFFF, 32'hFFF, 32'hFFF, 32'h7};
+    rw_reset = '{32'h0, 32'h404, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+
+    // reset values
+    check_id();
+    for (int i = 0; i < 11; i++) begin
+      expect_read(rw_address[i], '1, rw_reset[i], "reset value");
+    end
+    expect_read(REG_DROP_COUNT, '1, 32'h0, "reset value");
+    expect_read(REG_IRQ_STATUS, '1, 32'h0, "reset value");
+    expect_read(REG_STATUS, 32'h1F, 32'h1F, "STATUS with both domains alive and the links up");
+    if (irq !== 1'b0) begin
+      fail("irq high after reset");
+    end
+
+    // read and write fields, reserved bits zero
+    for (int i = 0; i < 11; i++) begin
+      if (rw_address[i] == REG_FIR_CFG) begin
+        value = 32'hFFE0_8020 | 32'h0015_0000 | 32'h0000_0A00;
+      end else begin
+        value = $urandom | 32'h1;
+      end
+      reg_write(rw_address[i], value);
+      expect_read(rw_address[i], '1, value & rw_mask[i], "read back");
+      reg_write(rw_address[i], rw_reset[i]);
+      expect_read(rw_address[i], '1, rw_reset[i], "read back of the reset value");
+    end
+
+    // read-only registers refuse writes
+    expect_error(1, REG_ID, 32'h0, 3'd2, 1, "write to ID");
+    expect_error(1, REG_STATUS, 32'h0, 3'd2, 1, "write to STATUS");
+    expect_error(1, REG_DROP_COUNT, 32'h0, 3'd2, 1, "write to DROP_COUNT");
+    check_id();
+
+    // addresses, sizes and alignment
+    expect_error(0, 16'h002C, 0, 3'd2, 1, "hole in the register map");
+    expect_error(0, 16'h0040, 0, 3'd2, 1, "past the registers");
+    expect_error(1, 16'h0800, 0, 3'd2, 1, "unmapped address");
+    expect_error(0, 16'h1800, 0, 3'd2, 1, "past the coefficient rows");
+    expect_error(0, 16'h2800, 0, 3'd2, 1, "past the estimate words");
+    expect_error(0, 16'hFFFC, 0, 3'd2, 1, "top of the address space");
+    expect_error(0, REG_CTRL, 0, 3'd0, 1, "byte read");
+    expect_error(1, REG_CTRL, 32'h1, 3'd1, 1, "halfword write");
+    expect_error(0, REG_CTRL | 16'h2, 0, 3'd2, 1, "unaligned read");
+    expect_read(REG_CTRL, '1, 32'h0, "CTRL after refused writes");
+
+    // FIR_CFG outside its range
+    expect_error(1, REG_FIR_CFG, 32'h0000_0303, 3'd2, 0, "DECIM 3");
+    expect_error(1, REG_FIR_CFG, 32'h0000_0141, 3'd2, 0, "DECIM 65");
+    expect_error(1, REG_FIR_CFG, 32'h0000_0008, 3'd2, 0, "TAPS 0");
+    expect_error(1, REG_FIR_CFG, 32'h0000_0908, 3'd2, 0, "TAPS above DECIM");
+    expect_read(REG_FIR_CFG, '1, 32'h404, "FIR_CFG after refused writes");
+
+    // AHB_ERROR interrupt
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[2]) begin
+      fail($sformatf("IRQ_STATUS %08x lacks AHB_ERROR after ERROR responses", data));
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high with IRQ_EN zero");
+    end
+    reg_write(REG_IRQ_EN, 32'h4);
+    wait_hclk(2);
+    if (irq !== 1'b1) begin
+      fail("irq low with AHB_ERROR pending and enabled");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    wait_hclk(2);
+    if (irq !== 1'b0) begin
+      fail("irq still high after AHB_ERROR was cleared");
+    end
+    expect_read(REG_IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS after clearing");
+    reg_write(REG_IRQ_EN, 32'h0);
+  endtask
+
+  task automatic ahb_run();
+    logic [31:0] earlier;
+    logic [31:0] later;
+    int missing_before;
+    int w;
+    int hold_line;
+    int c;
+
+    load_case("workload");
+    power_on();
+    register_checks();
+
+    run_regs(1);
+    wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before the stim");
+    wait_status(STATUS_LINK_UP, 1, 200, "link after power-on");
+    stim_on = 1;
+    fork
+      run_regs(0);
+    join_none
+    ready_mode = READY_RANDOM;
+
+    // FIFO overflow with bb_ready held low in mid-chirp
+    c = (chirp_count > 1) ? 1 : 0;
+    wait_stim(chirp_start[c] + 40);
+    reg_write(REG_IRQ_EN, 32'h2);
+    reg_read(REG_DROP_COUNT, earlier);
+    ready_hold_low = 1;
+    hold_line = stim_index;
+    w = open_window(hold_line, 0);
+    wait_mod_cycles(24 * decim_at(hold_line));
+    if (irq !== 1'b1) begin
+      fail("irq low while words are dropped with WORD_DROPPED enabled");
+    end
+    ready_hold_low = 0;
+    close_window(w, stim_index + LATENCY_MAX);
+    missing_before = words_missing;
+    wait_mod_cycles(LATENCY_MAX + (FIFO_DEPTH + 4) * decim_at(hold_line));
+    reg_read(REG_DROP_COUNT, later);
+    if (words_missing == missing_before) begin
+      fail("no word was dropped while bb_ready was held low");
+    end
+    if (later[15:0] - earlier[15:0] != 16'(words_missing - missing_before)) begin
+      fail($sformatf("DROP_COUNT rose by %0d while %0d words were lost", later[15:0] - earlier[15:0],
+                     words_missing - missing_before));
+    end
+    reg_write(REG_IRQ_STATUS, 32'h2);
+    reg_write(REG_IRQ_EN, 32'h0);
+
+    // mod-domain accesses end at once while stopping, stopped and in reset
+    wait_mod_cycles(100);
+    @(negedge hclk);
+    pm_mod_stop_req = 1'b1;
+    w = open_window(stim_index - LATENCY_MAX - 2, 1);
+    window_forbid_low[w] = stim_index + STOP_SEEN_MAX - LATENCY_MIN;
+    wait_hclk(2);
+    expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while the mod domain is stopping");
+    wait (pm_mod_stop_ack);
+    need_first = 1;
+    mod_run = 0;
+    expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while mod_clk is stopped");
+    expect_error(0, COEF0_BASE, 0, 3'd2, 1, "coefficient read while mod_clk is stopped");
+    expect_error(1, EST1_BASE, 0, 3'd2, 1, "estimate write while mod_clk is stopped");
+    expect_read(REG_CTRL, '1, ctrl_value, "CTRL read while mod_clk is stopped");
+    mod_run = 1;
+    wait_hclk(3);
+    pm_mod_stop_req = 1'b0;
+    wait (!pm_mod_stop_ack);
+    window_forbid_release[w] = stim_index;
+    close_window(w, stim_index + RESUME_GUARD);
+
+    wait_mod_cycles(100);
+    reset_event(RESET_MOD, min_reset_ns(1, 0) + 300.0, 0);
+
+    finish_case();
+  endtask
+
+  // estimate store read back
+  task automatic check_estimates(input string reason);
+    /*verilator no_inline_task*/
+    logic [31:0] data;
+    logic [15:0] address;
+    for (int i = 0; i < est_len; i++) begin
+      address = (est_mem[i][63:48] == 0 ? EST0_BASE : EST1_BASE) + 16'(est_mem[i][47:32] * 4);
+      reg_read(address, data);
+      if (data !== est_mem[i][31:0]) begin
+        fail($sformatf("%s: u_est%0d word %0d reads %08x, expected %08x", reason, est_mem[i][63:48],
+                       est_mem[i][47:32], data, est_mem[i][31:0]));
+      end
+    end
+  endtask
+
+  task automatic read_entry(input int entry, output logic [31:0] words [0:3]);
+    /*verilator no_inline_task*/
+    reg_read(EST0_BASE + 16'(entry * 8), words[0]);
+    reg_read(EST0_BASE + 16'(entry * 8 + 4), words[1]);
+    reg_read(EST1_BASE + 16'(entry * 8), words[2]);
+    reg_read(EST1_BASE + 16'(entry * 8 + 4), words[3]);
+  endtask
+
+  // the DAC bits of every calibrating slot follow the two LFSRs
+  bit prbs_check = 0;
+  int prbs_slots = 0;
+
+  always @(negedge mod_clk) begin
+    if (checks_on && !mod_dac_test_en && mod_dac_test !== 2'b00) begin
+      fail($sformatf("mod_dac_test %b with mod_dac_test_en low", mod_dac_test));
+    end
+  end
+
+  task automatic prbs_watch();
+    logic [14:0] lfsr_i;
+    logic [16:0] lfsr_q;
+    bit bit_i;
+    bit bit_q;
+    int m;
+    forever begin
+      @(posedge mod_dac_test_en);
+      @(negedge mod_clk);
+      lfsr_i = 15'h1D2B;
+      lfsr_q = 17'h0B6C5;
+      m = 0;
+      while (mod_dac_test_en) begin
+        bit_i = lfsr_i[14] ^ lfsr_i[13];
+        lfsr_i = {lfsr_i[13:0], bit_i};
+        bit_q = lfsr_q[16] ^ lfsr_q[13];
+        lfsr_q = {lfsr_q[15:0], bit_q};
+        if (mod_dac_test !== {bit_q, bit_i}) begin
+          fail($sformatf("DAC bit %0d of a slot is %b, the LFSRs give %b", m, mod_dac_test, {bit_q, bit_i}));
+          break;
+        end
+        m++;
+        @(negedge mod_clk);
+      end
+      prbs_slots++;
+    end
+  endtask
+
+  task automatic calib_run();
+    start_case("calib");
+    ready_mode = READY_RANDOM;
+    fork
+      prbs_watch();
+    join_none
+    finish_case();
+    if (prbs_slots == 0) begin
+      fail("no calibrating slot drove the DAC bits");
+    end
+    check_estimates("estimate store after calibration");
+  endtask
+
+  task automatic cal_events_run();
+    logic [31:0] earlier [0:3];
+    logic [31:0] later [0:3];
+    int s;
+    int w;
+    int entry;
+
+    start_case("cal_events");
+    ready_mode = READY_RANDOM;
+    fork
+      prbs_watch();
+    join_none
+
+    // a mod stop in mid-slot leaves the entry as it was before the slot
+    s = 0;
+    while (s < slot_count && slot_start[s] < stim_index + 200) begin
+      s++;
+    end
+    if (s >= slot_count) begin
+      fail("the cal_events case has no slot for the stop check");
+    end else begin
+      wait_stim(slot_start[s] - 150);
+      entry = int'(cal_index_value[6:0]);
+      read_entry(entry, earlier);
+      wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
+      stop_event(1, 0, 0);
+      wait_stim(slot_last[s] + 80);
+      read_entry(entry, later);
+      for (int i = 0; i < 4; i++) begin
+        if (later[i] !== earlier[i]) begin
+          fail($sformatf("entry %0d word %0d changed from %08x to %08x by a slot stopped in its middle",
+                         entry, i, earlier[i], later[i]));
+        end
+      end
+    end
+
+    // a mod reset in mid-slot leaves the entry unchanged
+    s++;
+    while (s < slot_count && slot_start[s] < stim_index + 200) begin
+      s++;
+    end
+    if (s >= slot_count) begin
+      fail("the cal_events case has no slot for the reset check");
+    end else begin
+      wait_stim(slot_start[s] - 150);
+      entry = int'(cal_index_value[6:0]);
+      read_entry(entry, earlier);
+      wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
+      reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
+      wait_stim(slot_last[s] + 80);
+      read_entry(entry, later);
+      for (int i = 0; i < 4; i++) begin
+        if (later[i] !== earlier[i]) begin
+          fail($sformatf("entry %0d word %0d changed from %08x to %08x by a mod reset in a slot",
+                         entry, i, earlier[i], later[i]));
+        end
+      end
+    end
+
+    finish_case();
+  endtask
+
+  // watchdog: a run that stops making progress, or runs far too long, fails
+  initial begin
+    forever begin
+      #(100us);
+      if ($realtime - last_progress > 400us) begin
+        abort("watchdog, no progress for 400 us");
+      end
+      if ($realtime > 30ms) begin
+        abort("watchdog, run longer than 30 ms");
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    por_n = 1'b0;
+    hresetn = 1'b0;
+    srst_mod_n = 1'b0;
+    srst_bb_n = 1'b0;
+    pm_mod_stop_req = 1'b0;
+    pm_bb_stop_req = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    #1;
+    note($sformatf("test %s, mod_clk period %0.3f ns", test_name, mod_period));
+
+    case (test_name)
+      "workload": workload_run();
+      "stop_mod": stop_run(1);
+      "stop_bb": stop_run(0);
+      "resets": resets_run();
+      "reset_min": reset_min_run();
+      "fir": fir_run();
+      "profiles": profiles_run();
+      "ahb": ahb_run();
+      "calib": calib_run();
+      "cal_events": cal_events_run();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -15,13 +15,13 @@ export FLOW_SDC = $(SDC_FILE)
 
 # macro views, run-time copies made by flow/macro_views.py
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
-export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C_slow.lib
 export ADDITIONAL_GDS = $(SRAM_KIT)/gds/$(SRAM).gds
 
 # corners
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C_slow.lib
+export FAST_LIB_FILES = $(HD_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C_fast.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/build/flow/views/layer_rc.tcl
 
 # synthesis
@@ -33,16 +33,14 @@ export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 
 # floorplan
-# Core 2550 um by 1700 um: 46% with the measured cell area and the eight macros.
-export CORE_WIDTH = 2550
-export CORE_HEIGHT = 1700
-export CORE_MARGIN = 10
-export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(CORE_MARGIN)" | bc)
-export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(CORE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(CORE_MARGIN)" | bc)
+# Core 2690 um by 1795 um: 46% with the synthesized cells, their scan twins and the taps.
+export DIE_AREA = 0 0 2710 1815
+export CORE_AREA = 10 10 2700 1805
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/grid_check.tcl
 export MACRO_HALO_X = 6
 export MACRO_HALO_Y = 10
 
@@ -55,6 +53,5 @@ export SCAN_CHAINS = mod_clk 6 hclk 1 bb_clk 1
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
 export SKIP_REPORT_METRICS = 0

@@ -66,7 +66,7 @@ def main():
             lines.append(f"set_layer_rc -corner {corner} -layer {layer} -capacitance {capacitance:.6g} -resistance {resistance:.6g}")
         for via, resistance in vias:
             lines.append(f"set_layer_rc -corner {corner} -via {via} -resistance {resistance}")
-        lines.append(f"set_wire_rc -corner {corner} -signal -layer met2")
+        lines.append(f"set_wire_rc -corner {corner} -signal -layer met1")
         lines.append(f"set_wire_rc -corner {corner} -clock -layer met3")
         lines.append("")
 

@@ -53,8 +53,11 @@ def main():
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "sky130A/libs.ref/sky130_sram_macros"
     args.out.mkdir(parents=True, exist_ok=True)
 
-    lib_text = (kit / "lib" / f"{MACRO}_TT_1p8V_25C.lib").read_text()
-    (args.out / f"{MACRO}_TT_1p8V_25C.lib").write_text(liberty(lib_text))
+    # one copy for each corner, since OpenSTA reads a library name only once
+    lib_text = liberty((kit / "lib" / f"{MACRO}_TT_1p8V_25C.lib").read_text())
+    for corner in ("slow", "fast"):
+        text = re.sub(r"library\s*\(\s*(\w+)\s*\)", rf"library (\1_{corner})", lib_text, count=1)
+        (args.out / f"{MACRO}_TT_1p8V_25C_{corner}.lib").write_text(text)
 
     lef_text = (kit / "lef" / f"{MACRO}.lef").read_text()
     (args.out / f"{MACRO}.lef").write_text(lef(lef_text))

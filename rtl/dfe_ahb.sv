@@ -46,6 +46,28 @@ module dfe_ahb (
 
   data_state_t state;
   logic        write_q;
+  logic        ready_q;
+
+  // an address phase taken while the reset is still releasing is kept, and served once it has
+  logic        caught;
+  logic [15:0] caught_haddr;
+  logic        caught_hwrite;
+  logic [2:0]  caught_hsize;
+  logic [15:0] address;
+  logic        write;
+  logic [2:0]  size;
+
+  always_ff @(posedge clk) begin
+    caught <= ~rst_n & hsel & hready & htrans[1];
+    caught_haddr <= haddr;
+    caught_hwrite <= hwrite;
+    caught_hsize <= hsize;
+  end
+
+  assign address = caught ? caught_haddr : haddr;
+  assign write = caught ? caught_hwrite : hwrite;
+  assign size = caught ? caught_hsize : hsize;
+  assign hreadyout = ready_q & ~caught;
 
   // address phase decode
   logic       accept;
@@ -60,23 +82,23 @@ module dfe_ahb (
   logic       bad;
   logic [2:0] op_next;
 
-  assign accept = hsel & hready & htrans[1] & hreadyout;
-  assign index = haddr[5:2];
-  assign local_space = haddr[15:6] == 10'd0;
-  assign coef_space = haddr[15:11] == 5'b00010;
-  assign est_space = haddr[15:11] == 5'b00100;
+  assign accept = caught | (hsel & hready & htrans[1]);
+  assign index = address[5:2];
+  assign local_space = address[15:6] == 10'd0;
+  assign coef_space = address[15:11] == 5'b00010;
+  assign est_space = address[15:11] == 5'b00100;
   assign index_exists = (index != 4'd11);
   assign read_only = (index == 4'd0) | (index == 4'd12) | (index == 4'd13);
-  assign drop_count_read = local_space & (index == 4'd13) & ~hwrite;
+  assign drop_count_read = local_space & (index == 4'd13) & ~write;
   assign mod_access = coef_space | est_space | drop_count_read;
-  assign bad = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | ~(coef_space | est_space | (local_space & index_exists)) | (local_space & hwrite & read_only);
+  assign bad = (size != 3'b010) | (address[1:0] != 2'b00) | ~(coef_space | est_space | (local_space & index_exists)) | (local_space & write & read_only);
 
   always_comb begin
     op_next = OP_STATUS;
     if (coef_space) begin
-      op_next = hwrite ? OP_COEF_WRITE : OP_COEF_READ;
+      op_next = write ? OP_COEF_WRITE : OP_COEF_READ;
     end else if (est_space) begin
-      op_next = hwrite ? OP_EST_WRITE : OP_EST_READ;
+      op_next = write ? OP_EST_WRITE : OP_EST_READ;
     end
   end
 
@@ -96,7 +118,7 @@ module dfe_ahb (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= DATA_IDLE;
-      hreadyout <= 1'b1;
+      ready_q <= 1'b1;
       hresp <= 1'b0;
       hrdata <= 32'd0;
       write_q <= 1'b0;
@@ -124,7 +146,7 @@ module dfe_ahb (
               reg_write <= write_q;
               hrdata <= read_data;
               state <= DATA_OK;
-              hreadyout <= 1'b1;
+              ready_q <= 1'b1;
             end
           end
         end
@@ -144,30 +166,30 @@ module dfe_ahb (
                 hrdata <= cmd_rdata;
               end
               state <= DATA_OK;
-              hreadyout <= 1'b1;
+              ready_q <= 1'b1;
             end
           end
         end
         DATA_ERROR1: begin
           state <= DATA_ERROR2;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
         end
         default: begin
           state <= DATA_IDLE;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
           hresp <= 1'b0;
         end
       endcase
 
       // a new address phase ends the completed transfer
-      if (hreadyout) begin
+      if (ready_q) begin
         hresp <= 1'b0;
         if (accept) begin
-          write_q <= hwrite;
+          write_q <= write;
           reg_index <= index;
           cmd_op <= op_next;
-          cmd_addr <= haddr[10:2];
-          hreadyout <= 1'b0;
+          cmd_addr <= address[10:2];
+          ready_q <= 1'b0;
           if (bad || (mod_access && !mod_avail)) begin
             state <= DATA_ERROR1;
             hresp <= 1'b1;
@@ -179,7 +201,7 @@ module dfe_ahb (
           end
         end else begin
           state <= DATA_IDLE;
-          hreadyout <= 1'b1;
+          ready_q <= 1'b1;
         end
       end
     end

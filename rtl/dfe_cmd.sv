@@ -120,6 +120,9 @@ module dfe_cmd (
   logic        s3_read;
   logic        capture;
   logic        capture_sel;
+  logic        captured;
+  logic [31:0] coef0_read;
+  logic [31:0] coef1_read;
 
   always_ff @(posedge clk) begin
     s1_access <= issue;
@@ -162,12 +165,19 @@ module dfe_cmd (
   assign coef0_wmask0_n = 4'b0000;
   assign coef1_wmask0_n = 4'b0000;
 
-  // read data leaves the macro after the falling edge and is taken one edge later
+  // read data leaves the macro after the falling edge, so it goes into a flop with no logic in front
+  always_ff @(posedge clk) begin
+    coef0_read <= coef0_dout0;
+    coef1_read <= coef1_dout0;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture <= 1'b0;
+      captured <= 1'b0;
     end else begin
       capture <= s3_read;
+      captured <= capture;
     end
   end
 
@@ -210,12 +220,12 @@ module dfe_cmd (
               state <= CMD_DONE;
             end
             OP_COEF_READ: begin
-              wait_count <= 3'd4;
+              wait_count <= 3'd5;
               state <= CMD_COEF;
             end
             OP_COEF_WRITE: begin
               if (profile_free) begin
-                wait_count <= 3'd4;
+                wait_count <= 3'd5;
                 state <= CMD_COEF;
               end else begin
                 ch_err <= 1'b1;
@@ -239,8 +249,8 @@ module dfe_cmd (
         end
         CMD_COEF: begin
           wait_count <= wait_count - 3'd1;
-          if (capture) begin
-            ch_rdata <= capture_sel ? coef1_dout0 : coef0_dout0;
+          if (captured) begin
+            ch_rdata <= capture_sel ? coef1_read : coef0_read;
           end
           if (wait_count == 3'd1) begin
             state <= CMD_DONE;
@@ -313,7 +323,7 @@ module dfe_cmd (
     end
   end
 
-  assign cmd_busy = (state != CMD_IDLE) | s1_access | s2_access | ~coef0_csb0 | ~coef1_csb0 | capture;
+  assign cmd_busy = (state != CMD_IDLE) | s1_access | s2_access | ~coef0_csb0 | ~coef1_csb0 | capture | captured;
   assign cmd_fir_busy = ((state == CMD_EXEC) & coef_op) | (state == CMD_COEF) | s1_access | s2_access | ~coef0_csb0 | ~coef1_csb0;
   assign cmd_cal_busy = est_req;
 

@@ -49,19 +49,33 @@ module dfe_fir_rail #(
 
   localparam int LAGS = MACS - 1;
 
+  function automatic logic [39:0] csa_carry(logic [39:0] a, logic [39:0] b, logic [39:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   logic [8:0][15:0]         chain;
   logic [31:0]              read0_data;
   logic [31:0]              read1_data;
   logic [31:0]              port0_data;
   logic [15:0]              operand [MACS];
   logic [39:0]              acc [MACS];
+  logic [3:0]               acc_carry [MACS];
   logic [39:0]              round;
-  logic signed [39:0]       sum_low;
-  logic signed [39:0]       sum_high;
+  logic [39:0]              terms [13];
+  logic [39:0]              level1 [9];
+  logic [39:0]              level2 [6];
+  logic [39:0]              level3 [4];
+  logic [39:0]              level4 [3];
+  logic [39:0]              sum_vector;
+  logic [39:0]              carry_vector;
+  logic [20:0]              total_low;
+  logic [19:0]              total_high;
+  logic [19:0]              total_high_plus;
   logic signed [39:0]       total;
   logic signed [39:0]       shifted;
+  logic                     overflow;
 
-  // sample chain, x[t-k] in chain[k] during slot t
+  // sample chain
   always_ff @(posedge clk) begin
     chain[0] <= x;
     for (int k = 1; k <= 8; k++) begin
@@ -155,11 +169,12 @@ module dfe_fir_rail #(
       .coef(coef[m]),
       .first(acc_first),
       .window(acc_window),
-      .acc(acc[m])
+      .acc(acc[m]),
+      .acc_carry(acc_carry[m])
     );
   end
 
-  // sum of the macs with the rounding constant
+  // rounding constant
   always_comb begin
     round = '0;
     if (sum_shift != 0) begin
@@ -167,30 +182,66 @@ module dfe_fir_rail #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_load) begin
-      sum_low <= acc[0] + acc[1] + round;
-      sum_high <= (MACS >= 4) ? acc[2] + acc[MACS - 1] : acc[2];
+  // sum of the macs, reduced to two vectors by carry-save adders
+  always_comb begin
+    for (int n = 0; n < 13; n++) begin
+      terms[n] = '0;
     end
+    for (int m = 0; m < MACS; m++) begin
+      terms[3 * m] = acc[m];
+      terms[3 * m + 1] = 40'(acc_carry[m][1:0]) << 14;
+      terms[3 * m + 2] = 40'(acc_carry[m][3:2]) << 27;
+    end
+    terms[12] = round;
+
+    for (int g = 0; g < 4; g++) begin
+      level1[2 * g] = terms[3 * g] ^ terms[3 * g + 1] ^ terms[3 * g + 2];
+      level1[2 * g + 1] = csa_carry(terms[3 * g], terms[3 * g + 1], terms[3 * g + 2]);
+    end
+    level1[8] = terms[12];
+
+    for (int g = 0; g < 3; g++) begin
+      level2[2 * g] = level1[3 * g] ^ level1[3 * g + 1] ^ level1[3 * g + 2];
+      level2[2 * g + 1] = csa_carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      level3[2 * g] = level2[3 * g] ^ level2[3 * g + 1] ^ level2[3 * g + 2];
+      level3[2 * g + 1] = csa_carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    end
+
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
   end
 
   always_ff @(posedge clk) begin
+    if (sum_load) begin
+      sum_vector <= level4[0] ^ level4[1] ^ level4[2];
+      carry_vector <= csa_carry(level4[0], level4[1], level4[2]);
+    end
+  end
+
+  // final add in two halves, the upper one for both carries in
+  always_ff @(posedge clk) begin
     if (total_load) begin
-      total <= sum_low + sum_high;
+      total_low <= 21'(sum_vector[19:0]) + 21'(carry_vector[19:0]);
+      total_high <= sum_vector[39:20] + carry_vector[39:20];
+      total_high_plus <= sum_vector[39:20] + carry_vector[39:20] + 20'd1;
     end
   end
 
   // shift and saturation
+  assign total = {total_low[20] ? total_high_plus : total_high, total_low[19:0]};
   assign shifted = total >>> out_shift;
+  assign overflow = (shifted[39:15] != {25{shifted[39]}});
 
   always_ff @(posedge clk) begin
     if (out_load) begin
       if (out_skip) begin
         half <= '0;
-      end else if (shifted > 40'sd32767) begin
-        half <= 16'h7fff;
-      end else if (shifted < -40'sd32768) begin
-        half <= 16'h8000;
+      end else if (overflow) begin
+        half <= {shifted[39], {15{~shifted[39]}}};
       end else begin
         half <= shifted[15:0];
       end

@@ -82,6 +82,7 @@ module dfe_fir_sched #(
   logic                  first;
   logic                  last;
   logic [LAGS:1]         read;
+  logic [LAGS:1]         odd;
   logic [LAGS:1][8:0]    init_index;
   logic [LAGS:1][7:0]    lag;
   logic                  start;
@@ -169,7 +170,8 @@ module dfe_fir_sched #(
 
   // a history mac reads a new word for every even sample in the extended window
   for (genvar m = 1; m <= LAGS; m++) begin : g_read
-    assign read[m] = slot_valid & profile_used & extended & ~sample_index[m][0]
+    assign odd[m] = sample_index[m][0];
+    assign read[m] = slot_valid & profile_used & extended & ~odd[m]
                    & ~before_chirp[m] & ~chain[m];
   end
 
@@ -224,10 +226,8 @@ module dfe_fir_sched #(
       tap_q[1] <= rem;
       read_q[1] <= read;
       port0_q[1] <= taps_even;
-      for (int m = 1; m <= LAGS; m++) begin
-        odd_q[1][m] <= sample_index[m][0];
-        zero_q[1][m] <= before_chirp[m];
-      end
+      odd_q[1] <= odd;
+      zero_q[1] <= before_chirp;
       chain_q[1] <= chain;
       lag_q[1] <= chain_lag;
 

@@ -32,7 +32,11 @@ module dfe_irc (
   logic signed [20:0]        i_phi_low;
   logic signed [19:0]        i_phi_high;
   logic signed [11:0]        i_2;
-  logic signed [29:0]        sum_2;
+  logic [29:0]               terms [6];
+  logic [17:0]               low_terms;
+  logic [14:0]               high_terms;
+  logic [17:11]              low_2;
+  logic [14:0]               high_2;
   logic signed [18:0]        scaled;
   logic                      valid_1;
   logic                      start_1;
@@ -66,22 +70,37 @@ module dfe_irc (
     i_phi_high <= y_i * $signed(phi[15:8]);
   end
 
-  // stage 2, sum with rounding
-  always_ff @(posedge clk) begin
-    i_2 <= i_1;
-    sum_2 <= (30'(q_1) <<< 15) + 30'(q_gamma_low) + (30'(q_gamma_high) <<< 8)
-           + 30'(i_phi_low) + (30'(i_phi_high) <<< 8) + 30'sd1024;
+  // stage 2, sum with rounding in two halves
+  // the halves are added in parallel and the lower carry joins the upper half in stage 3
+  assign terms[0] = 30'(q_1) <<< 15;
+  assign terms[1] = 30'(q_gamma_low);
+  assign terms[2] = 30'(q_gamma_high) <<< 8;
+  assign terms[3] = 30'(i_phi_low);
+  assign terms[4] = 30'(i_phi_high) <<< 8;
+  assign terms[5] = 30'd1024;
+
+  always_comb begin
+    low_terms = '0;
+    high_terms = '0;
+    for (int n = 0; n < 6; n++) begin
+      low_terms = low_terms + 18'(terms[n][14:0]);
+      high_terms = high_terms + terms[n][29:15];
+    end
   end
 
-  // stage 3, shift and saturation
-  assign scaled = sum_2[29:11];
+  always_ff @(posedge clk) begin
+    i_2 <= i_1;
+    low_2 <= low_terms[17:11];
+    high_2 <= high_terms;
+  end
+
+  // stage 3, carry, shift and saturation
+  assign scaled = {high_2 + 15'(low_2[17:15]), low_2[14:11]};
 
   always_ff @(posedge clk) begin
     x_i <= {i_2, 4'b0000};
-    if (scaled > 19'sd32767) begin
-      x_q <= 16'sh7fff;
-    end else if (scaled < -19'sd32768) begin
-      x_q <= -16'sh8000;
+    if (scaled[18:15] != {4{scaled[18]}}) begin
+      x_q <= {scaled[18], {15{~scaled[18]}}};
     end else begin
       x_q <= scaled[15:0];
     end

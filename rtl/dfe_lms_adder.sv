@@ -8,8 +8,9 @@ module dfe_lms_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0] generate_bits [LEVELS+1];
-  logic [WIDTH-1:0] propagate_bits [LEVELS+1];
+  // kept so that abc maps the prefix tree as written instead of folding it into a carry chain
+  (* keep *) logic [WIDTH-1:0] generate_bits [LEVELS+1];
+  (* keep *) logic [WIDTH-1:0] propagate_bits [LEVELS+1];
 
   assign generate_bits[0] = a & b;
   assign propagate_bits[0] = a ^ b;

@@ -40,32 +40,22 @@ module dfe_lms_model (
     return pairs;
   endfunction
 
-  function automatic logic [26:0] partial(input logic [15:0] value, input logic [2:0] low_digit,
-                                          input logic [2:0] high_digit, input int shift);
+  function automatic logic [26:0] partial(input logic [15:0] value, input logic [2:0] digit, input int shift);
     logic [16:0] wide;
     logic [16:0] doubled;
     logic [16:0] signed_value;
     logic [26:0] placed;
     wide = {value[15], value};
     doubled = {value, 1'b0};
-    for (int i = 0; i < 17; i++) begin
-      if (i < 9) begin
-        signed_value[i] = ((low_digit[0] & wide[i]) | (low_digit[1] & doubled[i])) ^ low_digit[2];
-      end else begin
-        signed_value[i] = ((high_digit[0] & wide[i]) | (high_digit[1] & doubled[i])) ^ high_digit[2];
-      end
-    end
+    signed_value = ((wide & {17{digit[0]}}) | (doubled & {17{digit[1]}})) ^ {17{digit[2]}};
     placed = 27'({~signed_value[16], signed_value[15:0]}) << shift;
     return placed;
   endfunction
 
   // pole register with its booth digits
-  // Every digit set is held twice, once for each half of its partial-product
-  // row, and the state once for each product, to halve the fanout in the loop.
-  (* keep *) logic [14:0] digits_a [2];
-  (* keep *) logic [14:0] digits_b [2];
-  (* keep *) logic [14:0] digits_c [2];
-  (* keep *) logic [14:0] digits_d [2];
+  logic [14:0] digits_re;
+  logic [14:0] digits_im;
+  logic [14:0] digits_im_neg;
   logic [9:0]  pole_re;
   logic [9:0]  pole_im;
   logic [14:0] next_digits_re;
@@ -82,21 +72,15 @@ module dfe_lms_model (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int half = 0; half < 2; half++) begin
-        digits_a[half] <= '0;
-        digits_b[half] <= '0;
-        digits_c[half] <= '0;
-        digits_d[half] <= '0;
-      end
+      digits_re <= '0;
+      digits_im <= '0;
+      digits_im_neg <= '0;
       pole_re <= '0;
       pole_im <= '0;
     end else begin
-      for (int half = 0; half < 2; half++) begin
-        digits_a[half] <= next_digits_re;
-        digits_b[half] <= next_digits_im_neg;
-        digits_c[half] <= next_digits_re;
-        digits_d[half] <= next_digits_im;
-      end
+      digits_re <= next_digits_re;
+      digits_im <= next_digits_im;
+      digits_im_neg <= next_digits_im_neg;
       pole_re <= pole_in_re;
       pole_im <= pole_in_im;
     end
@@ -119,19 +103,20 @@ module dfe_lms_model (
   end
 
   // partial products
-  (* keep *) logic [15:0] state_a;
-  (* keep *) logic [15:0] state_b;
-  (* keep *) logic [15:0] state_c;
-  (* keep *) logic [15:0] state_d;
+  logic [15:0] state_re;
+  logic [15:0] state_im;
   logic [26:0] operands_re [11];
   logic [26:0] operands_im [11];
 
+  assign state_re = state[15:0];
+  assign state_im = state[31:16];
+
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      operands_re[k] = partial(state_a, digits_a[0][3*k +: 3], digits_a[1][3*k +: 3], 2 * k);
-      operands_re[5+k] = partial(state_b, digits_b[0][3*k +: 3], digits_b[1][3*k +: 3], 2 * k);
-      operands_im[k] = partial(state_c, digits_c[0][3*k +: 3], digits_c[1][3*k +: 3], 2 * k);
-      operands_im[5+k] = partial(state_d, digits_d[0][3*k +: 3], digits_d[1][3*k +: 3], 2 * k);
+      operands_re[k] = partial(state_re, digits_re[3*k +: 3], 2 * k);
+      operands_re[5+k] = partial(state_im, digits_im_neg[3*k +: 3], 2 * k);
+      operands_im[k] = partial(state_im, digits_re[3*k +: 3], 2 * k);
+      operands_im[5+k] = partial(state_re, digits_im[3*k +: 3], 2 * k);
     end
     operands_re[10] = term_re;
     operands_im[10] = term_im;
@@ -151,7 +136,7 @@ module dfe_lms_model (
   assign next_im = (total_im[26:24] == 3'b000 || total_im[26:24] == 3'b111) ? total_im[24:9]
                  : (total_im[26] ? 16'h8000 : 16'h7fff);
 
-  // state register and its copies for the products
+  // state register
   logic [31:0] next_state;
 
   assign next_state = step ? {next_im, next_re} : (load ? load_state : state);
@@ -159,16 +144,8 @@ module dfe_lms_model (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
-      state_a <= '0;
-      state_b <= '0;
-      state_c <= '0;
-      state_d <= '0;
     end else begin
       state <= next_state;
-      state_a <= next_state[15:0];
-      state_b <= next_state[31:16];
-      state_c <= next_state[31:16];
-      state_d <= next_state[15:0];
     end
   end
 

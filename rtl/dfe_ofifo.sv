@@ -87,6 +87,8 @@ module dfe_ofifo (
   logic       write_now;
   logic       drop_now;
   logic       zero_now;
+  logic       word_valid_q;
+  logic       word_new;
 
   // write pipeline, stage 1 reset-free, stages 2 and 3 cleared synchronously
   logic        s1_write;
@@ -103,8 +105,10 @@ module dfe_ofifo (
   assign in_flight = 2'(s1_write) + 2'(s2_write) + 2'(s3_write);
   assign full = ({1'b0, occupancy} + {3'b000, in_flight}) >= 5'd8;
 
-  assign arming = word_valid & word_block0 & ~armed;
-  assign due = word_valid & wr_link & ~wr_stop & (armed | word_block0);
+  // a word is taken at the rising edge of word_valid, so a level held by a closed gate counts once
+  assign word_new = word_valid & ~word_valid_q;
+  assign arming = word_new & word_block0 & ~armed;
+  assign due = word_new & wr_link & ~wr_stop & (armed | word_block0);
   assign write_now = due & ~word_skip & ~full;
   assign drop_now = due & (word_skip | full);
 
@@ -113,6 +117,7 @@ module dfe_ofifo (
 
   always_ff @(posedge wclk or negedge wrst_n) begin
     if (!wrst_n) begin
+      word_valid_q <= 1'b0;
       armed <= 1'b0;
       first_pending <= 1'b1;
       wrote <= 1'b0;
@@ -120,7 +125,8 @@ module dfe_ofifo (
       drop_count <= 16'h0000;
       drop_toggle <= 1'b0;
     end else begin
-      armed <= wr_link & ~wr_stop & (armed | (word_valid & word_block0));
+      word_valid_q <= word_valid;
+      armed <= wr_link & ~wr_stop & (armed | (word_new & word_block0));
 
       if (write_now) begin
         first_pending <= 1'b0;

@@ -1,7 +1,7 @@
 package dfe_pkg;
 
   // sizing parameter, 3 or 4 in this memory map
-  localparam int MACS_PER_RAIL = 4;
+  localparam int MACS_PER_RAIL = 3;
 
   localparam int SAMPLE_WIDTH = 16;
   localparam int COEF_WIDTH = 16;

@@ -30,7 +30,7 @@ module dfe_pmc_bb (
 
   always_comb begin
     link_next = rd_link_s;
-    if (!rst_q_n || !link_en_s || (stop_seen && !stop_bb_s)) begin
+    if (!rst_q_n || !link_en_s) begin
       link_next = 1'b0;
     end else if (link_wait && rd_ready) begin
       link_next = 1'b1;

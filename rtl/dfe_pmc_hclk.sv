@@ -6,6 +6,7 @@ module dfe_pmc_hclk (
   output logic        pm_mod_stop_ack,
   output logic        pm_bb_stop_ack,
   output logic        stop_mod,
+  output logic        stop_bb_mod,
   output logic        stop_bb,
   output logic        link_en,
   output logic        flush_w,
@@ -69,7 +70,16 @@ module dfe_pmc_hclk (
   link_state_t state;
   logic        req_mod_q;
   logic        req_bb_q;
+  logic        req_mod_q2;
+  logic        req_bb_q2;
+  logic        released_mod;
+  logic        released_bb;
+  logic        hold_mod;
+  logic        hold_bb;
   logic        released;
+  logic        release_pending;
+  logic [3:0]  dwell;
+  logic        links_quiet;
   logic        both_alive;
   logic        drained;
   logic [3:0]  settle_count;
@@ -78,10 +88,14 @@ module dfe_pmc_hclk (
   logic        drop_toggle_q1;
   logic        drop_toggle_q2;
 
-  assign stop_mod = req_mod_q;
-  assign stop_bb = req_bb_q;
   assign both_alive = mod_alive_s & bb_alive_s;
-  assign released = (req_mod_q & ~pm_mod_stop_req) | (req_bb_q & ~pm_bb_stop_req);
+  // each pin is taken by one flop, and only that copy is used
+  assign released_mod = req_mod_q2 & ~req_mod_q;
+  assign released_bb = req_bb_q2 & ~req_bb_q;
+  assign released = released_mod | released_bb;
+
+  // the write side's link reported down after link_en had been low long enough for any earlier report to pass
+  assign links_quiet = ~mod_link_s & (((state == LINK_DOWN) & (dwell == 4'd12)) | (state == LINK_FLUSH_W) | (state == LINK_FLUSH_R));
 
   // a mod domain in reset holds no word, so it is drained once the bb link is down
   assign drained = mod_alive_s ? mod_drained_s : ~bb_link_s;
@@ -102,11 +116,35 @@ module dfe_pmc_hclk (
     if (!rst_n) begin
       req_mod_q <= 1'b0;
       req_bb_q <= 1'b0;
+      req_mod_q2 <= 1'b0;
+      req_bb_q2 <= 1'b0;
+      stop_mod <= 1'b0;
+      stop_bb_mod <= 1'b0;
+      stop_bb <= 1'b0;
+      hold_mod <= 1'b0;
+      hold_bb <= 1'b0;
       pm_mod_stop_ack <= 1'b0;
       pm_bb_stop_ack <= 1'b0;
     end else begin
       req_mod_q <= pm_mod_stop_req;
       req_bb_q <= pm_bb_stop_req;
+      req_mod_q2 <= req_mod_q;
+      req_bb_q2 <= req_bb_q;
+
+      // the write side sees a release only once its link is down, so it emits nothing before the flush
+      if (released_mod) begin
+        hold_mod <= 1'b1;
+      end else if (links_quiet) begin
+        hold_mod <= 1'b0;
+      end
+      if (released_bb) begin
+        hold_bb <= 1'b1;
+      end else if (links_quiet) begin
+        hold_bb <= 1'b0;
+      end
+      stop_mod <= req_mod_q | (hold_mod & ~links_quiet) | released_mod;
+      stop_bb_mod <= req_bb_q | (hold_bb & ~links_quiet) | released_bb;
+      stop_bb <= req_bb_q;
 
       if (!pm_mod_stop_ack) begin
         if (req_mod_q && drained && chan_idle && (mod_stop_seen_s || !mod_alive_s)) begin
@@ -126,22 +164,28 @@ module dfe_pmc_hclk (
     end
   end
 
-  // link and flush sequence
+  // link and flush sequence, link_en changes only after both reports answer it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= LINK_DOWN;
       link_en <= 1'b0;
       flush_w <= 1'b0;
       flush_r <= 1'b0;
-    end else if (!both_alive || released) begin
+      release_pending <= 1'b0;
+      dwell <= 4'd0;
+    end else if (!both_alive || (released && state != LINK_RAISE)) begin
       state <= LINK_DOWN;
       link_en <= 1'b0;
       flush_w <= 1'b0;
       flush_r <= 1'b0;
+      release_pending <= 1'b0;
+      dwell <= 4'd0;
     end else begin
       case (state)
         LINK_DOWN: begin
-          if (settled && !mod_link_s && !bb_link_s) begin
+          if (dwell != 4'd12) begin
+            dwell <= dwell + 4'd1;
+          end else if (settled && !mod_link_s && !bb_link_s) begin
             state <= LINK_FLUSH_W;
             flush_w <= 1'b1;
           end
@@ -161,14 +205,25 @@ module dfe_pmc_hclk (
           end
         end
         LINK_RAISE: begin
+          if (released) begin
+            release_pending <= 1'b1;
+          end
           if (mod_link_s && bb_link_s) begin
-            state <= LINK_UP;
+            if (release_pending || released) begin
+              state <= LINK_DOWN;
+              link_en <= 1'b0;
+              release_pending <= 1'b0;
+              dwell <= 4'd0;
+            end else begin
+              state <= LINK_UP;
+            end
           end
         end
         LINK_UP: begin
           if (!mod_link_s || !bb_link_s) begin
             state <= LINK_DOWN;
             link_en <= 1'b0;
+            dwell <= 4'd0;
           end
         end
         default: begin
@@ -176,6 +231,7 @@ module dfe_pmc_hclk (
           link_en <= 1'b0;
           flush_w <= 1'b0;
           flush_r <= 1'b0;
+          dwell <= 4'd0;
         end
       endcase
     end

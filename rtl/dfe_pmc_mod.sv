@@ -29,9 +29,8 @@ module dfe_pmc_mod (
   logic link_en_s;
   logic flush_w_s;
   logic bb_link_s;
-  logic stop_bb_q;
   logic link_wait;
-  logic release_seen;
+  logic slot_done_q;
 
   dfe_sync u_sync_stop_mod (.clk(clk), .rst_n(rst_n), .d(stop_mod), .q(stop_mod_s));
   dfe_sync u_sync_stop_bb (.clk(clk), .rst_n(rst_n), .d(stop_bb), .q(stop_bb_s));
@@ -43,13 +42,9 @@ module dfe_pmc_mod (
   assign wr_flush = flush_w_s;
   assign mod_stop = stop_mod_s;
 
-  // a release of either request takes the link down, so a flush follows
-  assign release_seen = (stop_seen & ~stop_mod_s) | (stop_bb_q & ~stop_bb_s);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alive <= 1'b0;
-      stop_bb_q <= 1'b0;
       link_wait <= 1'b0;
       wr_link <= 1'b0;
       stop_seen <= 1'b0;
@@ -58,9 +53,9 @@ module dfe_pmc_mod (
       zero_report <= 1'b0;
       ready_report <= 1'b0;
       slot_toggle <= 1'b0;
+      slot_done_q <= 1'b0;
     end else begin
       alive <= 1'b1;
-      stop_bb_q <= stop_bb_s;
 
       if (!link_en_s) begin
         link_wait <= 1'b1;
@@ -68,7 +63,7 @@ module dfe_pmc_mod (
         link_wait <= 1'b0;
       end
 
-      if (!link_en_s || release_seen) begin
+      if (!link_en_s) begin
         wr_link <= 1'b0;
       end else if (link_wait && wr_ready) begin
         wr_link <= 1'b1;
@@ -80,7 +75,8 @@ module dfe_pmc_mod (
       zero_report <= wr_zero;
       ready_report <= wr_ready;
 
-      if (slot_done) begin
+      slot_done_q <= slot_done;
+      if (slot_done && !slot_done_q) begin
         slot_toggle <= ~slot_toggle;
       end
     end

@@ -14,14 +14,11 @@ module dfe_tb;
   localparam int NEVER = 32'h7fffffff;
 
   // mod_clk cycles from the capture of a block's last sample to its FIFO write
-  localparam int LATENCY_MIN = 4;
-  localparam int LATENCY_MAX = 40;
+  localparam int LATENCY_MIN = 17;
+  localparam int LATENCY_MAX = 24;
 
   // mod_clk cycles for a stop request to reach the write side
-  localparam int STOP_SEEN_MAX = 12;
-
-  // mod_clk cycles after a release or reset during which a chirp may still be lost
-  localparam int RESUME_GUARD = 200;
+  localparam int STOP_SEEN_MAX = 10;
 
   // minimum reset lengths in cycles of hclk, mod_clk and bb_clk
   localparam int RESET_HCLK_CYCLES = 8;
@@ -52,7 +49,6 @@ module dfe_tb;
   localparam logic [15:0] EST0_BASE = 16'h2000;
   localparam logic [15:0] EST1_BASE = 16'h2400;
 
-  localparam int STATUS_MOD_ALIVE = 0;
   localparam int STATUS_LINK_UP = 4;
   localparam int STATUS_CFG_APPLIED = 6;
   localparam int STATUS_MOD_AVAILABLE = 10;
@@ -147,32 +143,31 @@ module dfe_tb;
 
   // run state
   string test_name;
-  string case_name;
   int errors = 0;
   bit checks_on = 0;
+  bit trace = 0;
   realtime last_progress = 0;
 
-  task automatic fail(input string message);
-    /*verilator no_inline_task*/
+  function automatic void fail(input string message);
     errors++;
-    $display("BENCH FAIL: %0.1f ns %s", $realtime, message);
-    if (errors >= ERROR_LIMIT) begin
-      abort($sformatf("stopped after %0d errors", errors));
-    end
-  endtask
+    $display("BENCH FAIL: %0.1f ns %0s", $realtime, message);
+  endfunction
 
   // the simulator still ends the time step after $finish, so the caller is parked here
   task automatic abort(input string message);
-    /*verilator no_inline_task*/
-    $display("BENCH FAIL: %0.1f ns %s", $realtime, message);
+    $display("BENCH FAIL: %0.1f ns %0s", $realtime, message);
     $finish;
     forever #1000;
   endtask
 
-  task automatic note(input string message);
-    /*verilator no_inline_task*/
-    $display("%0.1f ns %s", $realtime, message);
-  endtask
+  function automatic void note(input string message);
+    $display("%0.1f ns %0s", $realtime, message);
+  endfunction
+
+  initial begin
+    wait (errors >= ERROR_LIMIT);
+    abort($sformatf("stopped after %0d errors", errors));
+  end
 
   // clocks
   real mod_period = 12.121;
@@ -236,6 +231,8 @@ module dfe_tb;
   int word_start [0:WORDS_MAX-1];
   int word_decim [0:WORDS_MAX-1];
   bit word_seen [0:WORDS_MAX-1];
+  bit word_after_skip [0:WORDS_MAX-1];
+  int skipped_blocks = 0;
 
   // chirps and slots found in the stim
   int chirp_count = 0;
@@ -361,6 +358,7 @@ module dfe_tb;
       word_ovld[position] = words_mem[position][32];
       word_data[position] = words_mem[position][31:0];
       word_seen[position] = 0;
+      word_after_skip[position] = 0;
       if (word_chirp[position] >= chirp_count) begin
         abort($sformatf("words.hex line %0d names chirp %0d of %0d", position, word_chirp[position], chirp_count));
       end
@@ -370,7 +368,26 @@ module dfe_tb;
       position++;
     end
     word_count = position;
-    note($sformatf("case %s: %0d stim lines, %0d chirps, %0d slots, %0d words, %0d register items, %0d estimate words",
+
+    // a chirp with complete blocks but no words ran without a profile, and each of its blocks
+    // counts as a dropped word, so the next word carries bb_first
+    skipped_blocks = 0;
+    position = 0;
+    for (int c = 0; c < chirp_count; c++) begin
+      bit has_words;
+      has_words = 0;
+      while (position < word_count && word_chirp[position] == c) begin
+        has_words = 1;
+        position++;
+      end
+      if (!has_words && chirp_last[c] - chirp_start[c] + 1 >= chirp_decim[c]) begin
+        skipped_blocks += (chirp_last[c] - chirp_start[c] + 1) / chirp_decim[c];
+        if (position < word_count) begin
+          word_after_skip[position] = 1;
+        end
+      end
+    end
+    note($sformatf("case %0s: %0d stim lines, %0d chirps, %0d slots, %0d words, %0d register items, %0d estimate words",
                    name, stim_len, chirp_count, slot_count, word_count, regs_len / 2, est_len));
   endtask
 
@@ -404,19 +421,16 @@ module dfe_tb;
   end
 
   task automatic wait_stim(input int line);
-    /*verilator no_inline_task*/
     while (stim_index < line) begin
       @(negedge hclk);
     end
   endtask
 
   task automatic wait_mod_cycles(input int count);
-    /*verilator no_inline_task*/
     repeat (count) @(negedge mod_clk);
   endtask
 
   task automatic wait_hclk(input int count);
-    /*verilator no_inline_task*/
     repeat (count) @(negedge hclk);
   endtask
 
@@ -447,8 +461,8 @@ module dfe_tb;
   bit need_first = 0;
   bit first_allowed = 0;
 
-  // a window covers words ending at or after low, of chirps that start before high;
-  // an overflow window covers words ending between low and high only
+  // a window covers words ending at or after low, of chirps whose first word is made before
+  // line high. An overflow window covers words ending between low and high only.
   function automatic int open_window(input int low, input bit whole_chirp);
     int w;
     if (window_count >= WINDOW_MAX) begin
@@ -475,7 +489,7 @@ module dfe_tb;
   function automatic bit excused(input int j);
     for (int w = 0; w < window_count; w++) begin
       if (window_whole_chirp[w]) begin
-        if (word_end[j] >= window_low[w] && word_start[j] < window_high[w]) begin
+        if (word_end[j] >= window_low[w] && word_start[j] + word_decim[j] - 1 + LATENCY_MIN < window_high[w]) begin
           return 1;
         end
       end else begin
@@ -506,16 +520,17 @@ module dfe_tb;
   int next_word = 0;
   int words_taken = 0;
   int words_missing = 0;
-  realtime last_word_time = 0;
 
   task automatic take_word(input logic [31:0] data, input bit first, input bit ovld);
-    /*verilator no_inline_task*/
     int j;
     int gap;
     int w;
 
     if (pm_mod_stop_ack || pm_bb_stop_ack) begin
       fail($sformatf("word %08x taken while a stop acknowledge is high", data));
+    end
+    if (trace) begin
+      note($sformatf("taken %08x first %0d ovld %0d at line %0d", data, first, ovld, stim_index));
     end
     j = next_word;
     while (j < word_count) begin
@@ -543,11 +558,15 @@ module dfe_tb;
     if (gap > 0 && !first) begin
       fail($sformatf("chirp %0d block %0d follows %0d lost words without bb_first", word_chirp[j], word_block[j], gap));
     end
+    if (word_after_skip[j] && !first) begin
+      fail($sformatf("chirp %0d block %0d follows a chirp without a profile but lacks bb_first",
+                     word_chirp[j], word_block[j]));
+    end
     if (need_first && !first) begin
       fail($sformatf("chirp %0d block %0d is the first word after a restart or reset but lacks bb_first",
                      word_chirp[j], word_block[j]));
     end
-    if (first && gap == 0 && !need_first && !first_allowed && next_word > 0) begin
+    if (first && gap == 0 && !need_first && !first_allowed && !word_after_skip[j] && next_word > 0) begin
       fail($sformatf("chirp %0d block %0d carries bb_first with no reset, restart or drop before it",
                      word_chirp[j], word_block[j]));
     end
@@ -561,16 +580,14 @@ module dfe_tb;
     if (events_open == 0) begin
       first_allowed = 0;
     end
-    last_word_time = $realtime;
     last_progress = $realtime;
   endtask
 
   // every word of a complete block that ends before line must have been taken
   task automatic check_taken_before(input int line, input string reason);
-    /*verilator no_inline_task*/
     for (int j = next_word; j < word_count && word_end[j] < line; j++) begin
       if (!excused(j)) begin
-        fail($sformatf("%s: chirp %0d block %0d (last sample at line %0d) was not taken", reason,
+        fail($sformatf("%0s: chirp %0d block %0d (last sample at line %0d) was not taken", reason,
                        word_chirp[j], word_block[j], word_end[j]));
         return;
       end
@@ -580,6 +597,7 @@ module dfe_tb;
   // baseband side, sampled and driven on the falling edge
   int ready_mode = 0;
   bit ready_hold_low = 0;
+  int force_ready = 0;
   int ready_low_run = 0;
   int ready_high_run = 0;
   bit bb_take = 0;
@@ -602,11 +620,10 @@ module dfe_tb;
   always @(negedge bb_clk) begin
     bit ready_next;
 
-    if (checks_on && (!por_n || !srst_bb_n) && bb_valid) begin
-      fail("bb_valid high while the bb domain is in reset");
-    end
-
-    if (ready_hold_low) begin
+    if (force_ready > 0) begin
+      ready_next = 1;
+      force_ready--;
+    end else if (ready_hold_low) begin
       ready_next = 0;
     end else if (ready_mode == READY_RANDOM) begin
       // short low runs keep the baseband faster than one word in four mod_clk cycles
@@ -634,6 +651,14 @@ module dfe_tb;
     bb_reset_hit = 0;
   end
 
+  // a reset asserted at the falling edge itself has had 1 ns to act
+  always @(negedge bb_clk) begin
+    #1;
+    if (checks_on && (!por_n || !srst_bb_n) && bb_valid) begin
+      fail("bb_valid high while the bb domain is in reset");
+    end
+  end
+
   always @(posedge bb_clk) begin
     if (bb_take && !bb_reset_hit && por_n && srst_bb_n) begin
       take_word(bb_take_data, bb_take_first, bb_take_ovld);
@@ -642,7 +667,9 @@ module dfe_tb;
   end
 
   // modulator side checks
+
   always @(negedge mod_clk) begin
+    #1;
     if (checks_on && (!por_n || !srst_mod_n) && mod_dac_test_en) begin
       fail("mod_dac_test_en high while the mod domain is in reset");
     end
@@ -701,120 +728,145 @@ module dfe_tb;
     return !por_n || !hresetn;
   endfunction
 
+  // callers queue behind the lock and hand the transfer to the one bus process below
+  bit ahb_start = 0;
+  bit ahb_done = 0;
+  bit ahb_write;
+  logic [15:0] ahb_address;
+  logic [31:0] ahb_wdata;
+  logic [2:0] ahb_size;
+
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input logic [2:0] size);
-    /*verilator no_inline_task*/
-    int cycles;
-    bit first_error;
-
     while (ahb_lock) begin
       @(negedge hclk);
     end
     ahb_lock = 1;
-    ahb_aborted = 0;
-    ahb_error = 0;
-    ahb_error_at_once = 0;
-    ahb_waits = 0;
-    ahb_rdata = '0;
-
-    // address phase
-    @(negedge hclk);
-    hsel = 1'b1;
-    haddr = address;
-    htrans = 2'b10;
-    hwrite = write;
-    hsize = size;
-    hburst = 3'd0;
-    hprot = 4'b0011;
-    #1;
-    cycles = 0;
-    while (!hreadyout) begin
-      @(negedge hclk);
-      #1;
-      cycles++;
-      if (cycles > 4000) begin
-        fail($sformatf("AHB address phase at %04x never accepted", address));
-        break;
-      end
-    end
-
-    // data phase
-    @(negedge hclk);
-    hsel = 1'b0;
-    htrans = 2'b00;
-    hwrite = 1'b0;
-    hwdata = write ? data : 32'h0;
-    #1;
-    cycles = 1;
-    first_error = hresp;
-    while (!hreadyout) begin
-      if (h_in_reset()) begin
-        ahb_aborted = 1;
-        break;
-      end
-      @(negedge hclk);
-      #1;
-      cycles++;
-      if (cycles > 4000) begin
-        fail($sformatf("AHB data phase at %04x never ends", address));
-        break;
-      end
-    end
-    ahb_waits = cycles;
-    ahb_error = hresp;
-    ahb_rdata = hrdata;
-    ahb_error_at_once = ahb_error && first_error;
-    if (ahb_error && cycles < 2 && !ahb_aborted) begin
-      fail($sformatf("AHB ERROR at %04x without the first response cycle", address));
-    end
-    if (h_in_reset()) begin
-      ahb_aborted = 1;
-    end
-    @(negedge hclk);
+    ahb_write = write;
+    ahb_address = address;
+    ahb_wdata = data;
+    ahb_size = size;
+    ahb_done = 0;
+    ahb_start = 1;
+    wait (ahb_done);
     ahb_lock = 0;
-    last_progress = $realtime;
   endtask
 
+  initial begin
+    int cycles;
+    bit first_error;
+
+    forever begin
+      wait (ahb_start);
+      ahb_start = 0;
+      ahb_aborted = 0;
+      ahb_error = 0;
+      ahb_error_at_once = 0;
+      ahb_waits = 0;
+      ahb_rdata = '0;
+
+      // address phase
+      @(negedge hclk);
+      hsel = 1'b1;
+      haddr = ahb_address;
+      htrans = 2'b10;
+      hwrite = ahb_write;
+      hsize = ahb_size;
+      hburst = 3'd0;
+      hprot = 4'b0011;
+      #1;
+      cycles = 0;
+      while (!hreadyout) begin
+        @(negedge hclk);
+        #1;
+        cycles++;
+        if (cycles > 4000) begin
+          fail($sformatf("AHB address phase at %04x never accepted", ahb_address));
+          break;
+        end
+      end
+
+      // data phase
+      @(negedge hclk);
+      hsel = 1'b0;
+      htrans = 2'b00;
+      hwrite = 1'b0;
+      hwdata = ahb_write ? ahb_wdata : 32'h0;
+      #1;
+      cycles = 1;
+      first_error = hresp;
+      while (!hreadyout) begin
+        if (h_in_reset()) begin
+          ahb_aborted = 1;
+          break;
+        end
+        @(negedge hclk);
+        #1;
+        cycles++;
+        if (cycles > 4000) begin
+          fail($sformatf("AHB data phase at %04x never ends", ahb_address));
+          break;
+        end
+      end
+      ahb_waits = cycles;
+      ahb_error = hresp;
+      ahb_rdata = hrdata;
+      ahb_error_at_once = ahb_error && first_error;
+      if (ahb_error && cycles < 2 && !ahb_aborted) begin
+        fail($sformatf("AHB ERROR at %04x without the first response cycle", ahb_address));
+      end
+      if (h_in_reset()) begin
+        ahb_aborted = 1;
+      end
+      if (trace) begin
+        note($sformatf("AHB %0s %04x wdata %08x rdata %08x %0s after %0d cycles%0s", ahb_write ? "write" : "read",
+                       ahb_address, ahb_wdata, ahb_rdata, ahb_error ? "ERROR" : "OKAY", cycles,
+                       ahb_aborted ? ", cut by reset" : ""));
+      end
+      @(negedge hclk);
+      last_progress = $realtime;
+      ahb_done = 1;
+    end
+  end
+
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
-    /*verilator no_inline_task*/
     ahb_access(1, address, data, 3'd2);
     if (ahb_error || ahb_aborted) begin
-      fail($sformatf("write %08x to %04x ended with %s", data, address, ahb_aborted ? "reset" : "ERROR"));
+      fail($sformatf("write %08x to %04x ended with %0s", data, address, ahb_aborted ? "reset" : "ERROR"));
     end
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-    /*verilator no_inline_task*/
     ahb_access(0, address, 32'h0, 3'd2);
     if (ahb_error || ahb_aborted) begin
-      fail($sformatf("read of %04x ended with %s", address, ahb_aborted ? "reset" : "ERROR"));
+      fail($sformatf("read of %04x ended with %0s", address, ahb_aborted ? "reset" : "ERROR"));
     end
     data = ahb_rdata;
   endtask
 
   task automatic expect_error(input bit write, input logic [15:0] address, input logic [31:0] data,
                               input logic [2:0] size, input bit at_once, input string reason);
-    /*verilator no_inline_task*/
     ahb_access(write, address, data, size);
     if (!ahb_error) begin
-      fail($sformatf("%s: %s of %04x size %0d gave OKAY", reason, write ? "write" : "read", address, size));
+      fail($sformatf("%0s: %0s of %04x size %0d gave OKAY", reason, write ? "write" : "read", address, size));
     end else if (at_once && !ahb_error_at_once) begin
-      fail($sformatf("%s: ERROR at %04x came after %0d wait cycles, not at once", reason, address, ahb_waits - 2));
+      fail($sformatf("%0s: ERROR at %04x came after %0d wait cycles, not at once", reason, address, ahb_waits - 2));
     end
   endtask
 
   task automatic expect_read(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value,
                              input string reason);
-    /*verilator no_inline_task*/
     logic [31:0] data;
     reg_read(address, data);
     if ((data & mask) !== (value & mask)) begin
-      fail($sformatf("%s: %04x reads %08x, expected %08x under mask %08x", reason, address, data, value, mask));
+      fail($sformatf("%0s: %04x reads %08x, expected %08x under mask %08x", reason, address, data, value, mask));
     end
   endtask
 
+  // lines between the link coming up and STATUS showing it to a polling read
+  localparam int LINK_SLACK = 4;
+
   task automatic wait_status(input int bit_index, input bit level, input int limit, input string reason);
-    /*verilator no_inline_task*/
     logic [31:0] data;
     int tries;
     tries = 0;
@@ -826,10 +878,10 @@ module dfe_tb;
       end
       tries++;
       if (tries > limit) begin
-        fail($sformatf("%s: STATUS[%0d] not %0d after %0d reads (STATUS %08x)", reason, bit_index, level, tries, data));
+        fail($sformatf("%0s: STATUS[%0d] not %0d after %0d reads (STATUS %08x)", reason, bit_index, level, tries, data));
         break;
       end
-      wait_hclk(4);
+      wait_hclk(1);
     end
   endtask
 
@@ -841,16 +893,21 @@ module dfe_tb;
   logic [31:0] log_data [0:LOG_MAX-1];
   logic [31:0] profile_en_value = 0;
   logic [31:0] ctrl_value = 0;
-  logic [31:0] fir_cfg_value = 32'h404;
   logic [31:0] cal_index_value = 0;
-  bit mod_busy_reason = 0;
+  realtime disturbed_time = -1us;
 
+  always @(negedge hclk) begin
+    if (pm_mod_stop_req || pm_mod_stop_ack || !srst_mod_n || !por_n || !hresetn) begin
+      disturbed_time = $realtime;
+    end
+  end
+
+  // a stop or mod reset during the last few microseconds excuses a refused mod-domain access
   function automatic bit mod_unavailable();
-    return pm_mod_stop_req || pm_mod_stop_ack || !srst_mod_n || !por_n || !hresetn || mod_busy_reason;
+    return $realtime - disturbed_time < 3us;
   endfunction
 
   task automatic case_write(input logic [15:0] address, input logic [31:0] data);
-    /*verilator no_inline_task*/
     int tries;
     tries = 0;
     forever begin
@@ -861,8 +918,8 @@ module dfe_tb;
       if (!ahb_error && !ahb_aborted) begin
         break;
       end
-      // a mod-domain write meets a stop or reset, or a write is cut by a reset: try again later
-      if (!ahb_aborted && !mod_unavailable() && address < 16'h1000) begin
+      // a mod-domain write refused during a stop or reset, or cut by a reset, is tried again
+      if (!ahb_aborted && !mod_unavailable()) begin
         fail($sformatf("case write %08x to %04x ended with ERROR", data, address));
         break;
       end
@@ -881,7 +938,6 @@ module dfe_tb;
     case (address)
       REG_PROFILE_EN: profile_en_value = data;
       REG_CTRL: ctrl_value = data;
-      REG_FIR_CFG: fir_cfg_value = data;
       REG_CAL_INDEX: cal_index_value = data;
       default: ;
     endcase
@@ -889,7 +945,6 @@ module dfe_tb;
 
   // apply the list up to the next wait marker, or all of it
   task automatic run_regs(input bit stop_at_wait);
-    /*verilator no_inline_task*/
     logic [31:0] address;
     logic [31:0] data;
     while (regs_position < regs_len) begin
@@ -912,7 +967,6 @@ module dfe_tb;
   int replay_line = 0;
 
   task automatic replay_registers();
-    /*verilator no_inline_task*/
     for (int i = 0; i < log_count; i++) begin
       if (log_address[i] != REG_PROFILE_EN && log_address[i] != REG_IRQ_STATUS) begin
         ahb_access(1, log_address[i], log_data[i], 3'd2);
@@ -926,8 +980,6 @@ module dfe_tb;
   endtask
 
   // reset and start
-  real reset_ns;
-
   function automatic real min_reset_ns(input bit mod_domain, input bit bb_domain);
     real length;
     length = RESET_HCLK_CYCLES * HCLK_PERIOD;
@@ -941,12 +993,20 @@ module dfe_tb;
   endfunction
 
   task automatic power_on();
+    pm_mod_stop_req = 1'b0;
+    pm_bb_stop_req = 1'b0;
+
+    // the resets start high so that every reset synchronizer output falls once, because a flop
+    // whose gated clock is off during reset is only cleared by that edge in simulation
+    por_n = 1'b1;
+    hresetn = 1'b1;
+    srst_mod_n = 1'b1;
+    srst_bb_n = 1'b1;
+    wait_hclk(4);
     por_n = 1'b0;
     hresetn = 1'b0;
     srst_mod_n = 1'b0;
     srst_bb_n = 1'b0;
-    pm_mod_stop_req = 1'b0;
-    pm_bb_stop_req = 1'b0;
     #(min_reset_ns(1, 1) + 1.0 * $urandom_range(0, 40));
     @(negedge hclk);
     por_n = 1'b1;
@@ -958,7 +1018,6 @@ module dfe_tb;
   endtask
 
   task automatic check_id();
-    /*verilator no_inline_task*/
     logic [31:0] data;
     reg_read(REG_ID, data);
     if (data[31:16] !== 16'hDFE0 || data[3:0] !== 4'd1 || (data[7:4] !== 4'd3 && data[7:4] !== 4'd4)) begin
@@ -997,18 +1056,28 @@ module dfe_tb;
                    words_taken, word_count, words_missing + (word_count - next_word), window_count));
   endtask
 
+  // in a run with no loss of its own, DROP_COUNT holds the blocks of the chirps without a profile
+  task automatic check_drop_count();
+    logic [31:0] data;
+    reg_read(REG_DROP_COUNT, data);
+    if (data[15:0] != 16'(skipped_blocks + words_missing + (word_count - next_word))) begin
+      fail($sformatf("DROP_COUNT reads %0d, expected %0d blocks without a profile and %0d lost words",
+                     data[15:0], skipped_blocks, words_missing + (word_count - next_word)));
+    end
+  endtask
+
   // stop and restart of one domain
   int stop_events = 0;
+  int stops_between_chirps = 0;
 
   task automatic stop_event(input bit mod_domain, input int situation, input bit access_while_stopped);
-    /*verilator no_inline_task*/
     int w;
     int raise_line;
     int release_line;
     int count;
     real stop_ns;
 
-    // situation 1 waits for mid-chirp, 2 for mid-block with bb_ready low, 3 for a gap between chirps
+    // situation 1 waits for mid-chirp, 2 holds bb_ready low in mid-block, 0 is any time
     if (situation == 1) begin
       count = 0;
       while (!mod_chirp && count < 4000 && stim_index < stim_len) begin
@@ -1019,12 +1088,6 @@ module dfe_tb;
     end else if (situation == 2) begin
       ready_hold_low = 1;
       wait_mod_cycles($urandom_range(2, 12));
-    end else if (situation == 3) begin
-      count = 0;
-      while (mod_chirp && count < 4000 && stim_index < stim_len) begin
-        @(negedge mod_clk);
-        count++;
-      end
     end
 
     @(negedge hclk);
@@ -1034,6 +1097,9 @@ module dfe_tb;
       pm_bb_stop_req = 1'b1;
     end
     raise_line = stim_index;
+    if (!mod_chirp) begin
+      stops_between_chirps++;
+    end
     w = open_window(raise_line - LATENCY_MAX - 2, 1);
     window_forbid_low[w] = raise_line + STOP_SEEN_MAX - LATENCY_MIN;
     if (situation == 2) begin
@@ -1047,7 +1113,7 @@ module dfe_tb;
       @(negedge hclk);
       count++;
       if (count > 2000) begin
-        fail($sformatf("%s stop acknowledge missing 40 us after the request", mod_domain ? "mod" : "bb"));
+        fail($sformatf("%0s stop acknowledge missing 40 us after the request", mod_domain ? "mod" : "bb"));
         break;
       end
     end
@@ -1087,13 +1153,17 @@ module dfe_tb;
       @(negedge hclk);
       count++;
       if (count > 2000) begin
-        fail($sformatf("%s stop acknowledge still high 40 us after the release", mod_domain ? "mod" : "bb"));
+        fail($sformatf("%0s stop acknowledge still high 40 us after the release", mod_domain ? "mod" : "bb"));
         break;
       end
     end
     release_line = stim_index;
     window_forbid_release[w] = release_line;
-    close_window(w, release_line + RESUME_GUARD);
+
+    // every release is followed by a flush, so the link goes down and comes up again
+    wait_status(STATUS_LINK_UP, 0, 40, "link after a stop release");
+    wait_status(STATUS_LINK_UP, 1, 400, "link after a stop release");
+    close_window(w, stim_index + LINK_SLACK);
     stop_events++;
   endtask
 
@@ -1103,14 +1173,14 @@ module dfe_tb;
     ready_mode = READY_RANDOM;
     wait_mod_cycles(200);
     while (stop_events < 200 && stim_index + 400 < stim_len) begin
-      situation = $urandom_range(0, 3);
-      stop_event(mod_domain, situation, mod_domain && (stop_events % 20 == 7));
-      wait_mod_cycles($urandom_range(10, 120));
+      situation = $urandom_range(0, 2);
+      stop_event(mod_domain, situation, mod_domain && (stop_events % 10 == 7));
+      wait_mod_cycles($urandom_range(10, 90));
     end
-    note($sformatf("%0d %s stop and restart events within %0d mod_clk cycles", stop_events,
-                   mod_domain ? "mod" : "bb", stim_index));
-    if (stop_events < 200) begin
-      fail($sformatf("only %0d stop events fit into the case", stop_events));
+    note($sformatf("%0d %0s stop and restart events within %0d mod_clk cycles, %0d between chirps", stop_events,
+                   mod_domain ? "mod" : "bb", stim_index, stops_between_chirps));
+    if (stop_events < 200 || stim_index > 50000) begin
+      fail($sformatf("%0d stop events in %0d mod_clk cycles, 200 are needed within 50000", stop_events, stim_index));
     end
     finish_case();
   endtask
@@ -1140,13 +1210,14 @@ module dfe_tb;
   endtask
 
   // assert one reset for length ns, release it, then an access and a transfer in the first cycle
+  realtime reset_end = 0;
+
   task automatic reset_event(input int kind, input real length, input bit first_cycle_access);
-    /*verilator no_inline_task*/
+    int high;
     int w;
     int assert_line;
     int release_line;
     int low;
-    logic [31:0] data;
 
     assert_line = stim_index;
     low = assert_line - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(assert_line);
@@ -1158,22 +1229,31 @@ module dfe_tb;
       window_forbid_low[w] = assert_line + 100;
     end
     drive_reset(kind, 1'b0);
+    if (trace) begin
+      note($sformatf("%0s asserted at line %0d for %0.1f ns", reset_name(kind), stim_index, length));
+    end
+    reset_end = $realtime + length;
 
-    // no port takes a transfer while the logic behind it is in reset
-    if ((kind == RESET_MOD) && length > 200.0) begin
+    // no port takes a transfer while the logic behind it is in reset. hclk needs three
+    // cycles to see the mod domain go down.
+    if ((kind == RESET_MOD) && length > 300.0) begin
+      wait_hclk(4);
       expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while the mod domain is in reset");
     end
-    if ((kind == RESET_HCLK || kind == RESET_POR) && length > 200.0) begin
+    if ((kind == RESET_HCLK || kind == RESET_POR) && length > 300.0) begin
       ahb_access(1, REG_TAU_THR2, 32'h0000_0ABC, 3'd2);
     end
-    #(length);
+    if (reset_end > $realtime) begin
+      #(reset_end - $realtime);
+    end
 
     if (first_cycle_access) begin
-      @(negedge hclk);
+      // released just after a rising edge, so the next edge of every clock is its first cycle
+      @(posedge hclk);
+      #1;
+      force_ready = 4;
       drive_reset(kind, 1'b1);
-      fork
-        first_cycle_transfer(kind);
-      join_none
+      first_cycle_transfer(kind);
     end else begin
       drive_reset(kind, 1'b1);
     end
@@ -1182,31 +1262,36 @@ module dfe_tb;
       need_first = 1;
     end
 
+    high = 0;
     if (kind == RESET_HCLK || kind == RESET_POR) begin
       wait_hclk(2);
-      while (ahb_lock) @(negedge hclk);
       expect_read(REG_TAU_THR2, 32'hFFF, 32'h0, "TAU_THR2 after the hclk reset");
       expect_read(REG_PROFILE_EN, 32'hF, 32'h0, "PROFILE_EN after the hclk reset");
       replay_registers();
       release_line = replay_line;
       window_forbid_by_start[w] = 1;
+      high = stim_index + decim_at(stim_index) + LATENCY_MIN + LINK_SLACK;
     end
     window_forbid_release[w] = release_line;
     wait_status(STATUS_LINK_UP, 1, 400, {"link after ", reset_name(kind)});
-    close_window(w, (release_line > stim_index ? release_line : stim_index) + RESUME_GUARD);
+
+    // words lost to a mod reset are not counted. After an hclk reset PROFILE_EN is zero for a
+    // while, so skipped blocks may count there.
+    if (kind == RESET_MOD) begin
+      expect_read(REG_DROP_COUNT, 32'hFFFF, 32'h0, {"DROP_COUNT after ", reset_name(kind)});
+    end
+    close_window(w, (high > stim_index + LINK_SLACK) ? high : stim_index + LINK_SLACK);
   endtask
 
   // the AHB access in the first hclk cycle after the release, and a ready baseband
   task automatic first_cycle_transfer(input int kind);
-    /*verilator no_inline_task*/
-    logic [31:0] data;
     ready_hold_low = 0;
     if (kind == RESET_HCLK || kind == RESET_POR) begin
       ahb_access(1, REG_IRC_PHI, 32'h0000_1234, 3'd2);
       if (!ahb_error) begin
         ahb_access(0, REG_IRC_PHI, 32'h0, 3'd2);
         if (ahb_rdata[15:0] !== 16'h1234) begin
-          fail($sformatf("write in the first cycle after %s answered OKAY but IRC_PHI reads %08x",
+          fail($sformatf("write in the first cycle after %0s answered OKAY but IRC_PHI reads %08x",
                          reset_name(kind), ahb_rdata));
         end
       end
@@ -1224,7 +1309,6 @@ module dfe_tb;
   endtask
 
   task automatic wait_mid_chirp();
-    /*verilator no_inline_task*/
     int count;
     count = 0;
     while (!mod_chirp && count < 20000 && stim_index < stim_len) begin
@@ -1236,7 +1320,6 @@ module dfe_tb;
 
   task automatic resets_run();
     int w;
-    int count;
     start_case("chirps");
     ready_mode = READY_RANDOM;
     wait_mod_cycles(300);
@@ -1260,19 +1343,18 @@ module dfe_tb;
     need_first = 1;
     window_forbid_release[w] = stim_index;
     wait_status(STATUS_LINK_UP, 1, 400, "link after the bb reset and mod stop");
-    close_window(w, stim_index + RESUME_GUARD);
+    close_window(w, stim_index + LINK_SLACK);
 
     finish_case();
   endtask
 
   task automatic wait_bb_cycles(input int count);
-    /*verilator no_inline_task*/
     repeat (count) @(negedge bb_clk);
   endtask
 
   // resets at their minimum length, alone and together, and across transfers between clocks
   task automatic reset_together(input real length);
-    /*verilator no_inline_task*/
+    int high;
     int w;
     int assert_line;
     assert_line = stim_index;
@@ -1292,19 +1374,18 @@ module dfe_tb;
     wait_hclk(2);
     replay_registers();
     window_forbid_release[w] = replay_line;
+    high = stim_index + decim_at(stim_index) + LATENCY_MIN + LINK_SLACK;
     wait_status(STATUS_LINK_UP, 1, 400, "link after all resets together");
-    close_window(w, stim_index + RESUME_GUARD);
+    close_window(w, (high > stim_index + LINK_SLACK) ? high : stim_index + LINK_SLACK);
   endtask
 
   // a coefficient row that no chirp of the case uses
   int spare_row = 255;
 
   task automatic reset_in_command(input int kind, input int offset);
-    /*verilator no_inline_task*/
     logic [31:0] earlier;
     logic [31:0] later;
     logic [31:0] value;
-    int w;
 
     reg_read(COEF1_BASE + 16'(spare_row * 4), earlier);
     value = ~earlier;
@@ -1322,7 +1403,7 @@ module dfe_tb;
     wait_status(STATUS_MOD_AVAILABLE, 1, 400, "mod domain after a reset in a command");
     reg_read(COEF1_BASE + 16'(spare_row * 4), later);
     if (later !== earlier && later !== value) begin
-      fail($sformatf("coefficient row %0d reads %08x after %s at cycle %0d of its write, expected %08x or %08x",
+      fail($sformatf("coefficient row %0d reads %08x after %0s at cycle %0d of its write, expected %08x or %08x",
                      spare_row, later, reset_name(kind), offset, earlier, value));
     end
   endtask
@@ -1377,7 +1458,6 @@ module dfe_tb;
 
   // wait until offset mod_clk cycles after the last sample of a block
   task automatic wait_block_end(input int offset);
-    /*verilator no_inline_task*/
     int c;
     int line;
     c = chirp_at(stim_index);
@@ -1431,6 +1511,7 @@ module dfe_tb;
         fail($sformatf("%0d mod_clk cycles for %0d words is more than 4 a word", length, chirp_taken[long_chirp]));
       end
     end
+    check_drop_count();
     $display("FIGURE cycles %0d", mod_cycles);
     $display("FIGURE full_start_ns %0.1f", full_start_ns);
     $display("FIGURE full_end_ns %0.1f", full_end_ns);
@@ -1449,6 +1530,7 @@ module dfe_tb;
     start_case("fir");
     ready_mode = READY_RANDOM;
     finish_case();
+    check_drop_count();
   endtask
 
   // profile switching, with the R7 write checks added between the case's own writes
@@ -1473,30 +1555,42 @@ module dfe_tb;
 
     // disable the running chirp's profile, then a write into it is refused until the chirp ends
     c = -1;
-    for (int k = 0; k < chirp_count; k++) begin
-      if (chirp_last[k] - chirp_start[k] > 600 && c < 0 && chirp_start[k] > stim_index + 50) begin
+    for (int k = 0; k + 1 < chirp_count; k++) begin
+      if (c < 0 && chirp_last[k] - chirp_start[k] > 300 && chirp_start[k + 1] - chirp_last[k] > 250 &&
+          chirp_start[k] > stim_index + 50) begin
         c = k;
       end
     end
     if (c < 0 || ctrl_value[2]) begin
       fail("the profiles case has no long chirp with a fixed profile for the running-chirp write check");
     end else begin
-      wait_stim(chirp_start[c] + 100);
+      wait_stim(chirp_start[c] + 20);
       profile = int'(ctrl_value[5:4]);
       keep = profile_en_value;
-      mod_busy_reason = 1;
-      reg_write(REG_PROFILE_EN, keep & ~(32'h1 << profile));
-      reg_read(COEF0_BASE + 16'(profile * 256 + 1), row);
-      if (stim_index < chirp_last[c]) begin
-        expect_error(1, COEF0_BASE + 16'(profile * 256 + 1), ~row, 3'd2, 0,
-                     "coefficient write into the profile of the running chirp");
+      if (!keep[profile]) begin
+        fail($sformatf("chirp %0d runs on profile %0d, which is not enabled", c, profile));
       end
-      expect_read(COEF0_BASE + 16'(profile * 256 + 1), '1, row, "row of the running chirp's profile");
+      reg_write(REG_PROFILE_EN, keep & ~(32'h1 << profile));
+      reg_read(COEF0_BASE + 16'(profile * 256 + 4), row);
+      if (stim_index + 40 < chirp_last[c]) begin
+        expect_error(1, COEF0_BASE + 16'(profile * 256 + 4), ~row, 3'd2, 0,
+                     "coefficient write into the disabled profile of the running chirp");
+      end else begin
+        fail("the running-chirp write check came too late in its chirp");
+      end
+      expect_read(COEF0_BASE + 16'(profile * 256 + 4), '1, row, "row of the running chirp's profile");
+
+      // once the chirp has drained, the same write is taken
+      wait_stim(chirp_last[c] + LATENCY_MAX);
+      reg_write(COEF0_BASE + 16'(profile * 256 + 4), row);
       reg_write(REG_PROFILE_EN, keep);
-      mod_busy_reason = 0;
+      if (stim_index + 60 > chirp_start[c + 1]) begin
+        fail("PROFILE_EN was restored too close to the next chirp");
+      end
     end
 
     finish_case();
+    check_drop_count();
   endtask
 
   // register file, errors and interrupts
@@ -1652,7 +1746,9 @@ module dfe_tb;
     pm_mod_stop_req = 1'b0;
     wait (!pm_mod_stop_ack);
     window_forbid_release[w] = stim_index;
-    close_window(w, stim_index + RESUME_GUARD);
+    wait_status(STATUS_LINK_UP, 0, 40, "link after a stop release");
+    wait_status(STATUS_LINK_UP, 1, 400, "link after a stop release");
+    close_window(w, stim_index + LINK_SLACK);
 
     wait_mod_cycles(100);
     reset_event(RESET_MOD, min_reset_ns(1, 0) + 300.0, 0);
@@ -1661,22 +1757,23 @@ module dfe_tb;
   endtask
 
   // estimate store read back
-  task automatic check_estimates(input string reason);
-    /*verilator no_inline_task*/
+  task automatic check_estimates(input string reason, input bit [127:0] skip);
     logic [31:0] data;
     logic [15:0] address;
     for (int i = 0; i < est_len; i++) begin
+      if (skip[est_mem[i][39:33]]) begin
+        continue;
+      end
       address = (est_mem[i][63:48] == 0 ? EST0_BASE : EST1_BASE) + 16'(est_mem[i][47:32] * 4);
       reg_read(address, data);
       if (data !== est_mem[i][31:0]) begin
-        fail($sformatf("%s: u_est%0d word %0d reads %08x, expected %08x", reason, est_mem[i][63:48],
+        fail($sformatf("%0s: u_est%0d word %0d reads %08x, expected %08x", reason, est_mem[i][63:48],
                        est_mem[i][47:32], data, est_mem[i][31:0]));
       end
     end
   endtask
 
   task automatic read_entry(input int entry, output logic [31:0] words [0:3]);
-    /*verilator no_inline_task*/
     reg_read(EST0_BASE + 16'(entry * 8), words[0]);
     reg_read(EST0_BASE + 16'(entry * 8 + 4), words[1]);
     reg_read(EST1_BASE + 16'(entry * 8), words[2]);
@@ -1684,7 +1781,6 @@ module dfe_tb;
   endtask
 
   // the DAC bits of every calibrating slot follow the two LFSRs
-  bit prbs_check = 0;
   int prbs_slots = 0;
 
   always @(negedge mod_clk) begin
@@ -1692,6 +1788,20 @@ module dfe_tb;
       fail($sformatf("mod_dac_test %b with mod_dac_test_en low", mod_dac_test));
     end
   end
+
+  always @(negedge mod_clk) begin
+    if (trace && (mod_dac_test_en || mod_cal)) begin
+      if (prbs_trace_count < 12) begin
+        note($sformatf("line %0d mod_cal %0d mod_dac_test_en %0d mod_dac_test %b", stim_index, mod_cal,
+                       mod_dac_test_en, mod_dac_test));
+      end
+      prbs_trace_count++;
+    end else begin
+      prbs_trace_count = 0;
+    end
+  end
+
+  int prbs_trace_count = 0;
 
   task automatic prbs_watch();
     logic [14:0] lfsr_i;
@@ -1703,7 +1813,7 @@ module dfe_tb;
       @(posedge mod_dac_test_en);
       @(negedge mod_clk);
       lfsr_i = 15'h1D2B;
-      lfsr_q = 17'h0B6C5;
+      lfsr_q = 17'h1A5E3;
       m = 0;
       while (mod_dac_test_en) begin
         bit_i = lfsr_i[14] ^ lfsr_i[13];
@@ -1728,72 +1838,107 @@ module dfe_tb;
       prbs_watch();
     join_none
     finish_case();
+    check_drop_count();
     if (prbs_slots == 0) begin
       fail("no calibrating slot drove the DAC bits");
     end
-    check_estimates("estimate store after calibration");
+    check_estimates("estimate store after calibration", '0);
+  endtask
+
+  // the case's own writes into the estimate store, as they stand before any slot
+  task automatic initial_entry(input int entry, output logic [31:0] words [0:3], output bit found);
+    logic [15:0] address;
+    found = 1;
+    for (int i = 0; i < 4; i++) begin
+      bit seen;
+      seen = 0;
+      address = (i < 2 ? EST0_BASE : EST1_BASE) + 16'(entry * 8 + (i % 2) * 4);
+      for (int k = 0; k < regs_len; k += 2) begin
+        if (regs_mem[k] == {16'h0, address}) begin
+          words[i] = regs_mem[k + 1];
+          seen = 1;
+        end
+      end
+      found &= seen;
+    end
   endtask
 
   task automatic cal_events_run();
     logic [31:0] earlier [0:3];
     logic [31:0] later [0:3];
-    int s;
-    int w;
+    logic [31:0] written [0:3];
+    logic [31:0] other_earlier [0:3];
+    logic [31:0] other_later [0:3];
+    bit found;
+    bit [127:0] disturbed;
     int entry;
+    int other;
 
     start_case("cal_events");
     ready_mode = READY_RANDOM;
     fork
       prbs_watch();
     join_none
-
-    // a mod stop in mid-slot leaves the entry as it was before the slot
-    s = 0;
-    while (s < slot_count && slot_start[s] < stim_index + 200) begin
-      s++;
+    if (slot_count < 3) begin
+      fail($sformatf("the cal_events case has %0d slots, 3 are needed", slot_count));
     end
-    if (s >= slot_count) begin
-      fail("the cal_events case has no slot for the stop check");
-    end else begin
-      wait_stim(slot_start[s] - 150);
+    disturbed = '0;
+
+    // a stop in slot 0 and a mod reset in slot 1 cancel the store, a CAL_INDEX write in slot 2 does not
+    for (int s = 0; s < 3 && s < slot_count; s++) begin
+      wait_stim(slot_start[s] - 250);
       entry = int'(cal_index_value[6:0]);
+      other = (entry + 64) % 128;
       read_entry(entry, earlier);
-      wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
-      stop_event(1, 0, 0);
-      wait_stim(slot_last[s] + 80);
-      read_entry(entry, later);
-      for (int i = 0; i < 4; i++) begin
-        if (later[i] !== earlier[i]) begin
-          fail($sformatf("entry %0d word %0d changed from %08x to %08x by a slot stopped in its middle",
-                         entry, i, earlier[i], later[i]));
-        end
+      if (s == 2) begin
+        read_entry(other, other_earlier);
       end
-    end
-
-    // a mod reset in mid-slot leaves the entry unchanged
-    s++;
-    while (s < slot_count && slot_start[s] < stim_index + 200) begin
-      s++;
-    end
-    if (s >= slot_count) begin
-      fail("the cal_events case has no slot for the reset check");
-    end else begin
-      wait_stim(slot_start[s] - 150);
-      entry = int'(cal_index_value[6:0]);
-      read_entry(entry, earlier);
+      if (stim_index >= slot_start[s]) begin
+        fail($sformatf("entry %0d was read too late before slot %0d", entry, s));
+      end
       wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
-      reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
+      if (s == 0) begin
+        stop_event(1, 0, 0);
+        disturbed[entry] = 1;
+      end else if (s == 1) begin
+        reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
+        disturbed[entry] = 1;
+      end else begin
+        if (stim_index + 200 > slot_last[s]) begin
+          fail("the CAL_INDEX write came too late in its slot");
+        end
+        reg_write(REG_CAL_INDEX, other);
+      end
       wait_stim(slot_last[s] + 80);
       read_entry(entry, later);
-      for (int i = 0; i < 4; i++) begin
-        if (later[i] !== earlier[i]) begin
-          fail($sformatf("entry %0d word %0d changed from %08x to %08x by a mod reset in a slot",
-                         entry, i, earlier[i], later[i]));
+
+      if (s < 2) begin
+        initial_entry(entry, written, found);
+        if (!found) begin
+          fail($sformatf("the case does not write entry %0d before the run", entry));
+        end
+        for (int i = 0; i < 4; i++) begin
+          if (later[i] !== earlier[i] || (found && later[i] !== written[i])) begin
+            fail($sformatf("entry %0d word %0d reads %08x after a %0s in its slot, %08x before it, %08x written",
+                           entry, i, later[i], s == 0 ? "stop" : "mod reset", earlier[i], written[i]));
+          end
+        end
+      end else begin
+        read_entry(other, other_later);
+        for (int i = 0; i < 4; i++) begin
+          if (other_later[i] !== other_earlier[i]) begin
+            fail($sformatf("entry %0d word %0d changed from %08x to %08x after CAL_INDEX named it in a slot",
+                           other, i, other_earlier[i], other_later[i]));
+          end
         end
       end
     end
 
     finish_case();
+    if (prbs_slots == 0) begin
+      fail("no calibrating slot drove the DAC bits");
+    end
+    check_estimates("estimate store after the slots", disturbed);
   endtask
 
   // watchdog: a run that stops making progress, or runs far too long, fails
@@ -1811,20 +1956,21 @@ module dfe_tb;
 
   initial begin
     int seed;
-    por_n = 1'b0;
-    hresetn = 1'b0;
-    srst_mod_n = 1'b0;
-    srst_bb_n = 1'b0;
+    por_n = 1'b1;
+    hresetn = 1'b1;
+    srst_mod_n = 1'b1;
+    srst_bb_n = 1'b1;
     pm_mod_stop_req = 1'b0;
     pm_bb_stop_req = 1'b0;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%0s", test_name)) begin
       test_name = "workload";
     end
     #1;
-    note($sformatf("test %s, mod_clk period %0.3f ns", test_name, mod_period));
+    note($sformatf("test %0s, mod_clk period %0.3f ns", test_name, mod_period));
 
     case (test_name)
       "workload": workload_run();

@@ -47,7 +47,7 @@ fi
 status=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  "$build/obj/dfe_tb" +test="$test" +period_ns=12.121 > "$build/$test.log" 2>&1 || true
+  "$build/obj/dfe_tb" +test="$test" +period_ns=12.1212 > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
   # verilator's own closing lines and the figures are not the verdict
   last=$(grep -v -e '^- ' -e '^FIGURE ' "$build/$test.log" | grep -v '^ *$' | tail -n 1)

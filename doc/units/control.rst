@@ -1,5 +1,5 @@
 Control, crossings and wrappers
-==============================
+===============================
 
 The control units connect the three functional clock domains. The AHB-Lite slave
 (dfe_ahb) and the register file (dfe_regs) run on hclk. The reset, stop and link
@@ -178,8 +178,9 @@ irq is the OR of IRQ_STATUS AND IRQ_EN, driven from a flop. SLOT_DONE is set by 
 slot_done pulse of dfe_lms, WORD_DROPPED by every increment of DROP_COUNT and
 AHB_ERROR by every ERROR response. Writing a one clears a bit. An event in the same
 cycle as the clearing write sets the bit again. A reset of the mod domain sets neither
-SLOT_DONE nor WORD_DROPPED, because the hclk side accepts these events only while
-MOD_ALIVE has been high for two cycles, one cycle longer than the event path.
+SLOT_DONE nor WORD_DROPPED. The hclk side detects these events one register stage
+behind its copy of MOD_ALIVE, which falls with them, and ignores them while that copy
+is low and in the 8 cycles after its own reset.
 
 Error responses
 ---------------
@@ -208,7 +209,7 @@ memory, except where the table says otherwise.
    * - estimate access while a calibration slot is active
      - wait states, then ERROR
    * - mod domain reset while an access to it waits
-     - ERROR; a write may or may not have been performed
+     - ERROR, and a write may or may not have been performed
 
 The profile of coefficient row r is r[7:6] in both coefficient SRAMs. The profile check
 uses the mod-domain copy of PROFILE_EN and dfe_fir's fir_active and fir_profile, in the
@@ -229,26 +230,28 @@ input to an output inside one hclk cycle.
    * - read or write of an hclk register
      - one wait state, then OKAY
    * - configuration write while a configuration apply is in flight
-     - wait states until the apply ends (at most 18 hclk cycles), then OKAY
+     - wait states until the apply has been acknowledged, then OKAY
    * - access to the mod domain
      - wait states until dfe_cmd answers, then OKAY or ERROR
 
 A register write takes effect at the end of the second data-phase cycle, so a read
-whose address phase is that cycle sees the new value. A mod-domain access takes about
-3 + 3 hclk cycles for the crossings plus 3 to 6 mod_clk cycles in dfe_cmd (about
-170 ns at nominal clocks). An estimate access waits in addition for a store or load of
-dfe_est, and an estimate access taken just before a slot starts completes after that
-slot ends. An apply that is needed first adds one more round trip.
+whose address phase is that cycle sees the new value. A mod-domain access needs a
+round trip through two synchronizers, the opening of clk_cmd and the operation itself
+(seven mod_clk cycles for a coefficient access). An estimate access waits in addition
+for a store or load of dfe_est, and one taken just before a slot starts completes after
+that slot ends. An apply that is needed first adds one more round trip. At nominal
+clocks the unit testbench measured at most 6 hclk cycles for an apply and at most
+20 hclk cycles for a mod-domain access, the latter including an apply.
 
 Transfers between hclk and the mod domain
 -----------------------------------------
 
 All traffic from hclk to the mod domain uses one four-phase channel. dfe_regs raises
-cmd_req with the payload (operation, address, write data and the whole configuration)
-already stable, and holds the payload until it has seen cmd_ack high and cmd_req has
-gone low again. dfe_cmd takes the payload when it sees the synchronized request, does
-the operation, and raises cmd_ack with cmd_err and cmd_rdata, which it holds until it
-sees the request low. Every operation is idempotent, so a transfer that is repeated
+ch_req with the payload (ch_op, ch_addr, ch_wdata and the whole configuration on
+ch_cfg) already stable, and holds the payload until it has seen ch_ack high and
+ch_req has gone low again. dfe_cmd takes the payload when it sees the synchronized
+request, does the operation, and raises ch_ack with ch_err and ch_rdata, which it holds
+until it sees the request low. Every operation is idempotent, so a transfer that is repeated
 after a reset does no harm. Reads have no side effect, and DROP_COUNT is not cleared
 by a read for this reason.
 
@@ -325,9 +328,12 @@ request from that domain. A stop therefore completes after a mod reset during a 
 stop, and when mod_clk never started after power-on.
 
 The chip may stop a clock only while its acknowledge is high, and releases the request
-only after the clock runs again. Each side takes its link down when it sees a request
-fall, so every release is followed by a flush, and emission resumes at the next chirp
-start with a marked word.
+only after the clock runs again. A new request must wait until the acknowledge of the
+previous one has fallen. Every release takes the links down and is followed by a
+flush, and emission resumes at the next chirp start with a marked word. The write side
+sees a released request only once it has reported its link down, so no word enters
+the FIFO between a release and the flush. The bb side sees the bb release at once, so
+each acknowledge falls whatever the other domain is doing.
 
 Both requests together are independent. Each acknowledge follows its own row above,
 and the order in which they rise is free. An access to the mod domain that was started
@@ -341,7 +347,8 @@ Links and flush
 The FIFO pointers are never reset. dfe_pmc sets them to zero with a flush whenever a
 link is down and both domains are alive, even with a stop pending.
 
-1. The hclk side holds link_en low until both sides report their links down.
+1. The hclk side holds link_en low for at least 12 cycles and until both sides report
+   their links down.
 2. It raises flush_w. The write side waits until its pipeline is empty, adds the unread
    words to DROP_COUNT, sets its write pointer to zero and reports it.
 3. It raises flush_r. The read side sets its read pointer to zero.
@@ -350,23 +357,29 @@ link is down and both domains are alive, even with a stop pending.
 5. When both are ready and the configuration is applied, the hclk side raises link_en,
    and each side raises its link.
 
-A side raises its link only if it has seen link_en low since its last link-up, so a
-side that dropped its link on its own waits for a new flush. The hclk side returns to
-step 1 when either alive level falls or either side reports its link down. Each side's
-link flag is cleared by its own reset. bb_valid is low while the bb link is down. The
+link_en and the two link reports form a four-phase handshake. A side raises its link
+only if it has seen link_en low since its last link-up, and drops it only when it sees
+link_en low or is reset. The hclk side changes link_en only after both reports answer
+its last change. A release while the links are coming up is therefore kept until both
+links are up, and then takes them down. The hclk side returns to step 1 when a request
+is released, when either side reports its link down, and at once when either alive
+level falls. The 12 cycles let a report that answered an earlier link_en pass before
+the next step reads it. Each side's link flag is cleared by its own reset. bb_valid is low while the bb link is down. The
 pointers are Gray coded, registered before they leave their domain and synchronized by
 dfe_sync.
 
 The read pointer moves only when the baseband takes a word, so drained means that every
 word reached the baseband. Unread words counted at a flush are those between the
-pointers. They are counted only if the write side wrote a word since its own reset,
-so DROP_COUNT is zero after a reset of the mod domain.
+pointers. They are counted only if the write side wrote a word since the previous
+flush, so DROP_COUNT is zero after a reset of the mod domain and the random pointers
+after power-on are never counted.
 
 Word emission
 -------------
 
 The write side takes dfe_fir's word_valid, word_skip, word_block0, word_ovld and
-word_data. word_valid must be high for exactly one mod_clk cycle per word.
+word_data at the rising edge of word_valid. Words are at least four mod_clk cycles
+apart, and a level that a closed clock gate holds high is taken once.
 
 * Emission is disarmed by a reset of the mod domain, by either stop request, and while
   the mod link is down.
@@ -397,11 +410,16 @@ selects, write enables, masks, addresses and data) are never reset asynchronousl
   The first flop of that synchronizer must be placed beside dfe_rst_sync, so that it
   sees the assertion before any disturbed value can reach the first stage.
 * The read side takes its decisions from flops that are cleared synchronously, so no
-  asynchronously reset flop reaches the read pointer. bb_valid is gated with the link
-  flag, which the bb reset clears at once. A word that the baseband takes in the three
-  bb_clk cycles after the assertion is lost uncounted.
-* The alive flags and link flags are cleared asynchronously, so dfe_pmc sees a reset
-  even while the domain's clock is stopped.
+  asynchronously reset flop reaches the read pointer. bb_valid is gated with a copy of
+  the link flag that the bb reset clears at once, so the port offers no word from the
+  assertion on. Until the synchronous clear acts, up to three bb_clk cycles later, the
+  read pointer can still move past a word while bb_ready is high. Such a word is neither
+  delivered nor counted.
+* The alive flags are cleared asynchronously, so dfe_pmc sees a reset even while the
+  domain's clock is stopped. So are the write side's link flag and the bb port's copy
+  of the read side's link flag.
+* est_req and its payload come from asynchronously reset flops of dfe_cmd, so dfe_est
+  must pass estimate writes through its own three-stage write path.
 
 A reset of one domain does the following.
 
@@ -411,12 +429,14 @@ A reset of one domain does the following.
    * - reset
      - effect
    * - hclk (hresetn)
-     - registers to their reset values, acknowledges low, links down, channel request
-       low; the configuration is applied again before the links come up
+     - Registers return to their reset values, the acknowledges fall, the links go down
+       and the channel request falls. The configuration is applied again before the
+       links come up. An acknowledge rises again after the reset if its request is
+       still high and its conditions hold.
    * - mod (srst_mod_n)
-     - configuration copy to reset values, emission disarmed, DROP_COUNT zero, links
-       down, a waiting access ends with ERROR; the configuration is applied again
-       before the links come up
+     - The configuration copy returns to its reset values, emission is disarmed,
+       DROP_COUNT is zero and the links go down. A waiting access ends with ERROR. The
+       configuration is applied again before the links come up.
    * - bb (srst_bb_n)
      - read side link down at once, bb_valid low, FIFO words dropped and counted at the
        next flush
@@ -430,7 +450,9 @@ A reset must stay low long enough for dfe_pmc to see the alive level fall, for t
 hclk side to drop a channel request before the mod side leaves reset, and for the
 synchronous clears and clock-gate holds to act. hclk sees an alive level fall within
 3 cycles and drops the request at the 4th. The synchronous clears act 3 cycles after
-the assertion, and dfe_gate_ctl keeps the mod_clk gates open for 4 more.
+the assertion, and dfe_gate_ctl keeps the mod_clk gates open for 4 more. An hclk reset
+of 8 cycles lets the other domains see every level that it drops. The testbench
+applies each reset at exactly these lengths.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +501,7 @@ Where requests meet
      - a chirp selects only enabled profiles and writes go only into disabled ones that
        no running chirp latched, so the two never meet on a row
    * - coefficient read and a chirp
-     - both proceed; port 0 and port 1 may read one row together
+     - both proceed, because port 0 and port 1 may read one row together
    * - configuration write and an apply in flight
      - the write waits until the apply ends, then a new apply follows
    * - both stop requests together
@@ -489,10 +511,10 @@ Where requests meet
    * - access while the mod domain is stopped, stopping or in reset
      - ERROR at once
    * - reset of any domain during a stop, flush, apply or access handshake
-     - the handshake returns to idle within the minimum reset length, and the flush
-       starts again
+     - the handshake returns to idle before the hclk side starts another transfer, an
+       interrupted access ends with ERROR, and the flush starts again
    * - bb_ready and the bb reset
-     - bb_valid falls at once; see the read side rule above
+     - bb_valid falls at once, and the read side rule under Resets applies
 
 Wrappers
 --------
@@ -514,14 +536,96 @@ Wrappers
      - sky130_fd_sc_hd__mux2_8
      - sel high selects clk1 (scan_clk)
    * - dfe_sync
-     - sky130_fd_sc_hd__dfrtp_1 or dfstp_1
-     - two flops, the first feeds only the second, RESET_VALUE chooses the cell
+     - none, two RTL flops
+     - the first feeds only the second, RESET_VALUE sets the reset value, rst_n tied
+       high gives a reset-free chain
    * - dfe_rst_sync
-     - two sky130_fd_sc_hd__dfrtp_1
+     - none, two RTL flops
      - asynchronous assertion, release after two edges, bypassed in scan_mode
+
+The synchronizers are plain flops so that scan insertion treats them like every other
+flop.
+
+Signals to other units
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - cmd_req_seen
+     - dfe_cmd, dfe_gate_ctl
+     - channel request synchronized on mod_clk_root, opens clk_cmd
+   * - cmd_busy
+     - dfe_cmd, dfe_gate_ctl
+     - keep clk_cmd running (command, port 0 pipeline or acknowledge in progress)
+   * - cmd_fir_busy
+     - dfe_cmd, dfe_gate_ctl
+     - keep clk_fir running for a coefficient access on port 0
+   * - cmd_cal_busy
+     - dfe_cmd, dfe_gate_ctl
+     - keep clk_cal running while est_req is high
+   * - mod_stop
+     - dfe_pmc, dfe_lms
+     - the mod stop request, synchronized on mod_clk_root
+   * - slot_done
+     - dfe_lms, dfe_pmc
+     - end of a calibration slot, taken at its rising edge
+   * - slot_active
+     - dfe_lms or dfe_input, dfe_cmd
+     - a calibration slot is active, estimate accesses end with ERROR
+   * - fir_active, fir_profile
+     - dfe_fir, dfe_cmd
+     - the running or draining chirp and the profile it latched
+   * - cfg_*
+     - dfe_cmd, datapath and calibration units
+     - the mod-domain configuration copy, reset to the register reset values
+
+Each gate enable must include its busy signal at least one cycle ahead of the clock
+edge that needs it. dfe_cmd raises cmd_fir_busy in the cycle after it takes a
+coefficient command and issues the macro access three cycles later.
 
 Unit tests
 ----------
 
-The unit testbenches are in tests/unit/control/ and run with run.sh. They use their own
-behavioural models of the SRAM macro and of the kit cells.
+The unit testbenches are in tests/unit/control/ and run with run.sh, with Icarus on
+eight seeds and with Verilator on four. They use their own behavioural models of the
+SRAM macro and of the kit cells, and stand-ins for dfe_gate_ctl, dfe_fir's word output
+and dfe_est's command port. A scoreboard follows every word from the write pipeline to
+the baseband, so a word that is lost, duplicated or reordered fails the run, and a
+flush may drop words only after a reset. mutants.py plants seven faults in copies of
+the RTL and checks that the testbench catches each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - covers
+   * - registers
+     - reset values, read and write, FIR_CFG limits, every decode error, IRQ set, enable
+       and clear, configuration copy in the mod domain
+   * - memories
+     - coefficient read and write, writes into an enabled or a latched profile, estimate
+       read and write, estimate access during a slot
+   * - words
+     - steady chirps with a random bb_ready, full FIFO with DROP_COUNT and marking
+   * - stops
+     - mod stop with mod_clk stopped and a bb stop during it, bb stop with bb_ready low
+       and bb_clk stopped, both together, 60 releases against chirp starts, 80 releases
+       while the links come up
+   * - resets
+     - each reset alone and all together at the minimum length, at eight points of
+       traffic and of an estimate access, a reset at six points of each stop
+       handshake, a mod reset at 48 points of a coefficient write with every row
+       compared afterwards, an access in the first cycle after a reset, a mod reset
+       while mod_clk is stopped followed by a bb stop, a bb stop with mod_clk never
+       started
+   * - random
+     - 40 random stops, clock stops and resets under traffic
+
+The testbench drives the stop requests away from the hclk edge, as an hclk-synchronous
+source does, and releases por_n once before it asserts it. A two-state simulator starts
+the reset synchronizers at zero, and a flop behind a closed clock gate then never sees
+a falling reset edge.

@@ -26,7 +26,7 @@ P+1     mod_clk_root       dfe_input stage 2 (in_data, in_valid, in_start), gate
 P+2     clk_front          CIC partial sums and delay line
 P+3     clk_front          CIC output y (y_valid, y_start, y_chirp, cal_valid)
 P+4     clk_front          IRC products
-P+5     clk_front          IRC sum
+P+5     clk_front          IRC sums of the lower and upper halves
 P+6     clk_front          IRC output x (x_valid, x_start, x_ovld)
 P+7     clk_fir            FIR input register, slot counters (slot t, stage S0)
 P+17    clk_fir            word_valid and word_data, for the last sample of a block
@@ -84,14 +84,16 @@ to and including cycle P+1+N.
   the enable up to cycle P+6, or N = 5. The count is 6.
 * The FIR needs edges up to P+18, at which word_valid returns to zero after the last word. That
   needs the enable up to cycle P+17, or N = 16. The count is 17.
-* The calibration unit takes its last slot sample from the CIC output at edge P+4. Its own work
-  after the slot (the store write) is covered by cal_busy.
+* The calibration unit takes its last slot sample from the CIC output at edge P+4, which needs
+  N = 2. The count is 6, so the enable stays high up to cycle P+7, and cal_busy must be high by
+  cycle P+7 to cover the unit's own work after the slot (the store write).
 * The command unit's clock and the clocks of the SRAMs that it reaches (coefficient SRAMs on
   clk_fir, estimate SRAMs on clk_cal) run while a request is seen or the unit is busy, and for 4
   cycles after, so that its last select and acknowledge return to idle.
 
 fir_busy and front_busy are the OR of the valid flags inside dfe_fir and dfe_irc. They keep the
-gates open if a drain count ever falls short. While rst_n is low every enable is 1, and each
+gates open if a drain count ever falls short. While rst_n is low every enable is 1 from the
+first edge on, and each
 enable stays 1 for 4 cycles after rst_n is released, so that the gated flops see their reset and
 a pending write into reset-free state is cancelled with a running clock. The enable flops take
 rst_n synchronously.
@@ -123,8 +125,9 @@ The IRC corrects the Q rail for gain and phase:
    x_q[n] = sat16((y_q[n] * (32768 + gamma) + y_i[n] * phi + 1024) >>> 11)
 
 gamma and phi are 16-bit signed. sat16 clamps to -32768 and 32767. Stage 1 forms the four 12 by
-8 bit partial products, stage 2 adds them with the y_q term and the rounding constant, and stage 3
-shifts and saturates. Only chirp samples leave the IRC as x_valid. Slot samples end at the CIC,
+8 bit partial products. Stage 2 adds them with the y_q term and the rounding constant, split at
+bit 15 into two halves that are added side by side, and stage 3 adds the lower carry into the upper
+half and saturates. Only chirp samples leave the IRC as x_valid. Slot samples end at the CIC,
 where the calibration unit takes them.
 
 gamma and phi are latched with the first sample of every chirp and hold for the whole chirp. The
@@ -174,9 +177,10 @@ together through port 0 at the end of every odd slot, so the write flops hold wo
 2w+2 and the SRAM writes it at edge 2w+3. Port 0 is therefore busy in even cycles and free in odd
 cycles.
 
-The input register is followed by a chain of eight sample registers, so the samples of slots t-1
-to t-8 are on hand. MAC 0 takes its sample from the chain, and any MAC whose lag is 1 to 4 takes
-the sample from the chain as well. These are the newest four samples, and they are never read
+The input register is followed by a chain of eight sample registers that shifts in every cycle.
+When the operands of slot t are formed, the chain holds x[t] and the four samples before it.
+MAC 0 takes x[t] from the chain, and any MAC whose lag is 1 to 4 takes its sample from the chain
+as well. These are the newest four samples, and they are never read
 from the SRAM. This covers T = 1 (lags 1, 2 and 3), T = 2 (lags 2 and 4), T = 3 (lag 3) and
 T = 4 (lag 4).
 
@@ -259,12 +263,22 @@ S1     t+1     history address flops (port 1 and port 0), write flops for odd t
 S3     t+3     history read-data flops, coefficient address flops
 S4     t+4     word registers of the history MACs
 S5     t+5     operands (sample register, coefficient read-data flop)
-S6     t+6     two 16 by 8 bit partial products per MAC
-S7     t+7     accumulator (cleared at i = T-1)
-S8     t+8     sums of MAC pairs, rounding constant added to the first pair
-S9     t+9     sum of the pairs
-S10    t+10    shift by FIR_SHIFT, saturation, word_valid
+S6     t+6     product of each MAC as a sum and a carry vector
+S7     t+7     accumulator in three segments (loaded at i = T-1)
+S8     t+8     MAC sums and rounding constant reduced to two vectors
+S9     t+9     final add, lower half and upper half for either carry in
+S10    t+10    upper half chosen, shift by FIR_SHIFT, saturation, word_valid
 =====  ======  =========================================================================
+
+No carry runs across 40 bits in one cycle. Stage S6 forms the radix-4 Booth rows of the product
+and reduces them to a sum and a carry vector without a carry-propagate add. The accumulator adds
+these in three segments (bits 13:0, 26:14 and 39:27), and the two-bit carry out of a segment
+enters the next segment one cycle later, so the sum of a MAC is its accumulator plus its carries
+at bits 14 and 27. Stage S8 reduces the
+accumulators, their carries and the rounding constant to a sum and a carry vector with carry-save
+adders. Stage S9 adds the lower
+halves and forms the upper half for a carry in of 0 and of 1, and S10 picks one by the lower
+carry.
 
 Read data from the SRAMs goes straight into a flop, and addresses, selects and write data come
 straight from flops. The address and mask pins of the SRAM wrapper take inverted values, so those
@@ -292,6 +306,11 @@ two cycles later, at the end of slot 1. The chosen profile is profile_est when c
 1, and cfg_profile_sel otherwise. When cfg_profile_en has that profile's bit clear, the chirp runs
 without a profile and every block of it gives word_valid with word_skip set.
 
+Counted from the edge P that captures a chirp's first sample, gamma and phi are sampled at edge
+P+4, D, T and FIR_SHIFT at P+7, and the profile choice with cfg_profile_en at P+9. The
+configuration must therefore stay unchanged from P to P+9. A change that is applied right after
+a chirp ends is safe when the chirp lasted at least 10 samples.
+
 fir_profile holds the latched profile and fir_active is high while a chirp that uses it runs or
 drains. The command unit must refuse a coefficient write into profile fir_profile while fir_active
 is 1, beside its rule that refuses writes into enabled profiles. A profile that is disabled during
@@ -308,6 +327,133 @@ latch and disabled afterwards is protected from the latch on, because the comman
 the same enable bits. The command unit must let its own coefficient writes finish before it
 applies a change of cfg_profile_en.
 
+Ports
+-----
+
+Every unit has clk and rst_n (the mod_clk domain reset). MACS_PER_RAIL sets the number of MACs
+per rail and must be 3 or 4.
+
+dfe_input (clk = mod_clk_root)
+
+===============  ====  =====  ===============================================================
+port             dir   width  function
+===============  ====  =====  ===============================================================
+mod_data         in    32     modulator samples, [4j+3:4j] I sample j, [16+4j+3:16+4j] Q
+mod_ovld         in    2      overload flags, [0] I and [1] Q
+mod_chirp        in    1      chirp level
+mod_cal          in    1      calibration slot level
+dac_bits         in    2      PRBS bits from the calibration unit
+dac_en           in    1      PRBS valid
+mod_dac_test     out   2      DAC test bits, low when dac_en is low
+mod_dac_test_en  out   1      DAC test bits valid
+in_data          out   32     stage 2 samples
+in_ovld          out   2      stage 2 overload flags
+in_chirp         out   1      stage 2 chirp sample
+in_cal           out   1      stage 2 slot sample
+in_valid         out   1      in_chirp or in_cal
+in_start         out   1      first sample of a chirp or slot
+chirp_q1         out   1      stage 1 chirp level, to dfe_gate_ctl
+cal_q1           out   1      stage 1 slot level, to dfe_gate_ctl
+===============  ====  =====  ===============================================================
+
+dfe_gate_ctl (clk = mod_clk_root)
+
+============  ====  =====  ======================================================================
+port          dir   width  function
+============  ====  =====  ======================================================================
+chirp_q1      in    1      chirp level from dfe_input
+cal_q1        in    1      slot level from dfe_input
+front_busy    in    1      dfe_irc holds samples
+fir_busy      in    1      dfe_fir holds slots or a word
+cal_busy      in    1      the calibration unit needs its clock
+cmd_busy      in    1      the command unit needs its clock
+cmd_req_seen  in    1      a command request is pending
+en_front      out   1      enable of the clk_front gate
+en_fir        out   1      enable of the clk_fir gate
+en_cal        out   1      enable of the clk_cal gate
+en_cmd        out   1      enable of the clk_cmd gate
+============  ====  =====  ======================================================================
+
+dfe_cic (clk = clk_front, instances u_cic_i and u_cic_q)
+
+==========  ====  =====  ==============================================================
+port        dir   width  function
+==========  ====  =====  ==============================================================
+in_samples  in    16     four 4-bit signed samples of one rail, [3:0] oldest
+in_valid    in    1      sample of a chirp or slot
+in_start    in    1      first sample of a chirp or slot
+in_chirp    in    1      the sample belongs to a chirp
+in_ovld     in    1      overload flag of this rail
+y           out   12     filter output, signed
+y_valid     out   1      y is a chirp or slot sample
+y_start     out   1      first sample of a chirp or slot
+y_chirp     out   1      y belongs to a chirp
+y_ovld      out   1      overload flag with y
+cal_valid   out   1      y is a slot sample
+cal_start   out   1      first slot sample
+==========  ====  =====  ==============================================================
+
+dfe_irc (clk = clk_front)
+
+=============  ====  =====  ============================================================
+port           dir   width  function
+=============  ====  =====  ============================================================
+y_i, y_q       in    12     CIC outputs of both rails
+y_valid        in    1      from u_cic_i
+y_start        in    1      from u_cic_i
+y_chirp        in    1      from u_cic_i
+y_ovld         in    2      {u_cic_q y_ovld, u_cic_i y_ovld}
+cfg_irc_auto   in    1      take gamma and phi from the estimates
+cfg_irc_gamma  in    16     register IRC_GAMMA
+cfg_irc_phi    in    16     register IRC_PHI
+irc_gamma      in    16     estimate-derived gamma
+irc_phi        in    16     estimate-derived phi
+x_i, x_q       out   16     corrected samples
+x_valid        out   1      chirp sample
+x_start        out   1      first chirp sample
+x_ovld         out   1      overload flag of either rail
+front_busy     out   1      a sample is in the IRC pipeline
+=============  ====  =====  ============================================================
+
+dfe_fir (clk = clk_fir)
+
+====================  ====  =====  ====================================================
+port                  dir   width  function
+====================  ====  =====  ====================================================
+x_i, x_q              in    16     samples from dfe_irc
+x_valid               in    1      chirp sample
+x_start               in    1      first chirp sample
+x_ovld                in    1      overload flag
+cfg_decim             in    7      D, 4 to 64
+cfg_taps              in    7      T, 1 to D
+cfg_fir_shift         in    5      FIR_SHIFT
+cfg_profile_auto      in    1      profile from profile_est
+cfg_profile_sel       in    2      profile when cfg_profile_auto is 0
+cfg_profile_en        in    4      register PROFILE_EN
+profile_est           in    2      profile chosen by the estimates
+hist_R_csb0           out   1      port 0 select, R = i0, i1, q0, q1
+hist_R_web0           out   1      port 0 write enable, active low
+hist_R_addr0_n        out   8      port 0 address, inverted
+hist_R_din0           out   32     port 0 write data
+hist_R_dout0          in    32     port 0 read data (read on copy 0 only)
+hist_R_csb1           out   1      port 1 select
+hist_R_addr1_n        out   8      port 1 address, inverted
+hist_R_dout1          in    32     port 1 read data
+coefN_csb1            out   1      coefficient port 1 select, N = 0, 1
+coefN_addr1_n         out   8      coefficient row, inverted
+coefN_dout1           in    32     coefficient row data
+word_valid            out   1      word pulse
+word_skip             out   1      the chirp has no enabled profile
+word_block0           out   1      block 0 of the chirp
+word_ovld             out   1      overload during the block
+word_data             out   32     {Q, I}
+fir_busy              out   1      slots or a word in the pipeline
+fir_active            out   1      a chirp that uses fir_profile runs or drains
+fir_profile           out   2      profile latched for that chirp
+====================  ====  =====  ====================================================
+
+The history wmask0_n pins are tied to zero (all bytes written).
+
 Reset
 -----
 
@@ -316,11 +462,26 @@ profile latch are cleared, so a reset in mid-chirp ends that chirp without a wor
 registers (samples, partial sums, products and accumulators) have no reset. SRAM content is never
 cleared and is never read before it is written in the current chirp.
 
+The flops that drive the gate enables and the SRAM selects, write enables and addresses take
+rst_n synchronously. The first mod_clk edge with rst_n low sets the enables, and the second edge
+clears the SRAM controls behind the gates, so rst_n must stay low for at least three mod_clk
+cycles. All other flops of the signal path are reset asynchronously.
+
 Unit test
 ---------
 
-tests/unit/datapath/run.sh builds a testbench of dfe_cic, dfe_irc and dfe_fir with a behavioural
-model of the dual-port SRAM and compares every word with words computed by gen_vectors.py from
-the formulas above. The cases cover D = 4, 16 and 64 with T = 1, 4 and D, random coefficients and
-samples, chirps of several lengths with gaps of one and more cycles, and both rails. The SRAM
-model flags a read that meets a write to the same word, and the script first runs port_budget.py.
+tests/unit/datapath/run.sh builds a testbench of dfe_input, dfe_gate_ctl, dfe_cic, dfe_irc and
+dfe_fir with behavioural clock gates and a behavioural model of the dual-port SRAM, and compares
+every word with words computed by gen_vectors.py from the formulas above. The fixed case covers
+D = 4, 16 and 64 with T = 1, 4 and D, random coefficients and samples, chirps of several lengths
+with gaps of one and more cycles, slots between chirps, chirps without an enabled profile, a
+full-scale chirp that saturates the IRC, values of FIR_SHIFT small enough to saturate the FIR, and
+both rails. One chirp is cut by a reset of three cycles, and the chirp after it must again be
+exact. A second case adds forty chirps with random D, T and lengths.
+
+Because the clock gates are modelled, the drain counts and the capture of the first sample are
+part of the test. The SRAM models start with random content and flag a read that meets a write
+to the same word. Every coefficient read must be covered by fir_active and fir_profile in its
+address cycle and in the cycle before. The script runs port_budget.py first and builds the
+testbench for MACS_PER_RAIL 3 and 4 with Verilator, and the fixed case also with Icarus. The
+Icarus run is four-state and fails when a control output is unknown after reset.

@@ -1,10 +1,4 @@
-"""Estimate store, memory commands and IRC word mapping of the calibration unit.
-
-Est follows dfe_est register by register, and Calibration joins it with Lms
-and the two estimate SRAMs into the unit as seen at its ports.
-"""
-
-from .lms import Lms, sat, split, unsigned, wrap
+from .lms import Lms, join, sat, split, unsigned, wrap
 
 IDLE = 0
 STORE = 1
@@ -60,7 +54,7 @@ class Sram:
 
 
 def idle_stage(previous=None):
-    stage = dict(csb=1, web=1, addr=0, din=0, kind=NONE, sel=0)
+    stage = dict(csb=1, web=1, addr=0, din=0, kind=NONE, sel=0, first=0, second=0)
     if previous is not None:
         stage["addr"] = previous["addr"]
         stage["din"] = previous["din"]
@@ -72,6 +66,7 @@ class Est:
         self.stage1 = [idle_stage(), idle_stage()]
         self.stage2 = [idle_stage(), idle_stage()]
         self.stage3 = [idle_stage(), idle_stage()]
+        self.follow = None
         self.reset()
 
     def reset(self):
@@ -92,6 +87,7 @@ class Est:
         self.read_data = [0, 0]
         self.return_kind = NONE
         self.return_sel = 0
+        self.return_read = [0, 0]
 
     def load_needed(self, cfg):
         return cfg["cfg_cal_en"] and (not self.valid or self.entry != cfg["cfg_cal_index"])
@@ -129,18 +125,25 @@ class Est:
         slot_done = 0
         issue = [idle_stage(self.stage1[0]), idle_stage(self.stage1[1])]
 
-        def write(word, data0, data1):
+        def write(word, data0, data1, first=0, second=0):
             for number, data in ((0, data0), (1, data1)):
-                issue[number] = dict(csb=0, web=0, addr=word, din=data, kind=NONE, sel=0)
+                issue[number] = dict(csb=0, web=0, addr=word, din=data, kind=NONE, sel=0,
+                                     first=first, second=second)
 
         def read(word, kind):
             for number in (0, 1):
                 issue[number] = dict(csb=0, web=1, addr=word, din=self.stage1[number]["din"],
-                                     kind=kind, sel=0)
+                                     kind=kind, sel=0, first=0, second=0)
 
-        if self.state == IDLE and self.alive:
+        # the second word of a store is issued from a reset-free register
+        follow = None
+        if self.follow is not None:
+            write(self.follow[0], self.follow[1], self.follow[2], second=1)
+
+        if self.state == IDLE and self.alive and self.follow is None:
             if store_req:
-                write(2 * self.entry, work_g, work_pt)
+                write(2 * self.entry, work_g, work_pt, first=1)
+                follow = (2 * self.entry + 1, work_gc, work_s)
                 state = STORE
             elif self.load_needed(inp) and lms_idle:
                 read(2 * cfg_index, LOAD_FIRST)
@@ -151,12 +154,11 @@ class Est:
                 sel = inp["est_sel"]
                 issue[sel] = dict(csb=0, web=0 if inp["est_we"] else 1, addr=inp["est_addr"],
                                   din=inp["est_wdata"] if inp["est_we"] else self.stage1[sel]["din"],
-                                  kind=COMMAND_DONE, sel=sel)
+                                  kind=COMMAND_DONE, sel=sel, first=0, second=0)
                 if inp["est_we"] and (inp["est_addr"] >> 1) == self.entry:
                     valid = 0
                 state = COMMAND
         elif self.state == STORE:
-            write(2 * self.entry + 1, work_gc, work_s)
             state = IDLE
             map_req = 1
             slot_done = 1
@@ -175,16 +177,14 @@ class Est:
             valid = 0
 
         # read return, one edge after the macro took the read
-        read_kind = self.read_kind
-        read_sel = self.read_sel
         read_data = list(self.read_data)
         read_kind = self.return_kind
         read_sel = self.return_sel
-        if self.return_kind != NONE:
-            for number in (0, 1):
-                if self.return_kind != COMMAND_DONE or self.return_sel == number:
-                    read_data[number] = srams[number].dout
+        for number in (0, 1):
+            if self.return_read[number]:
+                read_data[number] = srams[number].dout
         last = self.stage3
+        return_read = [1 if not last[n]["csb"] and last[n]["web"] else 0 for n in (0, 1)]
         if not last[0]["csb"] or not last[1]["csb"]:
             return_kind = last[0]["kind"] if not last[0]["csb"] else last[1]["kind"]
             return_sel = last[0]["sel"] if not last[0]["csb"] else last[1]["sel"]
@@ -217,7 +217,8 @@ class Est:
         stage3 = [dict(stage) for stage in self.stage2]
         if not rst_q_n:
             stage2 = [idle_stage(stage) for stage in stage2]
-            stage3 = [idle_stage(stage) for stage in stage3]
+            if not (self.stage2[0]["second"] and self.stage3[0]["first"]):
+                stage3 = [idle_stage(stage) for stage in stage3]
 
         self.alive = 1
         self.state = state
@@ -226,6 +227,7 @@ class Est:
         self.map_req = map_req
         self.slot_done = slot_done
         self.stage1 = issue
+        self.follow = follow
         self.stage2 = stage2
         self.stage3 = stage3
         self.read_kind = read_kind
@@ -233,6 +235,7 @@ class Est:
         self.read_data = read_data
         self.return_kind = return_kind
         self.return_sel = return_sel
+        self.return_read = return_read
         self.map_count = map_count
         self.map_words = map_words
         self.map_tau = map_tau
@@ -242,7 +245,7 @@ class Est:
 
 
 PORT_DEFAULTS = dict(
-    rst_n=1, rst_q_n=1,
+    rst_n=1, rst_q_n=1, clock=1,
     cal_valid=0, cal_start=0, y_valid=0, y_i=0, y_q=0, mod_stop=0,
     cfg_cal_en=0, cfg_loop_delay=0, cfg_mu_p=7, cfg_mu_g=6, cfg_mu_t=8,
     cfg_cal_index=0, cfg_tau_thr0=0x400, cfg_tau_thr1=0x800, cfg_tau_thr2=0xC00,
@@ -275,7 +278,8 @@ class Calibration:
     def cycle(self, values):
         """Apply the port values of one cycle and clock its closing edge.
 
-        Returns the outputs seen in this cycle, before the edge.
+        Returns the outputs seen in this cycle, before the edge. With
+        clock = 0 the gated clock has no edge at the end of the cycle.
         """
         inp = dict(PORT_DEFAULTS)
         inp.update(values)
@@ -283,6 +287,9 @@ class Calibration:
             self.lms.reset()
             self.est.reset()
         outputs = self.outputs(inp)
+        if not inp["clock"]:
+            self.cycle_count += 1
+            return outputs
 
         lms = self.lms
         est = self.est
@@ -322,7 +329,6 @@ class Calibration:
                     tau=pt_word & 0xFFF, state=split(s_word))
 
     def write_entry(self, entry, pole, gain, image_gain, tau, state):
-        from .lms import join
         pt_word = (unsigned(pole[1], 10) << 22) | (unsigned(pole[0], 10) << 12) | (tau & 0xFFF)
         self.srams[0].words[2 * entry] = join(*gain)
         self.srams[0].words[2 * entry + 1] = join(*image_gain)

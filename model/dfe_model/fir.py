@@ -1,8 +1,13 @@
+import re
+from pathlib import Path
+
 import numpy as np
 
 from .irc import sat16
 
-MACS_PER_RAIL = 4
+# the sizing parameter is read from the RTL package, so the model never disagrees with it
+PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "dfe_pkg.sv"
+MACS_PER_RAIL = int(re.search(r"MACS_PER_RAIL\s*=\s*(\d+)", PACKAGE.read_text())[1])
 DECIM_MIN = 4
 DECIM_MAX = 64
 PROFILES = 4

@@ -1,10 +1,3 @@
-"""PRBS source, loop model and LMS adaptation of the calibration unit.
-
-The class follows dfe_lms register by register. Every call of cycle() is one
-edge of clk_cal, and the unit keeps its clock running whenever a register
-would change, so the model clocks every cycle.
-"""
-
 PRBS_I = (15, 14, 0x1D2B)
 PRBS_Q = (17, 14, 0x1A5E3)
 
@@ -48,18 +41,6 @@ def prbs_bits(count):
     return bits
 
 
-def booth_check(value):
-    """Radix-4 Booth digits of a 10-bit pole part, least significant first."""
-    digits = []
-    previous = 0
-    for k in range(5):
-        low = (value >> (2 * k)) & 1
-        high = (value >> (2 * k + 1)) & 1
-        digits.append(-2 * high + low + previous)
-        previous = high
-    return digits
-
-
 def split(word):
     return wrap(word, 16), wrap(word >> 16, 16)
 
@@ -77,6 +58,8 @@ def history_value(entry, rail):
 
 
 class Lms:
+    """Registers of dfe_lms. cycle() is one edge of clk_cal."""
+
     def __init__(self):
         self.reset()
 
@@ -96,8 +79,9 @@ class Lms:
         self.history = [(0, 0, 0)] * HISTORY
 
         # input term pipeline
-        self.ud = (0, 0, 0, 0)
-        self.ud_delay = [(0, 0, 0, 0)] * 3
+        self.ud = (0, 0, 0, 0, 0)
+        self.ud_delay = [(0, 0, 0, 0, 0)] * 4
+        self.parts = (0, 0, 0, 0, 0)
         self.products = (0, 0, 0, 0)
         self.term = (0, 0)
 
@@ -111,8 +95,8 @@ class Lms:
 
         # adaptation
         self.stepped = 0
-        self.err = (0, 0, 0, 0, 0, 0, 0, 0, 0)
-        self.m1 = dict(p=(0, 0, 0, 0), g=(0, 0, 0, 0), d=(0, 0), e=(0, 0), valid=0)
+        self.err = (0, 0, 0, 0, (0, 0, 0, 0, 0), 0)
+        self.m1 = dict(p=(0, 0, 0, 0), te=(0, 0), d=(0, 0), e=(0, 0), u=(0, 0, 0, 0), valid=0)
         self.m2 = dict(gp=(0, 0), gg=(0, 0), gc=(0, 0), t=(0, 0), valid=0)
         self.tau_sum = 0
         self.tau_valid = 0
@@ -160,9 +144,9 @@ class Lms:
         mod_stop = inp["mod_stop"]
         y_valid = inp["y_valid"]
         loop_delay = inp["cfg_loop_delay"]
-        shift_p = inp["cfg_mu_p"] + 2
+        mu_p = inp["cfg_mu_p"]
         shift_g = inp["cfg_mu_g"] + 2
-        shift_t = inp["cfg_mu_t"] + 2
+        mu_t = inp["cfg_mu_t"]
 
         run_now = (inp["cfg_cal_en"] and work_ready and not self.blocked
                    and not mod_stop and self.phase == IDLE)
@@ -220,39 +204,40 @@ class Lms:
                 dac_bits = bit_i | (bit_q << 1)
                 dac_en = 1
 
-        # input parts from the bit history
+        # input parts from the bit history, two samples ahead
         if self.phase == SLOT and self.slot_run and cal_valid:
-            newer = self.history[2 + loop_delay]
-            older = self.history[3 + loop_delay]
-            tau = self.tau()
-            parts = []
-            for rail in (0, 1):
-                first = history_value(newer, rail)
-                second = history_value(older, rail)
-                parts.append((4096 * first + tau * (second - first), second - first))
-            ud = (parts[0][0], parts[1][0], parts[0][1], parts[1][1])
+            newer = self.history[1 + loop_delay]
+            older = self.history[2 + loop_delay]
+            first_re = history_value(newer, 0)
+            first_im = history_value(newer, 1)
+            ud = (first_re, first_im, history_value(older, 0) - first_re,
+                  history_value(older, 1) - first_im, self.tau())
         else:
-            ud = (0, 0, 0, 0)
+            ud = (0, 0, 0, 0, 0)
 
+        # input term 64 X + 4 (tau/4) (D/64), near 512 (g u_d + gc conj(u_d))
         a1, a2, a3, a4 = self.sums
-        u_re, u_im, _, _ = self.ud
-        products = (a1 * u_re, a2 * u_im, a3 * u_re, a4 * u_im)
-        term = (((self.products[0] + self.products[1]) >> 6) + 256,
-                ((self.products[2] + self.products[3]) >> 6) + 256)
-        ud_delay = [self.ud] + self.ud_delay[:2]
+        v_re, v_im, d_re, d_im, tau_ud = self.ud
+        parts = (a1 * v_re + a2 * v_im, a3 * v_re + a4 * v_im,
+                 a1 * d_re + a2 * d_im, a3 * d_re + a4 * d_im, tau_ud)
+        x_re, x_im, dx_re, dx_im, tau_parts = self.parts
+        products = (x_re, x_im, (tau_parts >> 2) * (dx_re >> 6), (tau_parts >> 2) * (dx_im >> 6))
+        term = ((self.products[0] << 6) + (self.products[2] << 2) + 256,
+                (self.products[1] << 6) + (self.products[3] << 2) + 256)
+        ud_delay = [self.ud] + self.ud_delay[:3]
 
         # recursion
         state = self.state
         state_prev = self.state_prev
         y_hold = self.y_hold
-        if load_word1:
-            state = split(load_data1)
-        elif step:
+        if step:
             p_re, p_im = self.pole
             s_re, s_im = self.state
             acc_re = p_re * s_re - p_im * s_im + self.term[0]
             acc_im = p_re * s_im + p_im * s_re + self.term[1]
             state = (sat(acc_re >> 9, 16), sat(acc_im >> 9, 16))
+        elif load_word1:
+            state = split(load_data1)
         if step:
             state_prev = self.state
             y_hold = (inp["y_i"], inp["y_q"])
@@ -261,26 +246,34 @@ class Lms:
         e_re = 16 * self.y_hold[0] - self.state[0]
         e_im = 16 * self.y_hold[1] - self.state[1]
         regress_re, regress_im = self.state_prev
-        eu = self.ud_delay[2]
-        err = (e_re, e_im, regress_re, regress_im, eu[0], eu[1], eu[2], eu[3], self.stepped)
+        err = (e_re, e_im, regress_re, regress_im, self.ud_delay[3], self.stepped)
 
         # first product stage
-        e_re, e_im, s1_re, s1_im, u_re, u_im, d_re, d_im, valid = self.err
+        e_re, e_im, s1_re, s1_im, eu, valid = self.err
+        v_re, v_im, d_re, d_im, tau_e = eu
         m1 = dict(
-            p=(e_re * s1_re, e_im * s1_im, e_im * s1_re, e_re * s1_im),
-            g=(e_re * u_re, e_im * u_im, e_im * u_re, e_re * u_im),
+            p=((e_re >> 5) * (s1_re >> 6), (e_im >> 5) * (s1_im >> 6),
+               (e_im >> 5) * (s1_re >> 6), (e_re >> 5) * (s1_im >> 6)),
+            te=((tau_e >> 4) * (e_re >> 4), (tau_e >> 4) * (e_im >> 4)),
             d=(a1 * d_re + a2 * d_im, a3 * d_re + a4 * d_im),
             e=(e_re, e_im),
+            u=(v_re, v_im, d_re, d_im),
             valid=valid)
 
         # second product stage
         p_a, p_b, p_c, p_d = self.m1["p"]
-        q_a, q_b, q_c, q_d = self.m1["g"]
+        m1_re, m1_im = self.m1["e"]
+        te_re, te_im = self.m1["te"]
+        v_re, v_im, d_re, d_im = self.m1["u"]
+        q_a = (m1_re << 12) * v_re + (te_re << 8) * d_re
+        q_b = (m1_im << 12) * v_im + (te_im << 8) * d_im
+        q_c = (m1_im << 12) * v_re + (te_im << 8) * d_re
+        q_d = (m1_re << 12) * v_im + (te_re << 8) * d_im
         m2 = dict(
             gp=(p_a + p_b, p_c - p_d),
             gg=(q_a + q_b, q_c - q_d),
             gc=(q_a - q_b, q_c + q_d),
-            t=(self.m1["e"][0] * self.m1["d"][0], self.m1["e"][1] * self.m1["d"][1]),
+            t=((m1_re >> 5) * (self.m1["d"][0] >> 8), (m1_im >> 5) * (self.m1["d"][1] >> 8)),
             valid=self.m1["valid"])
 
         # accumulators
@@ -289,7 +282,7 @@ class Lms:
         gcacc = list(self.gcacc)
         if self.m2["valid"] and update:
             for part in (0, 1):
-                pacc[part] = sat(self.pacc[part] + (self.m2["gp"][part] >> shift_p), 24)
+                pacc[part] = sat(self.pacc[part] + ((self.m2["gp"][part] << 9) >> mu_p), 24)
                 gacc[part] = sat(self.gacc[part] + (self.m2["gg"][part] >> shift_g), 24)
                 gcacc[part] = sat(self.gcacc[part] + (self.m2["gc"][part] >> shift_g), 24)
         if load_word0:
@@ -305,7 +298,7 @@ class Lms:
 
         tacc = self.tacc
         if self.tau_valid and update:
-            tacc = min(max(self.tacc + (self.tau_sum >> shift_t), 0), (1 << 24) - 1)
+            tacc = min(max(self.tacc + ((self.tau_sum << 11) >> mu_t), 0), (1 << 24) - 1)
         if load_word0:
             tacc = (load_data1 & 0xFFF) << 12
 
@@ -332,6 +325,7 @@ class Lms:
         self.dac_en = dac_en
         self.ud = ud
         self.ud_delay = ud_delay
+        self.parts = parts
         self.products = products
         self.term = term
         self.state = state

@@ -1,19 +1,3 @@
-"""Modulator stream of a known loop for calibration runs.
-
-The loop is defined where the calibration model observes it, at the CIC
-output: for the word captured at port edge c,
-
-    z[c] = p z[c-1] + g ud[c] + gc conj(ud[c])
-    ud[c] = (1 - tau) u[c-1-L] + tau u[c-2-L]
-
-with u[d] the DAC value at the port in the cycle after edge d, and the CIC
-output of that word is z[c] / 16. The stream generator turns z into 4-bit
-samples: it removes the CIC's word response by deconvolution, holds the level
-over the four samples of a word and quantizes it with first-order error
-feedback and a small dither, so that the CIC output equals z / 16 plus shaped
-noise.
-"""
-
 import numpy as np
 
 from .lms import prbs_bits
@@ -23,6 +7,13 @@ WORD_RESPONSE = (35, 155, 65, 1)
 
 
 class Loop:
+    """A loop defined where the calibration model observes it, at the CIC output.
+
+    For the word captured at port edge c, z[c] = p z[c-1] + g ud[c] + gc conj(ud[c])
+    with ud[c] = (1 - tau) u[c-1-L] + tau u[c-2-L], u[d] being the DAC value at
+    the port in the cycle after edge d. The CIC output of the word is z[c] / 16.
+    """
+
     def __init__(self, pole, gain, image_gain, delay, tau):
         self.pole = complex(pole)
         self.gain = complex(gain)
@@ -125,11 +116,14 @@ def mod_data_words(samples_i, samples_q):
 
 
 class SlotStream:
-    """Stream of one calibrating slot of the given length against a loop.
+    """Modulator stream of one calibrating slot against a loop.
 
-    The DAC bits are the block's own PRBS, which restarts at every slot, so
-    the stream is precomputed from the slot start. The slot is assumed to
-    start after the loop has settled to zero.
+    The DAC bits are the block's own PRBS, which restarts at every slot, so the
+    stream is precomputed from the slot start, and the loop is assumed to have
+    settled to zero before it. The CIC word response is removed by
+    deconvolution, and each level is held over the four samples of its word
+    and quantized to 4 bits with first-order error feedback and a small
+    dither, so that the CIC output is z / 16 plus shaped noise.
     """
 
     def __init__(self, loop, length, seed=1):

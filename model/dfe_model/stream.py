@@ -147,3 +147,30 @@ def parse_regs(lines):
             break
         program.entries.append((address, data))
     return program
+
+
+def tone_data(length, frequency, amplitude, q_gain_error=0.0, q_phase_error=0.0, phase=0.0):
+    """mod_data of a complex tone seen through a Q rail with gain and phase error.
+
+    frequency is in cycles per modulator word. Each rail is quantized to
+    4 bits with first-order error feedback, so the CIC output holds the tone
+    with little noise in band.
+    """
+    t = (np.arange(4 * length) + 0.5) / 4
+    angle = 2 * np.pi * frequency * t + phase
+    rail_i = amplitude * np.cos(angle)
+    rail_q = (1 + q_gain_error) * amplitude * (np.sin(angle) * np.cos(q_phase_error)
+                                               - np.cos(angle) * np.sin(q_phase_error))
+    data = np.zeros(length, dtype=np.int64)
+    for rail, level in enumerate((rail_i, rail_q)):
+        error = 0.0
+        samples = np.zeros(len(level), dtype=np.int64)
+        for index, value in enumerate(level):
+            wanted = value + error
+            sample = min(max(int(np.floor(wanted + 0.5)), -8), 7)
+            samples[index] = sample
+            error = wanted - sample
+        nibbles = (samples & 0xF).reshape(length, 4)
+        for j in range(4):
+            data |= nibbles[:, j] << (16 * rail + 4 * j)
+    return data

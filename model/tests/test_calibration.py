@@ -115,7 +115,7 @@ def test_pole_moves_six_stages_after_error(stream):
             values["y_i"] = stream.y_i[timing["sample"]]
             values["y_q"] = stream.y_q[timing["sample"]]
         unit.cycle(values)
-        if unit.lms.err[8]:
+        if unit.lms.err[5]:
             errors.append(index)
         if unit.lms.pole != previous:
             changes.append(index)
@@ -219,3 +219,18 @@ def test_words_follow_store(stream):
     changes = [index for index in range(1, len(trace))
                if trace[index]["irc_gamma"] != trace[index - 1]["irc_gamma"]]
     assert changes[-1] - last == 56
+
+
+def test_reset_never_splits_a_store(stream):
+    length = 64
+    last = length + 3
+    outcomes = set()
+    for offset in range(14):
+        unit = fresh_unit()
+        writes = len(unit.writes)
+        run_slot(unit, stream, CONFIG, length=length, gap_after=120,
+                 events=[(last + 5 + offset, dict(rst_n=0)), (last + 7 + offset, dict(rst_n=1))])
+        words = sorted(address for _, _, address, _ in unit.writes[writes:])
+        assert words in ([], [2 * ENTRY, 2 * ENTRY, 2 * ENTRY + 1, 2 * ENTRY + 1])
+        outcomes.add(len(words))
+    assert outcomes == {0, 4}

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,

@@ -1,4 +1,5 @@
 `timescale 1ns / 1ps
+`default_nettype none
 
 module tb_control;
 
@@ -27,7 +28,7 @@ module tb_control;
     end
   end
 
-  logic por_n = 1'b0;
+  logic por_n = 1'b1;
   logic hresetn = 1'b1;
   logic srst_mod_n = 1'b1;
   logic srst_bb_n = 1'b1;
@@ -100,7 +101,15 @@ module tb_control;
   logic        hresp;
   logic        pm_mod_stop_req = 1'b0;
   logic        pm_bb_stop_req = 1'b0;
+  logic        mod_stop_want = 1'b0;
+  logic        bb_stop_want = 1'b0;
   logic        pm_mod_stop_ack;
+
+  // the requests are hclk-synchronous, so they change away from the sampling edge
+  always @(negedge hclk) begin
+    pm_mod_stop_req <= mod_stop_want;
+    pm_bb_stop_req <= bb_stop_want;
+  end
   logic        pm_bb_stop_ack;
   logic        irq;
 
@@ -500,6 +509,22 @@ module tb_control;
     end
   endtask
 
+  logic [31:0] in_fifo [$];
+  logic        reset_since_link = 1'b1;
+
+  // a reset allows the next flush to drop words
+  always @(negedge por_n or negedge hresetn or negedge srst_mod_n or negedge srst_bb_n or posedge pmc_status[4]) begin
+    reset_since_link = ~(por_n & hresetn & srst_mod_n & srst_bb_n & pmc_status[4]);
+  end
+
+  // seeded generator, so each seed gives its own run
+  int unsigned random_state = 32'd1;
+
+  function automatic int unsigned next_random();
+    random_state = random_state * 32'd1664525 + 32'd1013904223;
+    return random_state >> 8;
+  endfunction
+
   // baseband sink, every word must follow its predecessor unless it is marked first
   int          ready_percent = 100;
   logic        have_last = 1'b0;
@@ -509,12 +534,18 @@ module tb_control;
   int          firsts = 0;
 
   always @(posedge bb_clk_root) begin
-    bb_ready <= ($urandom % 100) < ready_percent;
+    bb_ready <= (next_random() % 100) < ready_percent;
   end
 
   always @(posedge bb_clk_root) begin
     if (bb_valid === 1'b1 && bb_ready === 1'b1) begin
       received++;
+      if (in_fifo.size() == 0) begin
+        check(1'b0, $sformatf("word %h received but never written", bb_data));
+      end else begin
+        check(in_fifo[0] == bb_data, $sformatf("word %h received, %h expected", bb_data, in_fifo[0]));
+        void'(in_fifo.pop_front());
+      end
       if (bb_first) begin
         firsts++;
         if (have_last) begin
@@ -526,6 +557,16 @@ module tb_control;
       end
       have_last = 1'b1;
       last_word = bb_data;
+    end
+  end
+
+  always @(posedge mod_clk_root) begin
+    if (u_fifo.s3_write === 1'b1) begin
+      in_fifo.push_back(u_fifo.s3_word[31:0]);
+    end
+    if (u_fifo.s3_zero === 1'b1 && in_fifo.size() != 0) begin
+      check(reset_since_link, $sformatf("flush without a reset drops %0d words from %h", in_fifo.size(), in_fifo[0]));
+      in_fifo.delete();
     end
   end
 
@@ -545,6 +586,9 @@ module tb_control;
   // AHB master
   logic [31:0] rdata;
   logic        rerr;
+  logic [31:0] side_value;
+  logic        side_error;
+  int          side_cycles;
   int          wait_cycles;
 
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -652,7 +696,7 @@ module tb_control;
   task automatic drain_wait(input int limit);
     int count;
     count = 0;
-    while ((written != received) && count < limit) begin
+    while (in_fifo.size() != 0 && count < limit) begin
       @(posedge hclk_root);
       count++;
     end
@@ -664,7 +708,35 @@ module tb_control;
     #200;
     por_n = 1'b1;
     wait_h(10);
+    check(hreadyout !== 1'bx && hresp !== 1'bx && irq !== 1'bx && pm_mod_stop_ack !== 1'bx && pm_bb_stop_ack !== 1'bx,
+          "unknown hclk control output after reset");
+    check(bb_valid !== 1'bx && ^hrdata !== 1'bx, "unknown bb_valid or hrdata after reset");
   endtask
+
+  // longest apply and longest mod-domain access, in hclk cycles
+  int apply_cycles = 0;
+  int longest_apply = 0;
+  int access_cycles = 0;
+  int longest_access = 0;
+
+  always @(posedge hclk_root) begin
+    if (cfg_busy === 1'b1) begin
+      apply_cycles++;
+      if (apply_cycles > longest_apply) begin
+        longest_apply = apply_cycles;
+      end
+    end else begin
+      apply_cycles = 0;
+    end
+    if (u_ahb.state == u_ahb.DATA_MOD || u_ahb.state == u_ahb.DATA_MOD_WAIT) begin
+      access_cycles++;
+    end else begin
+      if (access_cycles > longest_access && u_ahb.state == u_ahb.DATA_OK) begin
+        longest_access = access_cycles;
+      end
+      access_cycles = 0;
+    end
+  end
 
   // minimum lengths from the unit document, in ns
   localparam real RESET_H_NS = 160.0;
@@ -672,14 +744,37 @@ module tb_control;
   localparam real RESET_BB_NS = 160.0;
 
   int test_count = 0;
+  logic chirp_running = 1'b0;
+
+  logic short_chirps = 1'b0;
+
+  always begin
+    wait (chirp_running);
+    if (short_chirps) begin
+      @(posedge mod_clk_root);
+      chirp_id = chirp_id + 16'd1;
+      chirp = 1'b1;
+      repeat (decim) @(posedge mod_clk_root);
+      chirp = 1'b0;
+      repeat (1 + next_random() % 3) @(posedge mod_clk_root);
+    end else begin
+      run_chirp(4 + next_random() % 30);
+      repeat (next_random() % 40) @(posedge mod_clk_root);
+    end
+  end
 
   initial begin
     int expected_first;
+    int unsigned seed;
     chirp = 1'b0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = seed;
+    end
     if ($test$plusargs("slow_bb")) begin
       bb_half = 20.0;
     end
-    #($urandom % 20);
+    // the reset is first released, so every asynchronous reset sees a falling edge even in a two-state simulator
+    #(100 + next_random() % 20);
 
     // power-on and register access
     power_on(1'b1);
@@ -723,6 +818,15 @@ module tb_control;
     wait_h(2);
     check(irq === 1'b0, "irq cleared");
     write_reg(16'h003C, 32'h0000_0000, 1'b0);
+    write_reg(16'h0038, 32'h0000_0007, 1'b0);
+    @(posedge mod_clk_root);
+    slot_done <= 1'b1;
+    repeat (5) @(posedge mod_clk_root);
+    slot_done <= 1'b0;
+    wait_h(8);
+    read_reg(16'h0038, 32'h0000_0001, 1'b0);
+    write_reg(16'h0038, 32'h0000_0001, 1'b0);
+    read_reg(16'h0038, 32'h0000_0000, 1'b0);
     wait_signal(APPLIED, 1'b1, 200, "configuration applied");
     check(cfg_profile_auto && cfg_irc_auto && cfg_cal_en && cfg_profile_sel == 2'd3, "CTRL copy");
     check(cfg_decim == 7'd8 && cfg_taps == 7'd5 && cfg_fir_shift == 5'd0, "FIR_CFG copy");
@@ -732,6 +836,7 @@ module tb_control;
     write_reg(16'h0004, 32'h0, 1'b0);
     write_reg(16'h0008, 32'h0000_0404, 1'b0);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // coefficient and estimate access
     write_reg(16'h000C, 32'h0000_0001, 1'b0);
@@ -757,6 +862,7 @@ module tb_control;
     slot_active = 1'b0;
     write_reg(16'h000C, 32'h0000_0000, 1'b0);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // steady words with a random baseband
     ready_percent = 80;
@@ -767,6 +873,7 @@ module tb_control;
     check(firsts == 1, $sformatf("steady chirps: %0d marked words, expected 1", firsts));
     read_reg(16'h0034, 32'h0, 1'b0);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // full FIFO drops and counts, then marks
     write_reg(16'h0038, 32'h7, 1'b0);
@@ -778,6 +885,7 @@ module tb_control;
     read_reg(16'h0034, 32'd12, 1'b0);
     write_reg(16'h0038, 32'h7, 1'b0);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // mod stop in mid-chirp, mod_clk stopped, restart
     ready_percent = 70;
@@ -786,20 +894,26 @@ module tb_control;
       run_chirp(60);
       begin
         repeat (100) @(posedge mod_clk_root);
-        pm_mod_stop_req = 1'b1;
+        mod_stop_want = 1'b1;
       end
     join_any
     wait_signal(MOD_ACK, 1'b1, 400, "mod stop acknowledge");
-    check(written == received, $sformatf("mod stop: %0d written, %0d received at the acknowledge", written, received));
+    check(mod_stop === 1'b1, "mod_stop to the LMS engine during a mod stop");
+    check(in_fifo.size() == 0, $sformatf("mod stop: %0d words not received at the acknowledge", in_fifo.size()));
     ahb_access(1'b0, 16'h1000, 32'd0, 3'd2, rdata, rerr, wait_cycles);
     check(rerr && wait_cycles == 2, "access to a stopped mod domain ends with ERROR at once");
     write_reg(16'h0010, 32'h0000_0055, 1'b0);
     #3;
     mod_run = 1'b0;
-    #500;
+    #200;
+    bb_stop_want = 1'b1;
+    wait_signal(BB_ACK, 1'b1, 400, "bb stop while mod_clk is stopped");
+    bb_stop_want = 1'b0;
+    wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls while mod_clk is stopped");
+    #300;
     mod_run = 1'b1;
     #100;
-    pm_mod_stop_req = 1'b0;
+    mod_stop_want = 1'b0;
     wait_signal(MOD_ACK, 1'b0, 400, "mod stop acknowledge falls");
     wait_link_up(600);
     check(cfg_irc_gamma == 16'h0055, "configuration written during the stop is applied");
@@ -808,6 +922,7 @@ module tb_control;
     drain_wait(400);
     check(firsts == expected_first + 1, $sformatf("mod stop: %0d marked words, expected %0d", firsts, expected_first + 1));
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // bb stop waits for the baseband, bb_clk stopped, restart
     ready_percent = 0;
@@ -815,20 +930,20 @@ module tb_control;
       run_chirp(30);
       begin
         repeat (60) @(posedge mod_clk_root);
-        pm_bb_stop_req = 1'b1;
+        bb_stop_want = 1'b1;
       end
     join
     wait_h(50);
     check(pm_bb_stop_ack === 1'b0, "bb stop acknowledged with words in the FIFO");
     ready_percent = 100;
     wait_signal(BB_ACK, 1'b1, 400, "bb stop acknowledge");
-    check(written == received, $sformatf("bb stop: %0d written, %0d received", written, received));
+    check(in_fifo.size() == 0, $sformatf("bb stop: %0d words not received", in_fifo.size()));
     #7;
     bb_run = 1'b0;
     #700;
     bb_run = 1'b1;
     #50;
-    pm_bb_stop_req = 1'b0;
+    bb_stop_want = 1'b0;
     wait_signal(BB_ACK, 1'b0, 400, "bb stop acknowledge falls");
     wait_link_up(600);
     expected_first = firsts + 1;
@@ -836,6 +951,7 @@ module tb_control;
     drain_wait(400);
     check(firsts == expected_first, "bb restart: next chirp marked");
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // both requests together
     ready_percent = 80;
@@ -843,20 +959,21 @@ module tb_control;
       run_chirp(30);
       begin
         repeat (50) @(posedge mod_clk_root);
-        pm_bb_stop_req = 1'b1;
-        pm_mod_stop_req = 1'b1;
+        bb_stop_want = 1'b1;
+        mod_stop_want = 1'b1;
       end
     join_any
     wait_signal(MOD_ACK, 1'b1, 400, "both: mod acknowledge");
     wait_signal(BB_ACK, 1'b1, 400, "both: bb acknowledge");
-    check(written == received, "both: drained");
+    check(in_fifo.size() == 0, "both: drained");
     wait(chirp == 1'b0);
-    pm_bb_stop_req = 1'b0;
-    pm_mod_stop_req = 1'b0;
+    bb_stop_want = 1'b0;
+    mod_stop_want = 1'b0;
     wait_signal(MOD_ACK, 1'b0, 400, "both: mod acknowledge falls");
     wait_signal(BB_ACK, 1'b0, 400, "both: bb acknowledge falls");
     wait_link_up(600);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // bb reset in mid-chirp, then a mod stop before the link is up
     ready_percent = 0;
@@ -867,32 +984,29 @@ module tb_control;
         srst_bb_n = 1'b0;
         #(RESET_BB_NS);
         srst_bb_n = 1'b1;
-        pm_mod_stop_req = 1'b1;
+        mod_stop_want = 1'b1;
       end
     join
     wait_signal(MOD_ACK, 1'b1, 600, "mod stop after a bb reset");
-    pm_mod_stop_req = 1'b0;
+    mod_stop_want = 1'b0;
     wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls after a bb reset");
     ready_percent = 100;
     wait_link_up(600);
-    written = received;
     expected_first = firsts + 1;
     run_chirp(10);
     drain_wait(400);
-    check(firsts == expected_first && written == received, "words after a bb reset");
+    check(firsts == expected_first && in_fifo.size() == 0, "words after a bb reset");
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // each reset alone in mid-traffic and in mid-access, at its minimum length
-    for (int which = 0; which < 3; which++) begin
+    for (int which = 0; which < 4; which++) begin
       for (int delay = 0; delay < 24; delay += 3) begin
         ready_percent = 70;
         fork
           run_chirp(12);
           begin
-            logic [31:0] value;
-            logic        error;
-            int          cycles;
-            ahb_access(1'b1, 16'h2000 + 16'd4 * 16'(delay), {16'h5a5a, 16'(delay)}, 3'd2, value, error, cycles);
+            ahb_access(1'b1, 16'h2000 + 16'd4 * 16'(delay), {16'h5a5a, 16'(delay)}, 3'd2, side_value, side_error, side_cycles);
           end
           begin
             repeat (40) @(posedge mod_clk_root);
@@ -908,27 +1022,71 @@ module tb_control;
                 #(RESET_BB_NS);
                 srst_bb_n = 1'b1;
               end
-              default: begin
+              2: begin
                 hresetn = 1'b0;
                 #(RESET_H_NS);
                 hresetn = 1'b1;
+              end
+              default: begin
+                hresetn = 1'b0;
+                srst_mod_n = 1'b0;
+                srst_bb_n = 1'b0;
+                #(RESET_MOD_NS);
+                hresetn = 1'b1;
+                srst_mod_n = 1'b1;
+                srst_bb_n = 1'b1;
               end
             endcase
           end
         join
         wait_link_up(800);
-        written = received;
         expected_first = firsts + 1;
         read_reg(16'h0000, 32'hDFE0_0041, 1'b0);
         write_reg(16'h2000 + 16'd4 * 16'd100, 32'h600d_0000 + 32'(delay), 1'b0);
         read_reg(16'h2000 + 16'd4 * 16'd100, 32'h600d_0000 + 32'(delay), 1'b0);
         run_chirp(8);
         drain_wait(400);
-        check(firsts == expected_first && written == received,
+        check(firsts == expected_first && in_fifo.size() == 0,
               $sformatf("reset %0d at step %0d: words after the reset", which, delay));
       end
     end
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
+
+    // a mod reset at every point of a coefficient write
+    for (int offset = 0; offset < 48; offset++) begin
+      logic [31:0] snapshot [256];
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      int          bad_before;
+      for (int row = 0; row < 256; row++) begin
+        snapshot[row] = u_coef0.u_macro.mem[row];
+      end
+      old_value = snapshot[10];
+      new_value = 32'hC0DE_0000 + 32'(offset);
+      bad_before = u_coef0.u_macro.bad_cycles;
+      fork
+        ahb_access(1'b1, 16'h1000 + 16'd4 * 16'd10, new_value, 3'd2, side_value, side_error, side_cycles);
+        begin
+          #(offset * 5.0);
+          srst_mod_n = 1'b0;
+          #(RESET_MOD_NS);
+          srst_mod_n = 1'b1;
+        end
+      join
+      wait_link_up(800);
+      for (int row = 0; row < 256; row++) begin
+        if (row != 10) begin
+          check(u_coef0.u_macro.mem[row] === snapshot[row], $sformatf("reset at %0d ns changed coefficient row %0d", offset * 5, row));
+        end
+      end
+      check(u_coef0.u_macro.mem[10] === old_value || u_coef0.u_macro.mem[10] === new_value,
+            $sformatf("reset at %0d ns left row 10 at %h", offset * 5, u_coef0.u_macro.mem[10]));
+      check(!side_error ? u_coef0.u_macro.mem[10] === new_value : 1'b1, "write answered OKAY but not performed");
+      check(u_coef0.u_macro.bad_cycles == bad_before, "unknown select or write enable at the macro");
+    end
+    test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // access in the first cycle after each reset ends
     hresetn = 1'b0;
@@ -944,40 +1102,207 @@ module tb_control;
     check(rerr == 1'b1 || rdata == 32'd0, "DROP_COUNT access right after a mod reset");
     wait_link_up(800);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // mod reset while mod_clk is stopped, then a bb stop
-    pm_mod_stop_req = 1'b1;
+    mod_stop_want = 1'b1;
     wait_signal(MOD_ACK, 1'b1, 400, "mod stop before the reset");
     mod_run = 1'b0;
     #100;
     srst_mod_n = 1'b0;
     #(RESET_MOD_NS);
     srst_mod_n = 1'b1;
-    pm_bb_stop_req = 1'b1;
+    bb_stop_want = 1'b1;
     wait_signal(BB_ACK, 1'b1, 400, "bb stop while the mod domain was reset with its clock stopped");
-    pm_bb_stop_req = 1'b0;
+    bb_stop_want = 1'b0;
     wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls");
     mod_run = 1'b1;
     #100;
-    pm_mod_stop_req = 1'b0;
+    mod_stop_want = 1'b0;
     wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls after the restart");
     wait_link_up(800);
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
     // power-on without mod_clk, then a bb stop
     power_on(1'b0);
-    pm_bb_stop_req = 1'b1;
+    bb_stop_want = 1'b1;
     wait_signal(BB_ACK, 1'b1, 400, "bb stop with mod_clk never started");
     ahb_access(1'b0, 16'h0034, 32'd0, 3'd2, rdata, rerr, wait_cycles);
     check(rerr && wait_cycles == 2, "access to a mod domain that never ran ends with ERROR at once");
-    pm_bb_stop_req = 1'b0;
+    bb_stop_want = 1'b0;
     wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls");
     mod_run = 1'b1;
     wait_link_up(800);
     check(irq === 1'b0 && u_regs.irq_status[1:0] == 2'd0, "no interrupt event from resets");
     test_count++;
+    $display("group %0d done at %0t", test_count, $time);
 
-    $display("%0d groups, %0d checks, %0d failures", test_count, checks, failures);
+
+    // a reset at each step of a stop handshake
+    for (int which = 0; which < 6; which++) begin
+      for (int delay = 0; delay < 30; delay += 5) begin
+        ready_percent = 90;
+        if (which < 3) begin
+          mod_stop_want = 1'b1;
+        end else begin
+          bb_stop_want = 1'b1;
+        end
+        wait_h(delay);
+        case (which % 3)
+          0: begin
+            srst_mod_n = 1'b0;
+            #(RESET_MOD_NS);
+            srst_mod_n = 1'b1;
+          end
+          1: begin
+            srst_bb_n = 1'b0;
+            #(RESET_BB_NS);
+            srst_bb_n = 1'b1;
+          end
+          default: begin
+            hresetn = 1'b0;
+            #(RESET_H_NS);
+            hresetn = 1'b1;
+          end
+        endcase
+        if (which < 3) begin
+          wait_signal(MOD_ACK, 1'b1, 800, $sformatf("mod stop with reset %0d at step %0d", which % 3, delay));
+          mod_stop_want = 1'b0;
+          wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls after the reset");
+        end else begin
+          wait_signal(BB_ACK, 1'b1, 800, $sformatf("bb stop with reset %0d at step %0d", which % 3, delay));
+          bb_stop_want = 1'b0;
+          wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls after the reset");
+        end
+        wait_link_up(800);
+        expected_first = firsts + 1;
+        run_chirp(6);
+        drain_wait(400);
+        check(firsts == expected_first && in_fifo.size() == 0,
+              $sformatf("stop %0d with a reset at step %0d: words after it", which, delay));
+      end
+    end
+    test_count++;
+    $display("group %0d done at %0t", test_count, $time);
+
+    // stop releases against chirp starts, every word opens a block
+    ready_percent = 100;
+    short_chirps = 1'b1;
+    chirp_running = 1'b1;
+    for (int release_index = 0; release_index < 60; release_index++) begin
+      if (release_index % 2 == 0) begin
+        bb_stop_want = 1'b1;
+        wait_signal(BB_ACK, 1'b1, 800, "bb stop against chirp starts");
+      end else begin
+        mod_stop_want = 1'b1;
+        wait_signal(MOD_ACK, 1'b1, 800, "mod stop against chirp starts");
+      end
+      check(in_fifo.size() == 0, "stop against chirp starts: drained");
+      #(next_random() % 40);
+      bb_stop_want = 1'b0;
+      mod_stop_want = 1'b0;
+      wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls");
+      wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls");
+      wait_link_up(800);
+      repeat (next_random() % 30) @(posedge hclk_root);
+    end
+    // releases while the links are still coming up
+    for (int release_index = 0; release_index < 80; release_index++) begin
+      if (release_index % 2 == 0) begin
+        bb_stop_want = 1'b1;
+        wait_signal(BB_ACK, 1'b1, 800, "bb stop during a restart");
+      end else begin
+        mod_stop_want = 1'b1;
+        wait_signal(MOD_ACK, 1'b1, 800, "mod stop during a restart");
+      end
+      repeat (release_index % 20) @(posedge hclk_root);
+      bb_stop_want = 1'b0;
+      mod_stop_want = 1'b0;
+      wait_signal(BB_ACK, 1'b0, 400, "bb acknowledge falls during a restart");
+      wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls during a restart");
+    end
+    wait_link_up(800);
+    chirp_running = 1'b0;
+    short_chirps = 1'b0;
+    wait (chirp == 1'b0);
+    drain_wait(400);
+    test_count++;
+    $display("group %0d done at %0t", test_count, $time);
+
+    // random stops, clock stops and resets under traffic
+    chirp_running = 1'b1;
+    for (int event_index = 0; event_index < 40; event_index++) begin
+      int kind;
+      int lost_before;
+      kind = next_random() % 6;
+      ready_percent = 30 + next_random() % 71;
+      repeat (20 + next_random() % 200) @(posedge hclk_root);
+      case (kind)
+        0, 1: begin
+          if (kind == 0) begin
+            mod_stop_want = 1'b1;
+            wait_signal(MOD_ACK, 1'b1, 2000, "random mod stop");
+          end else begin
+            ready_percent = 100;
+            bb_stop_want = 1'b1;
+            wait_signal(BB_ACK, 1'b1, 2000, "random bb stop");
+          end
+          check(in_fifo.size() == 0, $sformatf("random stop %0d: %0d words not received", event_index, in_fifo.size()));
+          #(next_random() % 17);
+          if (kind == 0) begin
+            mod_run = 1'b0;
+          end else begin
+            bb_run = 1'b0;
+          end
+          #(100 + next_random() % 900);
+          mod_run = 1'b1;
+          bb_run = 1'b1;
+          #(next_random() % 50);
+          mod_stop_want = 1'b0;
+          bb_stop_want = 1'b0;
+          wait_signal(MOD_ACK, 1'b0, 400, "random mod acknowledge falls");
+          wait_signal(BB_ACK, 1'b0, 400, "random bb acknowledge falls");
+        end
+        2: begin
+          srst_mod_n = 1'b0;
+          #(RESET_MOD_NS + (next_random() % 300));
+          srst_mod_n = 1'b1;
+        end
+        3: begin
+          srst_bb_n = 1'b0;
+          #(RESET_BB_NS + (next_random() % 300));
+          srst_bb_n = 1'b1;
+        end
+        4: begin
+          hresetn = 1'b0;
+          #(RESET_H_NS + (next_random() % 300));
+          hresetn = 1'b1;
+        end
+        default: begin
+          mod_stop_want = 1'b1;
+          bb_stop_want = 1'b1;
+          wait_signal(MOD_ACK, 1'b1, 2000, "random stop of both");
+          wait_signal(BB_ACK, 1'b1, 2000, "random stop of both");
+          mod_stop_want = 1'b0;
+          bb_stop_want = 1'b0;
+          wait_signal(MOD_ACK, 1'b0, 400, "random mod acknowledge falls");
+          wait_signal(BB_ACK, 1'b0, 400, "random bb acknowledge falls");
+        end
+      endcase
+      wait_link_up(1000);
+      if (kind >= 2 && kind <= 4) begin
+      end
+    end
+    chirp_running = 1'b0;
+    wait (chirp == 1'b0);
+    drain_wait(1000);
+    check(in_fifo.size() == 0, "random run: every written word received");
+    test_count++;
+    $display("group %0d done at %0t", test_count, $time);
+
+    $display("%0d groups, %0d checks, %0d failures, %0d words received", test_count, checks, failures, received);
+    $display("longest apply %0d hclk cycles, longest mod-domain access %0d hclk cycles", longest_apply, longest_access);
     if (failures == 0) begin
       $display("PASS");
     end else begin
@@ -987,7 +1312,7 @@ module tb_control;
   end
 
   initial begin
-    #3000000;
+    #20000000;
     $display("FAIL: time-out");
     $finish;
   end

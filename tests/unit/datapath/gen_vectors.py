@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--macs", type=int, default=4, choices=(3, 4))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--random-chirps", type=int, default=0)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -97,14 +98,28 @@ def main():
         (9, 3, 7, 2, 3, 0),
         (33, 32, 3, 0, 1, 0),
         (4, 2, 10, 0, 1, 0),
+        (64, 64, 5, 0, 1, 0),
+        (16, 4, 6, 0, 1, 0),
     ]
+
+    for _ in range(args.random_chirps):
+        decim = rng.randint(4, 64)
+        taps = rng.randint(1, decim)
+        blocks = rng.randint(1, 4)
+        # the configuration changes with every chirp, so a chirp must outlast its latch points
+        extra = max(rng.randrange(decim), 10 - blocks * decim)
+        plan.append((decim, taps, blocks, extra, rng.randint(1, 3), rng.choice([0, 0, 3])))
+
+    # a reset of three cycles in mid-chirp ends that chirp's words
+    resets = {16: 158}
 
     stim = []
     configs = []
+    summary = []
     words = []
 
-    def push(chirp, cal, ovld, data, index):
-        stim.append((index << 36) | (ovld << 34) | (chirp << 33) | (cal << 32) | data)
+    def push(chirp, cal, ovld, data, index, reset=0):
+        stim.append((reset << 44) | (index << 36) | (ovld << 34) | (chirp << 33) | (cal << 32) | data)
 
     for _ in range(12):
         push(0, 0, 0, 0, 0)
@@ -138,10 +153,16 @@ def main():
             push(0, 1, rng.getrandbits(2), rng.getrandbits(32), number)
 
         count = blocks * decim + extra
+        summary.append(f"chirp {number}: D {decim} T {taps} samples {count} gap {gap} slot {slot} "
+                       f"shift {shift} first word {len(words)} first line {len(stim)}")
         data = [rng.getrandbits(32) for _ in range(count)]
+        if number == 12:
+            # full-scale runs drive the IRC into saturation
+            data = [0x77777777 if (n // 24) % 2 else 0x88888888 for n in range(count)]
         ovld = [rng.getrandbits(2) if rng.random() < 0.05 else 0 for _ in range(count)]
-        for word, flags in zip(data, ovld):
-            push(1, rng.getrandbits(1), flags, word, number)
+        reset_at = resets.get(number, count + 100)
+        for n, (word, flags) in enumerate(zip(data, ovld)):
+            push(1, rng.getrandbits(1), flags, word, number, int(reset_at <= n < reset_at + 3))
 
         y_i = cic(data, 0)
         y_q = cic(data, 1)
@@ -151,6 +172,8 @@ def main():
         out_q = fir(x_q, h, decim, shift)
         skip = not (enable >> profile) & 1
         for k, (word_i, word_q) in enumerate(zip(out_i, out_q)):
+            if k * decim + decim - 1 + 20 > reset_at:
+                break
             block_ovld = int(any(ovld[k * decim:(k + 1) * decim]))
             value = 0 if skip else ((word_q & 0xffff) << 16) | (word_i & 0xffff)
             words.append(value | (block_ovld << 32) | (int(k == 0) << 33) | (int(skip) << 34))
@@ -159,7 +182,7 @@ def main():
         push(0, 0, 0, 0, len(plan) - 1)
 
     with open(os.path.join(args.out, "stim.hex"), "w") as f:
-        f.writelines(f"{line:011x}\n" for line in stim)
+        f.writelines(f"{line:012x}\n" for line in stim)
     with open(os.path.join(args.out, "config.hex"), "w") as f:
         f.writelines(f"{line:032x}\n" for line in configs)
     with open(os.path.join(args.out, "coef0.hex"), "w") as f:
@@ -168,8 +191,10 @@ def main():
         f.writelines(f"{row:08x}\n" for row in coef1)
     with open(os.path.join(args.out, "words.hex"), "w") as f:
         f.writelines(f"{line:010x}\n" for line in words)
+    with open(os.path.join(args.out, "chirps.txt"), "w") as f:
+        f.writelines(line + "\n" for line in summary)
     with open(os.path.join(args.out, "counts.hex"), "w") as f:
-        f.write(f"{len(stim):08x}\n{len(words):08x}\n")
+        f.write(f"{len(stim):08x}\n{len(words):08x}\n{len(configs):08x}\n")
     print(f"{len(stim)} cycles, {len(words)} words, {len(plan)} chirps")
 
 

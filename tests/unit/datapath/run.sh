@@ -18,4 +18,14 @@ for macs in 3 4; do
     $rtl "$here/sram_model.sv" "$here/tb_datapath.sv" > "$out/build_$macs.log" 2>&1 \
     || { cat "$out/build_$macs.log"; exit 1; }
   "$out/obj_$macs/tb" +dir="$out/vectors_$macs"
+
+  # forty more chirps with random D, T and lengths
+  python3 "$here/gen_vectors.py" --macs $macs --seed $((20 + macs)) --random-chirps 40 \
+    --out "$out/random_$macs"
+  "$out/obj_$macs/tb" +dir="$out/random_$macs"
+
+  # four-state run of the fixed case
+  iverilog -g2012 -P tb_datapath.MACS=$macs -s tb_datapath -o "$out/icarus_$macs" $rtl \
+    "$here/sram_model.sv" "$here/tb_datapath.sv"
+  vvp -n "$out/icarus_$macs" +dir="$out/vectors_$macs"
 done

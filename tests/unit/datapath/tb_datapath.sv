@@ -11,12 +11,12 @@ module tb_datapath #(
   logic        rst_n = 1'b0;
 
   // stimulus
-  logic [43:0]  stim [MAX_CYCLES];
+  logic [44:0]  stim [MAX_CYCLES];
   logic [127:0] config_table [64];
   logic [31:0]  coef0_init [256];
   logic [31:0]  coef1_init [256];
   logic [39:0]  expected [MAX_WORDS];
-  logic [31:0]  counts [2];
+  logic [31:0]  counts [3];
   string        dir;
 
   logic [31:0] mod_data = '0;
@@ -299,6 +299,7 @@ module tb_datapath #(
   // checks
   int words_seen = 0;
   int errors = 0;
+  logic [22:0] control;
   logic previous_active = 1'b0;
   logic [1:0] previous_profile = '0;
 
@@ -315,6 +316,18 @@ module tb_datapath #(
         end
       end
       words_seen++;
+    end
+
+    // control outputs are never unknown once reset has acted
+    control = {word_valid, word_skip, word_block0, word_ovld, fir_busy, fir_active, fir_profile,
+               en_front, en_fir, en_cal, en_cmd, x_valid, y_valid, hist_csb0[0], hist_web0[0],
+               hist_csb1[0], hist_csb0[1], hist_csb1[1], coef_csb1[0], coef_csb1[1],
+               mod_dac_test_en, in_valid};
+    if (rst_n && $isunknown(control)) begin
+      errors++;
+      if (errors <= 3) begin
+        $display("%t unknown control output %b", $time, control);
+      end
     end
 
     // a coefficient read must be covered by fir_active and fir_profile in its cycle and the one before
@@ -340,11 +353,11 @@ module tb_datapath #(
       $fatal(1, "no +dir= given");
     end
     $readmemh({dir, "/counts.hex"}, counts);
-    $readmemh({dir, "/stim.hex"}, stim);
-    $readmemh({dir, "/config.hex"}, config_table);
+    $readmemh({dir, "/stim.hex"}, stim, 0, int'(counts[0]) - 1);
+    $readmemh({dir, "/config.hex"}, config_table, 0, int'(counts[2]) - 1);
     $readmemh({dir, "/coef0.hex"}, coef0_init);
     $readmemh({dir, "/coef1.hex"}, coef1_init);
-    $readmemh({dir, "/words.hex"}, expected);
+    $readmemh({dir, "/words.hex"}, expected, 0, int'(counts[1]) - 1);
 
     #1;
     for (int i = 0; i < 256; i++) begin
@@ -363,6 +376,7 @@ module tb_datapath #(
       mod_chirp = stim[line][33];
       mod_ovld = stim[line][35:34];
       config_index = stim[line][43:36];
+      rst_n = !stim[line][44];
     end
     repeat (4) @(negedge clk);
 

@@ -1,0 +1,64 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+NUM_CORES ?= 8
+FLOW_WORK := $(CURDIR)/build/flow
+VIEWS := $(FLOW_WORK)/views
+VARIANT ?= base
+RESULTS = $(FLOW_WORK)/results/sky130hd/dfe/$(VARIANT)
+REPORTS = $(FLOW_WORK)/reports/sky130hd/dfe/$(VARIANT)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
+SIGNOFF_CONFIG := signoff/dfe.toml
+
+.PHONY: views synth floorplan place ci ci-flow ci-signoff ci-early ci-check clean-flow
+
+# run-time macro views and corner parasitics
+views: $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/layer_rc.tcl
+
+$(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef: flow/macro_views.py
+	python3 flow/macro_views.py $(VIEWS)
+
+$(VIEWS)/layer_rc.tcl: flow/layer_rc.py
+	python3 flow/layer_rc.py $@
+
+# flow stages
+synth: views
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# CI's part of the flow ends at global placement
+# Its placement is wirelength driven, which leaves out the resizer's rounds inside global
+# placement and keeps CI near 20 minutes. It runs as a variant of its own.
+ci-flow: VARIANT = ci
+ci-flow: views
+	$(ORFS) synth
+	$(ORFS) floorplan
+	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-early: VARIANT = ci
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
+
+ci-check: VARIANT = ci
+ci-check:
+	openroad -exit -no_init -python scripts/check_floorplan.py \
+	  --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_3_place_gp.odb --config flow/config.mk
+
+ci:
+	@mkdir -p $(FLOW_WORK)
+	@for step in ci-signoff ci-flow ci-early ci-check; do \
+	  start=$$(date +%s); \
+	  $(MAKE) $$step; \
+	  echo "$$step took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/ci_times.txt; \
+	done
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -1,0 +1,403 @@
+#!/usr/bin/env python3
+# Run under OpenROAD's Python: openroad -exit -no_init -python scripts/check_floorplan.py --floorplan F --placed P --config C
+
+import argparse
+import re
+import sys
+
+import odb
+
+SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
+LOWER_ROW = ["u_hist_i0", "u_hist_i1", "u_hist_q0", "u_hist_q1"]
+UPPER_ROW = ["u_est0", "u_est1", "u_coef0", "u_coef1"]
+ORIENT = {"u_coef0": "MX", "u_coef1": "MX"}
+GAP_UM = 60.0
+UTILIZATION_PCT = (44.0, 48.0)
+MOD_CLK_OFFSET_UM = 20.0
+CHAINS = 8
+CHAIN_MOST = 1600
+FIRST_STAGE = re.compile(r"(^|[./])stage1(\$.*)?$")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def passed(message):
+    print(f"ok   {message}")
+
+
+def settings(path):
+    found = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            found[match.group(1)] = match.group(2)
+    return found
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def macros(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM]
+
+
+def wrapper(inst):
+    return re.split(r"[./]", inst.getName())[0]
+
+
+def overlap(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def check_outline(block):
+    die = block.getDieArea()
+    width, height = microns(block, die.dx()), microns(block, die.dy())
+    ratio = width / height
+    if width < height or ratio > 1.5:
+        fail(f"outline {width:.1f} x {height:.1f} um is not landscape within 1.5:1 ({ratio:.3f})")
+    else:
+        passed(f"outline {width:.1f} x {height:.1f} um, {ratio:.3f}:1")
+
+
+def check_utilization(block):
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isFiller():
+            continue
+        used += master.getWidth() * master.getHeight()
+    percent = 100.0 * used / core_area
+    low, high = UTILIZATION_PCT
+    if not low <= percent <= high:
+        fail(f"utilization at the floorplan {percent:.1f}%, expected {low} to {high}%")
+    else:
+        passed(f"utilization at the floorplan {percent:.1f}%")
+
+
+def check_macros(block, tech):
+    placed = {wrapper(inst): inst for inst in macros(block)}
+    expected = LOWER_ROW + UPPER_ROW
+    if sorted(placed) != sorted(expected):
+        fail(f"SRAMs found under {sorted(placed)}, expected {sorted(expected)}")
+        return
+    core = block.getCoreArea()
+    grid = tech.getManufacturingGrid()
+    dbu = block.getDbUnitsPerMicron()
+    for name, inst in placed.items():
+        box = inst.getBBox()
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            fail(f"{name} placement status {inst.getPlacementStatus()}")
+        if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+            fail(f"{name} lies outside the core")
+        if box.xMin() % grid or box.yMin() % grid:
+            fail(f"{name} is off the manufacturing grid")
+        for other_name, other in placed.items():
+            if other_name < name and overlap(box, other.getBBox()):
+                fail(f"{name} overlaps {other_name}")
+        orient = ORIENT.get(name, "R0")
+        if inst.getOrient() != orient:
+            fail(f"{name} orientation {inst.getOrient()}, expected {orient}")
+        top = microns(block, box.yMax())
+        if abs((top - 0.8) / 6.9 - round((top - 0.8) / 6.9)) > 1e-3:
+            fail(f"{name} top edge {top:.3f} um is not 0.8 um above a multiple of 6.9 um")
+    for row in (LOWER_ROW, UPPER_ROW):
+        boxes = [placed[name].getBBox() for name in row]
+        if len({box.yMin() for box in boxes}) != 1:
+            fail(f"row {row} is not level")
+        for left, right, left_name, right_name in zip(boxes, boxes[1:], row, row[1:]):
+            gap = microns(block, right.xMin() - left.xMax())
+            if abs(gap - GAP_UM) > 1.0:
+                fail(f"{left_name} to {right_name} gap {gap:.2f} um, expected {GAP_UM}")
+    if placed[LOWER_ROW[0]].getBBox().yMin() >= placed[UPPER_ROW[0]].getBBox().yMin():
+        fail("history SRAMs are not in the lower row")
+    if not failures:
+        passed("eight SRAMs in two rows of four, 60 um apart, orientations and grid as planned")
+    return dbu
+
+
+def check_keepouts(block, config, legal):
+    dbu = block.getDbUnitsPerMicron()
+    halo_x = int(float(config["MACRO_HALO_X"]) * dbu)
+    halo_y = int(float(config["MACRO_HALO_Y"]) * dbu)
+    keepouts = []
+    for inst in macros(block):
+        box = inst.getBBox()
+        keepouts.append((inst.getName(), odb.Rect(box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y)))
+
+    # rows are cut at every keep-out, so legalization keeps cells out of it
+    crossing = []
+    for row in block.getRows():
+        box = row.getBBox()
+        for name, zone in keepouts:
+            if overlap(box, zone):
+                crossing.append(f"{row.getName()} into {name}")
+    for message in crossing[:5]:
+        fail(f"row {message} keep-out")
+
+    soft = []
+    for blockage in block.getBlockages():
+        if blockage.isSoft():
+            box = blockage.getBBox()
+            soft.append(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if not soft:
+        fail("no soft blockage over the channels between SRAMs")
+
+    # soft blockages admit taps and the resizer's buffers, a keep-out nothing once legalized
+    intruders = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        center_x, center_y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+        inside = lambda zone: zone.xMin() < center_x < zone.xMax() and zone.yMin() < center_y < zone.yMax()
+        if legal:
+            for name, zone in keepouts:
+                if inside(zone):
+                    intruders.setdefault(f"{name} keep-out", []).append(inst.getName())
+        if master.getType() != "CORE_WELLTAP" and not re.search(r"__(clk)?(buf|inv)_", master.getName()):
+            if any(inside(zone) for zone in soft):
+                intruders.setdefault("channel blockages", []).append(inst.getName())
+    for label, names in sorted(intruders.items()):
+        fail(f"{len(names)} cells inside {label}, first {names[0]}")
+    if not crossing and not intruders and soft:
+        judged = "rows and cells" if legal else "rows"
+        passed(f"macro keep-outs clear ({judged}), no logic in the {len(soft)} channel blockages")
+
+
+def check_supplies(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getMTerm().getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getName() != ("VPWR" if kind == "POWER" else "VGND"):
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    if loose:
+        fail(f"{len(loose)} supply pins not on VPWR or VGND, first {loose[0]}")
+    else:
+        passed("every supply pin on VPWR or VGND")
+
+
+def pin_side(block, bterm):
+    die = block.getDieArea()
+    sides = set()
+    layers = set()
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            layers.add(box.getTechLayer().getName())
+            if box.xMin() <= die.xMin():
+                sides.add("west")
+            if box.xMax() >= die.xMax():
+                sides.add("east")
+            if box.yMax() >= die.yMax():
+                sides.add("north")
+            if box.yMin() <= die.yMin():
+                sides.add("south")
+    return sides, layers
+
+
+def check_pins(block, config):
+    die = block.getDieArea()
+    wrong = []
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        sides, layers = pin_side(block, bterm)
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            if layers != {"met5"}:
+                wrong.append(f"{name} supply pins on {sorted(layers)}, expected met5")
+            continue
+        if name.startswith("mod_"):
+            expected = ({"west"}, {"met3"})
+        elif name.startswith("bb_"):
+            expected = ({"east"}, {"met3"})
+        else:
+            expected = ({"north"}, {"met2"})
+        if (sides, layers) != expected:
+            wrong.append(f"{name} on {sorted(sides) or 'no edge'} {sorted(layers)}, expected {sorted(expected[0])} {sorted(expected[1])}")
+    mod_clk = block.findBTerm("mod_clk")
+    if mod_clk:
+        box = mod_clk.getBBox()
+        offset = microns(block, abs((box.yMin() + box.yMax()) / 2 - (die.yMin() + die.yMax()) / 2))
+        if offset > MOD_CLK_OFFSET_UM:
+            wrong.append(f"mod_clk {offset:.1f} um from the middle of the west edge")
+    for message in wrong:
+        fail(message)
+    if not wrong:
+        passed("pins on their edges and layers, mod_clk at the middle of the west edge, none on the south edge")
+
+
+def check_layers(block, config):
+    if config.get("MIN_ROUTING_LAYER") != "met1" or config.get("MAX_ROUTING_LAYER") != "met4":
+        fail(f"routing layers {config.get('MIN_ROUTING_LAYER')} to {config.get('MAX_ROUTING_LAYER')}, expected met1 to met4")
+        return
+    above = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if not wire.isVia() and wire.getTechLayer().getName() == "met5":
+                    above.append(net.getName())
+    if above:
+        fail(f"{len(above)} signal nets on met5, first {above[0]}")
+    else:
+        passed("signals limited to met1 to met4, met5 left to the supply straps")
+
+
+def driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm
+    return None
+
+
+def clock_root(iterm):
+    while True:
+        net = iterm.getNet()
+        if net is None:
+            return None
+        source = driver(net)
+        if source is None:
+            ports = list(net.getBTerms())
+            return ports[0].getName() if ports else None
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if re.search(r"__mux2_", master):
+            iterm = inst.findITerm("A0")
+        elif re.search(r"__s?dlclkp_", master):
+            iterm = inst.findITerm("CLK")
+        elif re.search(r"__(clk)?(buf|inv)_", master):
+            iterm = inst.findITerm("A")
+        else:
+            return None
+
+
+def reached(net, depth=8):
+    """Scan inputs and ports that a net reaches, through the buffers and inverters that repair adds."""
+    loads, ports = [], {port.getName() for port in net.getBTerms()}
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        master = iterm.getInst().getMaster().getName()
+        if iterm.getMTerm().getName() == "SCD":
+            loads.append(iterm)
+        elif depth and re.search(r"__(clk)?(buf|inv)_", master):
+            for output in iterm.getInst().getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    more_loads, more_ports = reached(output.getNet(), depth - 1)
+                    loads += more_loads
+                    ports |= more_ports
+    return loads, ports
+
+
+def check_scan(block):
+    flops = []
+    plain = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if re.match(r"sky130_fd_sc_hd__se?df", master):
+            flops.append(inst)
+        elif re.match(r"sky130_fd_sc_hd__e?df", master):
+            plain.append(inst.getName())
+    if plain:
+        fail(f"{len(plain)} flops without scan, first {plain[0]}")
+    seen = set()
+    for index in range(CHAINS):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None:
+            fail(f"chain {index}: no scan_in or scan_out port")
+            continue
+        net = scan_in.getNet()
+        chain = []
+        while True:
+            loads, ports = reached(net)
+            if f"scan_out[{index}]" in ports:
+                break
+            if len(loads) != 1:
+                fail(f"chain {index}: {len(loads)} scan inputs reached from net {net.getName()} after {len(chain)} flops")
+                chain = None
+                break
+            inst = loads[0].getInst()
+            if inst.getName() in seen:
+                fail(f"chain {index}: {inst.getName()} already in a chain")
+                chain = None
+                break
+            seen.add(inst.getName())
+            chain.append(inst)
+            net = inst.findITerm("Q").getNet()
+            if net is None:
+                fail(f"chain {index}: {inst.getName()} has no output net")
+                chain = None
+                break
+        if chain is None:
+            continue
+        if not chain:
+            fail(f"chain {index}: scan_in reaches scan_out through no flop (not stitched)")
+            continue
+        domains = {clock_root(inst.findITerm("CLK")) for inst in chain}
+        if len(domains) != 1 or None in domains:
+            fail(f"chain {index}: crosses clock domains {sorted(str(domain) for domain in domains)}")
+        if len(chain) > CHAIN_MOST:
+            fail(f"chain {index}: {len(chain)} flops, more than {CHAIN_MOST}")
+        if FIRST_STAGE.search(chain[-1].getName()):
+            fail(f"chain {index}: ends on synchronizer first stage {chain[-1].getName()}")
+        for position, inst in enumerate(chain[:-1]):
+            if FIRST_STAGE.search(inst.getName()):
+                follower = [iterm.getInst() for iterm in inst.findITerm("Q").getNet().getITerms() if iterm.getMTerm().getName() == "D"]
+                if chain[position + 1] not in follower:
+                    fail(f"chain {index}: first stage {inst.getName()} is not followed by its second stage")
+        print(f"     chain {index}: {len(chain)} flops in {next(iter(domains))}")
+    missing = [inst.getName() for inst in flops if inst.getName() not in seen]
+    if missing:
+        fail(f"{len(missing)} scan flops in no chain, first {missing[0]}")
+    if not missing and not plain:
+        passed(f"{len(flops)} scan flops in {CHAINS} chains")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--legal", action="store_true", help="the placed design is legalized")
+    args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
+
+    config = settings(args.config)
+    db, block = load(args.floorplan)
+    check_utilization(block)
+
+    db, block = load(args.placed)
+    check_outline(block)
+    check_macros(block, db.getTech())
+    check_keepouts(block, config, args.legal)
+    check_pins(block, config)
+    check_layers(block, config)
+    check_supplies(block)
+    check_scan(block)
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASSED")
+
+
+if __name__ == "__main__":
+    main()

@@ -11,7 +11,6 @@ export PLATFORM = sky130hd
 # design
 export VERILOG_FILES ?= $(shell $(PROJECT_DIR)/flow/rtl_files.py)
 export SDC_FILE = $(PROJECT_DIR)/constraints/dfe_func.sdc
-export FLOW_SDC = $(SDC_FILE)
 
 # macro views, run-time copies made by flow/macro_views.py
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/$(SRAM).lef
@@ -47,11 +46,12 @@ export MACRO_HALO_Y = 10
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
+# chains by scan port: 0 to 5 on mod_clk, 6 on hclk, 7 on bb_clk, as the SDCs time them
 export SCAN_CHAINS = mod_clk 6 hclk 1 bb_clk 1
 
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-
-export SKIP_REPORT_METRICS = 0

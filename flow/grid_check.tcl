@@ -74,6 +74,7 @@ foreach inst [$block getInsts] {
 
 # feed points
 # The chip feeds each strap at its west and east ends. Written for the sign-off's power sources.
+set die [$block getDieArea]
 set lines {}
 foreach net_name {VPWR VGND} {
   set points {}
@@ -82,8 +83,11 @@ foreach net_name {VPWR VGND} {
       if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "met5"} continue
       set half [expr {([$sbox yMax] - [$sbox yMin]) / 2}]
       set y [expr {([$sbox yMin] + [$sbox yMax]) / 2.0 / $dbu}]
-      foreach x [list [expr {[$sbox xMin] + $half}] [expr {[$sbox xMax] - $half}]] {
-        lappend points [format {["met5", %.3f, %.3f]} [expr {$x / double($dbu)}] $y]
+      if {[$sbox xMin] == [$die xMin]} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {([$sbox xMin] + $half) / double($dbu)}] $y]
+      }
+      if {[$sbox xMax] == [$die xMax]} {
+        lappend points [format {["met5", %.3f, %.3f]} [expr {([$sbox xMax] - $half) / double($dbu)}] $y]
       }
     }
   }

@@ -48,8 +48,11 @@ module dfe_ahb (
   logic        write_q;
   logic        ready_q;
 
-  // an address phase taken while the reset is still releasing is kept, and served once it has
-  logic        caught;
+  // an address phase taken while the reset is still releasing is kept for the two edges until
+  // the slave runs, and hreadyout stays low meanwhile, so the transfer is served and not lost
+  logic        caught1;
+  logic        caught2;
+  logic        pending;
   logic [15:0] caught_haddr;
   logic        caught_hwrite;
   logic [2:0]  caught_hsize;
@@ -58,16 +61,20 @@ module dfe_ahb (
   logic [2:0]  size;
 
   always_ff @(posedge clk) begin
-    caught <= ~rst_n & hsel & hready & htrans[1];
-    caught_haddr <= haddr;
-    caught_hwrite <= hwrite;
-    caught_hsize <= hsize;
+    caught1 <= ~rst_n & hsel & hready & htrans[1];
+    caught2 <= ~rst_n & caught1;
+    if (!pending) begin
+      caught_haddr <= haddr;
+      caught_hwrite <= hwrite;
+      caught_hsize <= hsize;
+    end
   end
 
-  assign address = caught ? caught_haddr : haddr;
-  assign write = caught ? caught_hwrite : hwrite;
-  assign size = caught ? caught_hsize : hsize;
-  assign hreadyout = ready_q & ~caught;
+  assign pending = caught1 | caught2;
+  assign address = pending ? caught_haddr : haddr;
+  assign write = pending ? caught_hwrite : hwrite;
+  assign size = pending ? caught_hsize : hsize;
+  assign hreadyout = ready_q & ~pending;
 
   // address phase decode
   logic       accept;
@@ -82,7 +89,7 @@ module dfe_ahb (
   logic       bad;
   logic [2:0] op_next;
 
-  assign accept = caught | (hsel & hready & htrans[1]);
+  assign accept = pending | (hsel & hready & htrans[1]);
   assign index = address[5:2];
   assign local_space = address[15:6] == 10'd0;
   assign coef_space = address[15:11] == 5'b00010;

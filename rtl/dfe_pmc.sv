@@ -37,7 +37,6 @@ module dfe_pmc (
 );
 
   logic stop_mod;
-  logic stop_bb_mod;
   logic stop_bb;
   logic link_en;
   logic flush_w;
@@ -62,7 +61,6 @@ module dfe_pmc (
     .pm_mod_stop_ack(pm_mod_stop_ack),
     .pm_bb_stop_ack(pm_bb_stop_ack),
     .stop_mod(stop_mod),
-    .stop_bb_mod(stop_bb_mod),
     .stop_bb(stop_bb),
     .link_en(link_en),
     .flush_w(flush_w),
@@ -93,7 +91,7 @@ module dfe_pmc (
     .clk(mod_clk),
     .rst_n(rst_mod_n),
     .stop_mod(stop_mod),
-    .stop_bb(stop_bb_mod),
+    .stop_bb(stop_bb),
     .link_en(link_en),
     .flush_w(flush_w),
     .bb_link(bb_link),

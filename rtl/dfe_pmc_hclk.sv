@@ -6,7 +6,6 @@ module dfe_pmc_hclk (
   output logic        pm_mod_stop_ack,
   output logic        pm_bb_stop_ack,
   output logic        stop_mod,
-  output logic        stop_bb_mod,
   output logic        stop_bb,
   output logic        link_en,
   output logic        flush_w,
@@ -74,12 +73,9 @@ module dfe_pmc_hclk (
   logic        req_bb_q2;
   logic        released_mod;
   logic        released_bb;
-  logic        hold_mod;
-  logic        hold_bb;
   logic        released;
   logic        release_pending;
   logic [3:0]  dwell;
-  logic        links_quiet;
   logic        both_alive;
   logic        drained;
   logic [3:0]  settle_count;
@@ -93,9 +89,6 @@ module dfe_pmc_hclk (
   assign released_mod = req_mod_q2 & ~req_mod_q;
   assign released_bb = req_bb_q2 & ~req_bb_q;
   assign released = released_mod | released_bb;
-
-  // the write side's link reported down after link_en had been low long enough for any earlier report to pass
-  assign links_quiet = ~mod_link_s & (((state == LINK_DOWN) & (dwell == 4'd12)) | (state == LINK_FLUSH_W) | (state == LINK_FLUSH_R));
 
   // a mod domain in reset holds no word, so it is drained once the bb link is down
   assign drained = mod_alive_s ? mod_drained_s : ~bb_link_s;
@@ -119,10 +112,7 @@ module dfe_pmc_hclk (
       req_mod_q2 <= 1'b0;
       req_bb_q2 <= 1'b0;
       stop_mod <= 1'b0;
-      stop_bb_mod <= 1'b0;
       stop_bb <= 1'b0;
-      hold_mod <= 1'b0;
-      hold_bb <= 1'b0;
       pm_mod_stop_ack <= 1'b0;
       pm_bb_stop_ack <= 1'b0;
     end else begin
@@ -131,19 +121,7 @@ module dfe_pmc_hclk (
       req_mod_q2 <= req_mod_q;
       req_bb_q2 <= req_bb_q;
 
-      // the write side sees a release only once its link is down, so it emits nothing before the flush
-      if (released_mod) begin
-        hold_mod <= 1'b1;
-      end else if (links_quiet) begin
-        hold_mod <= 1'b0;
-      end
-      if (released_bb) begin
-        hold_bb <= 1'b1;
-      end else if (links_quiet) begin
-        hold_bb <= 1'b0;
-      end
-      stop_mod <= req_mod_q | (hold_mod & ~links_quiet) | released_mod;
-      stop_bb_mod <= req_bb_q | (hold_bb & ~links_quiet) | released_bb;
+      stop_mod <= req_mod_q;
       stop_bb <= req_bb_q;
 
       if (!pm_mod_stop_ack) begin

@@ -30,6 +30,10 @@ module dfe_pmc_mod (
   logic flush_w_s;
   logic bb_link_s;
   logic link_wait;
+  logic link;
+  logic fresh;
+  logic stop_bb_q;
+  logic release_seen;
   logic slot_done_q;
 
   dfe_sync u_sync_stop_mod (.clk(clk), .rst_n(rst_n), .d(stop_mod), .q(stop_mod_s));
@@ -39,6 +43,10 @@ module dfe_pmc_mod (
   dfe_sync u_sync_bb_link (.clk(clk), .rst_n(rst_n), .d(bb_link), .q(bb_link_s));
 
   assign wr_stop = stop_mod_s | stop_bb_s;
+
+  // after a release the write side emits nothing until its next link-up, which follows the flush
+  assign release_seen = (stop_seen & ~stop_mod_s) | (stop_bb_q & ~stop_bb_s);
+  assign wr_link = link & fresh & ~release_seen;
   assign wr_flush = flush_w_s;
   assign mod_stop = stop_mod_s;
 
@@ -46,7 +54,9 @@ module dfe_pmc_mod (
     if (!rst_n) begin
       alive <= 1'b0;
       link_wait <= 1'b0;
-      wr_link <= 1'b0;
+      link <= 1'b0;
+      fresh <= 1'b0;
+      stop_bb_q <= 1'b0;
       stop_seen <= 1'b0;
       drained <= 1'b0;
       link_report <= 1'b0;
@@ -59,19 +69,26 @@ module dfe_pmc_mod (
 
       if (!link_en_s) begin
         link_wait <= 1'b1;
-      end else if (wr_link) begin
+      end else if (link) begin
         link_wait <= 1'b0;
       end
 
       if (!link_en_s) begin
-        wr_link <= 1'b0;
+        link <= 1'b0;
       end else if (link_wait && wr_ready) begin
-        wr_link <= 1'b1;
+        link <= 1'b1;
       end
+
+      if (release_seen) begin
+        fresh <= 1'b0;
+      end else if (!link_en_s) begin
+        fresh <= 1'b1;
+      end
+      stop_bb_q <= stop_bb_s;
 
       stop_seen <= stop_mod_s;
       drained <= wr_stop & wr_idle & (wr_empty | ~bb_link_s);
-      link_report <= wr_link;
+      link_report <= link;
       zero_report <= wr_zero;
       ready_report <= wr_ready;
 

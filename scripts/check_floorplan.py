@@ -89,6 +89,7 @@ def check_utilization(block):
 
 
 def check_macros(block, tech):
+    before = len(failures)
     placed = {wrapper(inst): inst for inst in macros(block)}
     expected = LOWER_ROW + UPPER_ROW
     if sorted(placed) != sorted(expected):
@@ -96,7 +97,6 @@ def check_macros(block, tech):
         return
     core = block.getCoreArea()
     grid = tech.getManufacturingGrid()
-    dbu = block.getDbUnitsPerMicron()
     for name, inst in placed.items():
         box = inst.getBBox()
         if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
@@ -124,9 +124,8 @@ def check_macros(block, tech):
                 fail(f"{left_name} to {right_name} gap {gap:.2f} um, expected {GAP_UM}")
     if placed[LOWER_ROW[0]].getBBox().yMin() >= placed[UPPER_ROW[0]].getBBox().yMin():
         fail("history SRAMs are not in the lower row")
-    if not failures:
+    if len(failures) == before:
         passed("eight SRAMs in two rows of four, 60 um apart, orientations and grid as planned")
-    return dbu
 
 
 def check_keepouts(block, config, legal):
@@ -169,7 +168,7 @@ def check_keepouts(block, config, legal):
             for name, zone in keepouts:
                 if inside(zone):
                     intruders.setdefault(f"{name} keep-out", []).append(inst.getName())
-        if master.getType() != "CORE_WELLTAP" and not re.search(r"__(clk)?(buf|inv)_", master.getName()):
+        if master.getType() != "CORE_WELLTAP" and not re.search(r"__(clk)?(buf|inv|dly)", master.getName()):
             if any(inside(zone) for zone in soft):
                 intruders.setdefault("channel blockages", []).append(inst.getName())
     for label, names in sorted(intruders.items()):
@@ -283,25 +282,25 @@ def clock_root(iterm):
             iterm = inst.findITerm("A0")
         elif re.search(r"__s?dlclkp_", master):
             iterm = inst.findITerm("CLK")
-        elif re.search(r"__(clk)?(buf|inv)_", master):
+        elif re.search(r"__(clk)?(buf|inv|dly)", master):
             iterm = inst.findITerm("A")
         else:
             return None
 
 
-def reached(net, depth=8):
-    """Scan inputs and ports that a net reaches, through the buffers and inverters that repair adds."""
+def reached(net, pin="SCD", depth=8):
+    """Inputs of one name and the ports that a net reaches, through the buffers and inverters that repair adds."""
     loads, ports = [], {port.getName() for port in net.getBTerms()}
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             continue
         master = iterm.getInst().getMaster().getName()
-        if iterm.getMTerm().getName() == "SCD":
+        if iterm.getMTerm().getName() == pin:
             loads.append(iterm)
-        elif depth and re.search(r"__(clk)?(buf|inv)_", master):
+        elif depth and re.search(r"__(clk)?(buf|inv|dly)", master):
             for output in iterm.getInst().getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
-                    more_loads, more_ports = reached(output.getNet(), depth - 1)
+                    more_loads, more_ports = reached(output.getNet(), pin, depth - 1)
                     loads += more_loads
                     ports |= more_ports
     return loads, ports
@@ -361,7 +360,7 @@ def check_scan(block):
             fail(f"chain {index}: ends on synchronizer first stage {chain[-1].getName()}")
         for position, inst in enumerate(chain[:-1]):
             if FIRST_STAGE.search(inst.getName()):
-                follower = [iterm.getInst() for iterm in inst.findITerm("Q").getNet().getITerms() if iterm.getMTerm().getName() == "D"]
+                follower = [iterm.getInst() for iterm in reached(inst.findITerm("Q").getNet(), "D")[0]]
                 if chain[position + 1] not in follower:
                     fail(f"chain {index}: first stage {inst.getName()} is not followed by its second stage")
         print(f"     chain {index}: {len(chain)} flops in {next(iter(domains))}")

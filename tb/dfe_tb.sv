@@ -1118,6 +1118,9 @@ module dfe_tb;
       end
     end
     check_taken_before(raise_line - LATENCY_MAX - 2, "stop acknowledged before the FIFO drained");
+    if (mod_domain && mod_dac_test_en) begin
+      fail("DAC test bits still driven when the mod stop is acknowledged");
+    end
     need_first = 1;
 
     // stop the clock at a random phase for a random time
@@ -1426,8 +1429,8 @@ module dfe_tb;
       reset_together(min_reset_ns(1, 1));
     end
 
-    // srst_mod_n in each mod_clk cycle around a FIFO write
-    for (int offset = 0; offset < 16; offset++) begin
+    // srst_mod_n in each mod_clk cycle around the FIFO write of a block
+    for (int offset = LATENCY_MIN - 4; offset <= LATENCY_MAX + 4; offset++) begin
       wait_mid_chirp();
       wait_block_end(offset);
       reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
@@ -1448,7 +1451,7 @@ module dfe_tb;
     for (int offset = 0; offset < 14; offset++) begin
       reset_in_command(RESET_MOD, offset);
     end
-    for (int offset = 0; offset < 6; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       reset_in_command(RESET_HCLK, offset);
     end
     case_write(REG_PROFILE_EN, profile_keep);

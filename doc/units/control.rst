@@ -35,8 +35,8 @@ domain.
    * - 0x000
      - ID
      - RO
-     - 0xDFE0_0041
-     - [31:16] 0xDFE0, [7:4] MACS_PER_RAIL, [3:0] version 1
+     - 0xDFE0_00M1
+     - [31:16] 0xDFE0, [7:4] MACS_PER_RAIL (M), [3:0] version 1
    * - 0x004
      - CTRL
      - RW
@@ -128,7 +128,7 @@ domain.
      - not reset
      - as above
 
-The ID value above is for MACS_PER_RAIL = 4. The FIR_CFG reset value is DECIM = 4,
+The FIR_CFG reset value is DECIM = 4,
 TAPS = 4 and FIR_SHIFT = 0. With PROFILE_EN = 0 after reset, a chirp that starts before
 software has enabled a profile gives skipped words only.
 
@@ -218,9 +218,15 @@ cycle in which dfe_cmd takes the command.
 AHB timing
 ----------
 
-The slave samples an address phase when hsel, hready and htrans[1] are high. hreadyout
-and hresp come straight from flops, and so does hrdata, so that no path runs from an
-input to an output inside one hclk cycle.
+The slave samples an address phase when hsel, hready and htrans[1] are high. hresp and
+hrdata come straight from flops, and hreadyout from a flop through one gate, so that no
+path runs from an input to an output inside one hclk cycle.
+
+hreadyout is high during reset. dfe_rst_sync releases the hclk domain two edges after
+hresetn and por_n rise, so a master can start a transfer while the slave is still in
+reset. An address phase sampled in those two edges is kept in reset-free flops, and
+hreadyout stays low until the slave runs and serves the transfer. Such a transfer is
+therefore delayed, never lost.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +336,11 @@ stop, and when mod_clk never started after power-on.
 The chip may stop a clock only while its acknowledge is high, and releases the request
 only after the clock runs again. A new request must wait until the acknowledge of the
 previous one has fallen. Every release takes the links down and is followed by a
-flush, and emission resumes at the next chirp start with a marked word. The write side
-sees a released request only once it has reported its link down, so no word enters
-the FIFO between a release and the flush. The bb side sees the bb release at once, so
-each acknowledge falls whatever the other domain is doing.
+flush, and emission resumes at the next chirp start with a marked word. From the cycle
+in which the write side sees a request fall, it emits nothing until it has seen
+link_en low and raised its link again, so no word enters the FIFO between a release
+and the flush. Each side passes its own view of the release back at once, so each
+acknowledge falls whatever the other domain is doing.
 
 Both requests together are independent. Each acknowledge follows its own row above,
 and the order in which they rise is free. An access to the mod domain that was started
@@ -595,7 +602,7 @@ eight seeds and with Verilator on four. They use their own behavioural models of
 SRAM macro and of the kit cells, and stand-ins for dfe_gate_ctl, dfe_fir's word output
 and dfe_est's command port. A scoreboard follows every word from the write pipeline to
 the baseband, so a word that is lost, duplicated or reordered fails the run, and a
-flush may drop words only after a reset. mutants.py plants seven faults in copies of
+flush may drop words only after a reset. mutants.py plants eight faults in copies of
 the RTL and checks that the testbench catches each.
 
 .. list-table::
@@ -604,7 +611,7 @@ the RTL and checks that the testbench catches each.
    * - group
      - covers
    * - registers
-     - reset values, read and write, FIR_CFG limits, every decode error, IRQ set, enable
+     - reset values, read and write, a transfer in the first cycle after hresetn, FIR_CFG limits, every decode error, IRQ set, enable
        and clear, configuration copy in the mod domain
    * - memories
      - coefficient read and write, writes into an enabled or a latched profile, estimate
@@ -613,7 +620,7 @@ the RTL and checks that the testbench catches each.
      - steady chirps with a random bb_ready, full FIFO with DROP_COUNT and marking
    * - stops
      - mod stop with mod_clk stopped and a bb stop during it, bb stop with bb_ready low
-       and bb_clk stopped, both together, 60 releases against chirp starts, 80 releases
+       and bb_clk stopped and a mod stop during it, both together, 60 releases against chirp starts, 80 releases
        while the links come up
    * - resets
      - each reset alone and all together at the minimum length, at eight points of

@@ -8,8 +8,8 @@ root = pathlib.Path(__file__).resolve().parents[3]
 out = root / "build" / "control" / "mutants"
 
 mutants = [
-    ("dfe_pmc_hclk.sv", "if (released_mod) begin\n        hold_mod <= 1'b1;", "if (1'b0) begin\n        hold_mod <= 1'b1;",
-     "a released mod stop level is not held until the links are down"),
+    ("dfe_pmc_mod.sv", "assign wr_link = link & fresh & ~release_seen;", "assign wr_link = link;",
+     "the write side emits between a release and the flush"),
     ("dfe_pmc_mod.sv", "wr_stop & wr_idle & (wr_empty | ~bb_link_s)", "wr_stop & wr_idle",
      "drained ignores words in the FIFO"),
     ("dfe_pmc_hclk.sv", "mod_alive_s ? mod_drained_s : ~bb_link_s", "mod_drained_s",
@@ -20,7 +20,9 @@ mutants = [
      "read pointer moves without bb_ready"),
     ("dfe_regs.sv", "if (dirty && !cfg_write_hold) begin", "if (1'b0) begin",
      "configuration never applied"),
-    ("dfe_ahb.sv", "(local_space & hwrite & read_only)", "1'b0",
+    ("dfe_ahb.sv", "caught1 <= ~rst_n & hsel & hready & htrans[1];", "caught1 <= 1'b0;",
+     "a transfer during the reset release is answered by the reset state"),
+    ("dfe_ahb.sv", "(local_space & write & read_only)", "1'b0",
      "decode errors not reported"),
 ]
 

@@ -744,6 +744,7 @@ module tb_control;
   localparam real RESET_BB_NS = 160.0;
 
   int test_count = 0;
+  localparam logic [31:0] id_value = {16'hDFE0, 8'h00, 4'(dfe_pkg::MACS_PER_RAIL), 4'd1};
   logic chirp_running = 1'b0;
 
   logic short_chirps = 1'b0;
@@ -779,7 +780,7 @@ module tb_control;
     // power-on and register access
     power_on(1'b1);
     wait_link_up(400);
-    read_reg(16'h0000, 32'hDFE0_0041, 1'b0);
+    read_reg(16'h0000, id_value, 1'b0);
     read_reg(16'h0008, 32'h0000_0404, 1'b0);
     read_reg(16'h0034, 32'h0000_0000, 1'b0);
     write_reg(16'h0004, 32'h0000_0037, 1'b0);
@@ -940,7 +941,12 @@ module tb_control;
     check(in_fifo.size() == 0, $sformatf("bb stop: %0d words not received", in_fifo.size()));
     #7;
     bb_run = 1'b0;
-    #700;
+    #200;
+    mod_stop_want = 1'b1;
+    wait_signal(MOD_ACK, 1'b1, 400, "mod stop while bb_clk is stopped");
+    mod_stop_want = 1'b0;
+    wait_signal(MOD_ACK, 1'b0, 400, "mod acknowledge falls while bb_clk is stopped");
+    #300;
     bb_run = 1'b1;
     #50;
     bb_stop_want = 1'b0;
@@ -1041,7 +1047,7 @@ module tb_control;
         join
         wait_link_up(800);
         expected_first = firsts + 1;
-        read_reg(16'h0000, 32'hDFE0_0041, 1'b0);
+        read_reg(16'h0000, id_value, 1'b0);
         write_reg(16'h2000 + 16'd4 * 16'd100, 32'h600d_0000 + 32'(delay), 1'b0);
         read_reg(16'h2000 + 16'd4 * 16'd100, 32'h600d_0000 + 32'(delay), 1'b0);
         run_chirp(8);
@@ -1091,10 +1097,12 @@ module tb_control;
     // access in the first cycle after each reset ends
     hresetn = 1'b0;
     #(RESET_H_NS);
-    @(negedge hclk_root);
+    @(posedge hclk_root);
+    #1;
     hresetn = 1'b1;
-    wait (rst_h_n === 1'b1);
-    read_reg(16'h0000, 32'hDFE0_0041, 1'b0);
+    write_reg(16'h0014, 32'h0000_1234, 1'b0);
+    read_reg(16'h0014, 32'h0000_1234, 1'b0);
+    read_reg(16'h0000, id_value, 1'b0);
     srst_mod_n = 1'b0;
     #(RESET_MOD_NS);
     srst_mod_n = 1'b1;

@@ -285,3 +285,9 @@ Port budgets
      - 20.0 ns (50%)
 
 Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 10 fF.
+
+.. include:: units/datapath.rst
+
+.. include:: units/calibration.rst
+
+.. include:: units/control.rst

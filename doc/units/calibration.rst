@@ -234,7 +234,7 @@ alpha = (1 + d + jc)/2, beta = (1 - d + jc)/2, d = (1 + eps) cos phi,
 c = -(1 + eps) sin phi. So k = gc / conj(g) = beta / conj(alpha) depends on the
 mismatch alone, whatever the phase of the loop gain, and to first order the
 correction that makes Q' equal Q is gamma = 2 Re(k) and phi = -2 Im(k). In the
-IRC's Q15 scaling, with N = GC G (complex product) and D = |G|^2:
+IRC's Q15 scaling, with N = GC G (complex product) and D = ``|G|^2``, the words are::
 
     gamma = sat16(sign(N_re) floor((|N_re| 65536 + floor(D/2)) / D))
     phi   = sat16(-sign(N_im) floor((|N_im| 65536 + floor(D/2)) / D))

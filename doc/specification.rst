@@ -209,9 +209,10 @@ synchronized copy of the domain reset clears the last two stages, and the gate e
 on while the reset is low, so a write that an asynchronous assertion has damaged never
 reaches the SRAM or the FIFO.
 
-After a mod reset, dfe_input recognizes a chirp or slot start only after it has seen the
-level low, so a reset released in mid-chirp starts no false chirp. The rest of that chirp
-gives no words.
+After a mod reset, dfe_input recognizes a chirp or slot start only once the configuration
+has been applied to the mod domain again and the level has then been seen low. A reset
+released in mid-chirp therefore starts no false chirp, and no chirp runs on the reset
+values of the configuration. The rest of such a chirp gives no words.
 
 The stop handshakes, the flush, the word emission rules and each reset's minimum length
 are given in the control unit's section below.

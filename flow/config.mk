@@ -32,9 +32,9 @@ export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 12121
 
 # floorplan
-# Core 2690 um by 1795 um: 46% with the synthesized cells, their scan twins and the taps.
-export DIE_AREA = 0 0 2710 1815
-export CORE_AREA = 10 10 2700 1805
+# Core 2645 um by 1763 um: 46% with the synthesized cells, their scan twins and the taps.
+export DIE_AREA = 0 0 2665 1783
+export CORE_AREA = 10 10 2655 1773
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
@@ -46,6 +46,7 @@ export MACRO_HALO_Y = 10
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_drivers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55

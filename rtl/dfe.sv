@@ -380,6 +380,7 @@ module dfe (
   logic [11:0]  cfg_tau_thr0;
   logic [11:0]  cfg_tau_thr1;
   logic [11:0]  cfg_tau_thr2;
+  logic         cfg_valid;
   logic [15:0]  drop_count;
   logic wr_link;
   logic wr_stop;
@@ -424,6 +425,7 @@ module dfe (
     .mod_ovld(mod_ovld),
     .mod_chirp(mod_chirp),
     .mod_cal(mod_cal),
+    .cfg_valid(cfg_valid),
     .dac_bits(dac_bits),
     .dac_en(dac_en),
     .mod_dac_test(mod_dac_test),
@@ -701,6 +703,7 @@ module dfe (
     .cfg_tau_thr0(cfg_tau_thr0),
     .cfg_tau_thr1(cfg_tau_thr1),
     .cfg_tau_thr2(cfg_tau_thr2),
+    .cfg_valid(cfg_valid),
     .fir_active(fir_active),
     .fir_profile(fir_profile),
     .slot_active(in_cal),

@@ -31,6 +31,7 @@ module dfe_cmd (
   output logic [11:0]  cfg_tau_thr0,
   output logic [11:0]  cfg_tau_thr1,
   output logic [11:0]  cfg_tau_thr2,
+  output logic         cfg_valid,
 
   input  logic         fir_active,
   input  logic [1:0]   fir_profile,
@@ -320,6 +321,15 @@ module dfe_cmd (
       {cfg_decim, cfg_taps, cfg_fir_shift, cfg_profile_auto, cfg_profile_sel, cfg_profile_en,
        cfg_irc_auto, cfg_irc_gamma, cfg_irc_phi, cfg_cal_en, cfg_loop_delay, cfg_mu_p,
        cfg_mu_g, cfg_mu_t, cfg_cal_index, cfg_tau_thr0, cfg_tau_thr1, cfg_tau_thr2} <= ch_cfg;
+    end
+  end
+
+  // the copy holds the registers once the first apply after reset has landed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_valid <= 1'b0;
+    end else if (apply) begin
+      cfg_valid <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ module dfe_input (
   input  logic [1:0]  mod_ovld,
   input  logic        mod_chirp,
   input  logic        mod_cal,
+  input  logic        cfg_valid,
   input  logic [1:0]  dac_bits,
   input  logic        dac_en,
   output logic [1:0]  mod_dac_test,
@@ -28,7 +29,8 @@ module dfe_input (
   assign slot_level = mod_cal & ~mod_chirp;
 
   // stage 1
-  // a level that is already high when reset ends is ignored until it has been low once
+  // a level that is already high when reset ends, or when the configuration arrives, is
+  // ignored until it has been low once, so no chirp runs on the reset configuration
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_q1 <= '0;
@@ -42,8 +44,8 @@ module dfe_input (
       ovld_q1 <= mod_ovld;
       chirp_q1 <= mod_chirp & chirp_armed;
       cal_q1 <= slot_level & cal_armed;
-      chirp_armed <= chirp_armed | ~mod_chirp;
-      cal_armed <= cal_armed | ~slot_level;
+      chirp_armed <= cfg_valid & (chirp_armed | ~mod_chirp);
+      cal_armed <= cfg_valid & (cal_armed | ~slot_level);
     end
   end
 

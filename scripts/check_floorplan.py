@@ -14,6 +14,10 @@ ORIENT = {"u_coef0": "MX", "u_coef1": "MX"}
 GAP_UM = 60.0
 UTILIZATION_PCT = (44.0, 48.0)
 MOD_CLK_OFFSET_UM = 20.0
+# Global placement only lowers the density target under a soft blockage, so a few cells
+# straddle its edges. More than this many means the channel is being filled.
+CHANNEL_CELLS_MOST = 20
+DRIVER_DISTANCE_UM = 30.0
 CHAINS = 8
 CHAIN_MOST = 1600
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$.*)?$")
@@ -171,11 +175,37 @@ def check_keepouts(block, config, legal):
         if master.getType() != "CORE_WELLTAP" and not re.search(r"__(clk)?(buf|inv|dly)", master.getName()):
             if any(inside(zone) for zone in soft):
                 intruders.setdefault("channel blockages", []).append(inst.getName())
+    channel = intruders.pop("channel blockages", [])
+    if len(channel) > CHANNEL_CELLS_MOST:
+        fail(f"{len(channel)} logic cells inside the channel blockages (at most {CHANNEL_CELLS_MOST}), first {channel[0]}")
     for label, names in sorted(intruders.items()):
         fail(f"{len(names)} cells inside {label}, first {names[0]}")
-    if not crossing and not intruders and soft:
+    if not crossing and not intruders and soft and len(channel) <= CHANNEL_CELLS_MOST:
         judged = "rows and cells" if legal else "rows"
-        passed(f"macro keep-outs clear ({judged}), no logic in the {len(soft)} channel blockages")
+        passed(f"macro keep-outs clear ({judged}), {len(channel)} logic cells in the {len(soft)} channel blockages")
+
+
+def check_sram_drivers(block):
+    far = []
+    count = 0
+    for inst in macros(block):
+        for iterm in inst.getITerms():
+            if not re.match(r"(addr0|addr1|wmask0)\[", iterm.getMTerm().getName()) or iterm.getNet() is None:
+                continue
+            source = driver(iterm.getNet())
+            if source is None:
+                far.append(f"{inst.getName()}/{iterm.getMTerm().getName()} (no driver)")
+                continue
+            pin, cell = iterm.getBBox(), source.getInst().getBBox()
+            distance = microns(block, abs(pin.xMin() + pin.xMax() - cell.xMin() - cell.xMax()) / 2
+                               + abs(pin.yMin() + pin.yMax() - cell.yMin() - cell.yMax()) / 2)
+            count += 1
+            if distance > DRIVER_DISTANCE_UM:
+                far.append(f"{inst.getName()}/{iterm.getMTerm().getName()} {distance:.1f} um")
+    if far:
+        fail(f"{len(far)} SRAM address or mask pins driven from over {DRIVER_DISTANCE_UM} um, first {far[0]}")
+    else:
+        passed(f"{count} SRAM address and mask pins driven from within {DRIVER_DISTANCE_UM} um")
 
 
 def check_supplies(block):
@@ -389,6 +419,7 @@ def main():
     check_keepouts(block, config, args.legal)
     check_pins(block, config)
     check_layers(block, config)
+    check_sram_drivers(block)
     check_supplies(block)
     check_scan(block)
 

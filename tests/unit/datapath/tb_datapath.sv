@@ -113,6 +113,7 @@ module tb_datapath #(
     .mod_ovld(mod_ovld),
     .mod_chirp(mod_chirp),
     .mod_cal(mod_cal),
+    .cfg_valid(1'b1),
     .dac_bits(2'b00),
     .dac_en(1'b0),
     .mod_dac_test(mod_dac_test),

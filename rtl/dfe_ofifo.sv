@@ -232,7 +232,8 @@ module dfe_ofifo (
   assign rd_ready = (rd_gray == 4'd0) & (wr_gray_r == 4'd0);
 
   assign bb_valid = out_valid & rd_link_a;
-  assign bb_first = out_word[33];
+  // gated so that the flag never shows the unloaded output register
+  assign bb_first = out_word[33] & bb_valid;
   assign bb_ovld = out_word[32];
   assign bb_data = out_word[31:0];
 

@@ -23,22 +23,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "mod_clk", "period_ns": 12.1212, "target_ns": 12.1212},
-    {"port": "bb_clk", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "mod_clk",
+      "period_ns": 12.1212,
+      "target_ns": 12.1212
+    },
+    {
+      "port": "bb_clk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "por_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "por_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false},
-    {"port": "srst_mod_n", "active": "low", "sync": false},
-    {"port": "srst_bb_n", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "srst_mod_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "srst_bb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dfe_tb",
-    "files": ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv", "tb/dfe_tb*.sv"],
+    "files": [
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",
+      "tb/dfe_tb*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -51,14 +88,28 @@
       "+test=profiles",
       "+test=ahb",
       "+test=calib",
-      "+test=cal_events"
+      "+test=cal_events",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dfe_func.sdc"]},
-  "goal": {"figure": "bench_mod_cycles_per_word", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mod_cycles_per_word",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

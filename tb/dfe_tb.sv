@@ -49,6 +49,8 @@ module dfe_tb;
   localparam logic [15:0] EST0_BASE = 16'h2000;
   localparam logic [15:0] EST1_BASE = 16'h2400;
 
+  localparam int STATUS_MOD_ALIVE = 0;
+  localparam int STATUS_BB_ALIVE = 1;
   localparam int STATUS_LINK_UP = 4;
   localparam int STATUS_CFG_APPLIED = 6;
   localparam int STATUS_MOD_AVAILABLE = 10;
@@ -195,21 +197,36 @@ module dfe_tb;
     end
   end
 
+  bit hclk_run = 1;
+
   initial begin
     hclk = 1'b0;
     forever begin
       #(HCLK_PERIOD / 2.0);
+      wait (hclk_run);
       hclk = ~hclk;
     end
   end
 
-  // scan is held off in every functional run
+  // scan_clk runs only in the scan test, and is low with scan off in every functional run
+  localparam real SCAN_PERIOD = 40.0;
+  bit scan_clk_run = 0;
+
   initial begin
     scan_clk = 1'b0;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
+    forever begin
+      #(SCAN_PERIOD / 2.0);
+      wait (scan_clk_run);
+      scan_clk = ~scan_clk;
+    end
   end
+
+  // the bus master and its waits follow the clock that the hclk domain runs on
+  logic bus_clk;
+  assign bus_clk = scan_mode ? scan_clk : hclk;
 
   // case files
   logic [35:0] stim_mem [0:STIM_MAX-1];
@@ -431,7 +448,7 @@ module dfe_tb;
   endtask
 
   task automatic wait_hclk(input int count);
-    repeat (count) @(negedge hclk);
+    repeat (count) @(negedge bus_clk);
   endtask
 
   function automatic int chirp_at(input int line);
@@ -739,7 +756,7 @@ module dfe_tb;
   task automatic ahb_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             input logic [2:0] size);
     while (ahb_lock) begin
-      @(negedge hclk);
+      @(negedge bus_clk);
     end
     ahb_lock = 1;
     ahb_write = write;
@@ -766,7 +783,7 @@ module dfe_tb;
       ahb_rdata = '0;
 
       // address phase
-      @(negedge hclk);
+      @(negedge bus_clk);
       hsel = 1'b1;
       haddr = ahb_address;
       htrans = 2'b10;
@@ -777,7 +794,7 @@ module dfe_tb;
       #1;
       cycles = 0;
       while (!hreadyout) begin
-        @(negedge hclk);
+        @(negedge bus_clk);
         #1;
         cycles++;
         if (cycles > 4000) begin
@@ -787,7 +804,7 @@ module dfe_tb;
       end
 
       // data phase
-      @(negedge hclk);
+      @(negedge bus_clk);
       hsel = 1'b0;
       htrans = 2'b00;
       hwrite = 1'b0;
@@ -800,7 +817,7 @@ module dfe_tb;
           ahb_aborted = 1;
           break;
         end
-        @(negedge hclk);
+        @(negedge bus_clk);
         #1;
         cycles++;
         if (cycles > 4000) begin
@@ -823,7 +840,7 @@ module dfe_tb;
                        ahb_address, ahb_wdata, ahb_rdata, ahb_error ? "ERROR" : "OKAY", cycles,
                        ahb_aborted ? ", cut by reset" : ""));
       end
-      @(negedge hclk);
+      @(negedge bus_clk);
       last_progress = $realtime;
       ahb_done = 1;
     end
@@ -1348,7 +1365,81 @@ module dfe_tb;
     wait_status(STATUS_LINK_UP, 1, 400, "link after the bb reset and mod stop");
     close_window(w, stim_index + LINK_SLACK);
 
+    // a stop requested and released while its domain is held in reset, mod then bb
+    wait_mod_cycles(400);
+    wait_mid_chirp();
+    stop_in_reset(1);
+    wait_mod_cycles(400);
+    wait_mid_chirp();
+    stop_in_reset(0);
+
     finish_case();
+  endtask
+
+  // hclk cycles allowed for an acknowledge to answer a request of a domain in reset
+  localparam int RESET_ACK_LIMIT = 200;
+
+  // the domain's alive level is low, so both edges of its acknowledge need no sight of the
+  // request from that domain
+  task automatic stop_in_reset(input bit mod_domain);
+    int w;
+    int kind;
+    int count;
+    string domain;
+
+    kind = mod_domain ? RESET_MOD : RESET_BB;
+    domain = mod_domain ? "mod" : "bb";
+    w = open_window(stim_index - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(stim_index), 1);
+    if (mod_domain) begin
+      window_forbid_low[w] = stim_index;
+      window_forbid_by_start[w] = 1;
+    end else begin
+      window_forbid_low[w] = stim_index + 100;
+    end
+    drive_reset(kind, 1'b0);
+    #(min_reset_ns(mod_domain, !mod_domain));
+
+    @(negedge hclk);
+    if (mod_domain) begin
+      pm_mod_stop_req = 1'b1;
+    end else begin
+      pm_bb_stop_req = 1'b1;
+    end
+    count = 0;
+    while (!(mod_domain ? pm_mod_stop_ack : pm_bb_stop_ack)) begin
+      @(negedge hclk);
+      count++;
+      if (count > RESET_ACK_LIMIT) begin
+        fail($sformatf("%0s stop requested during the %0s reset not acknowledged within %0d hclk cycles",
+                       domain, domain, RESET_ACK_LIMIT));
+        break;
+      end
+    end
+
+    wait_hclk($urandom_range(4, 20));
+    @(negedge hclk);
+    if (mod_domain) begin
+      pm_mod_stop_req = 1'b0;
+    end else begin
+      pm_bb_stop_req = 1'b0;
+    end
+    count = 0;
+    while (mod_domain ? pm_mod_stop_ack : pm_bb_stop_ack) begin
+      @(negedge hclk);
+      count++;
+      if (count > RESET_ACK_LIMIT) begin
+        fail($sformatf("%0s stop released during the %0s reset still acknowledged after %0d hclk cycles",
+                       domain, domain, RESET_ACK_LIMIT));
+        break;
+      end
+    end
+
+    wait_hclk($urandom_range(1, 8));
+    drive_reset(kind, 1'b1);
+    need_first = 1;
+    window_forbid_release[w] = stim_index;
+    wait_status(STATUS_LINK_UP, 1, 400, {"link after a stop during the ", domain, " reset"});
+    close_window(w, stim_index + LINK_SLACK);
   endtask
 
   task automatic wait_bb_cycles(input int count);
@@ -1944,6 +2035,44 @@ module dfe_tb;
     check_estimates("estimate store after the slots", disturbed);
   endtask
 
+  // shift-mode clocking with scan_en low, so the flops capture as in functional mode while
+  // each clock mux selects scan_clk and the domain resets follow por_n alone
+  task automatic scan_run();
+    mod_run = 0;
+    bb_run = 0;
+    hclk_run = 0;
+    scan_mode = 1'b1;
+    scan_en = 1'b0;
+    scan_clk_run = 1;
+    pm_mod_stop_req = 1'b0;
+    pm_bb_stop_req = 1'b0;
+
+    por_n = 1'b1;
+    hresetn = 1'b1;
+    srst_mod_n = 1'b1;
+    srst_bb_n = 1'b1;
+    wait_hclk(4);
+    por_n = 1'b0;
+    wait_hclk(4);
+    por_n = 1'b1;
+    checks_on = 1;
+    wait_hclk(2);
+
+    // hclk domain
+    check_id();
+    reg_write(REG_CAL_CFG, 32'h0000_A5C3);
+    expect_read(REG_CAL_CFG, 32'hFFFF_FFFF, 32'h0000_A5C3, "CAL_CFG written and read on scan_clk");
+
+    // bb and mod domains, seen through STATUS and a mod-domain read
+    wait_status(STATUS_BB_ALIVE, 1, 40, "bb domain alive on scan_clk");
+    wait_status(STATUS_MOD_ALIVE, 1, 40, "mod domain alive on scan_clk");
+    wait_status(STATUS_LINK_UP, 1, 200, "link on scan_clk");
+    expect_read(REG_DROP_COUNT, 32'hFFFF, 32'h0, "DROP_COUNT on scan_clk");
+    if (bb_valid !== 1'b0) begin
+      fail("bb_valid high on scan_clk with no chirp");
+    end
+  endtask
+
   // watchdog: a run that stops making progress, or runs far too long, fails
   initial begin
     forever begin
@@ -1986,6 +2115,7 @@ module dfe_tb;
       "ahb": ahb_run();
       "calib": calib_run();
       "cal_events": cal_events_run();
+      "scan": scan_run();
       default: fail({"unknown test ", test_name});
     endcase
 

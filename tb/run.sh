@@ -41,7 +41,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stop_mod stop_bb resets reset_min fir profiles ahb calib cal_events)
+  tests=(workload stop_mod stop_bb resets reset_min fir profiles ahb calib cal_events scan)
 fi
 
 status=0

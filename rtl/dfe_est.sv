@@ -342,6 +342,8 @@ module dfe_est (
   logic        [11:0] map_tau;
   logic signed [15:0] factor_a;
   logic signed [15:0] factor_b;
+  logic signed [15:0] operand_a;
+  logic signed [15:0] operand_b;
   logic signed [31:0] product;
   logic signed [32:0] cross_re;
   logic signed [32:0] cross_im;
@@ -355,31 +357,32 @@ module dfe_est (
   logic signed [15:0] result;
   logic        [48:0] difference;
 
+  // power first, so the gamma division can start at count 8 behind the operand stage
   always_comb begin
     case (map_count)
       6'd1: begin
-        factor_a = map_gc_re;
+        factor_a = map_g_re;
         factor_b = map_g_re;
       end
       6'd2: begin
-        factor_a = map_gc_im;
+        factor_a = map_g_im;
         factor_b = map_g_im;
       end
       6'd3: begin
         factor_a = map_gc_re;
-        factor_b = map_g_im;
+        factor_b = map_g_re;
       end
       6'd4: begin
         factor_a = map_gc_im;
-        factor_b = map_g_re;
+        factor_b = map_g_im;
       end
       6'd5: begin
-        factor_a = map_g_re;
-        factor_b = map_g_re;
+        factor_a = map_gc_re;
+        factor_b = map_g_im;
       end
       default: begin
-        factor_a = map_g_im;
-        factor_b = map_g_im;
+        factor_a = map_gc_im;
+        factor_b = map_g_re;
       end
     endcase
   end
@@ -410,6 +413,8 @@ module dfe_est (
       map_gc_re <= '0;
       map_gc_im <= '0;
       map_tau <= '0;
+      operand_a <= '0;
+      operand_b <= '0;
       product <= '0;
       cross_re <= '0;
       cross_im <= '0;
@@ -432,15 +437,19 @@ module dfe_est (
     end else if (map_count != '0) begin
       map_count <= (map_count == MAP_LAST) ? 6'd0 : map_count + 6'd1;
       if (map_count <= 6'd6) begin
-        product <= factor_a * factor_b;
+        operand_a <= factor_a;
+        operand_b <= factor_b;
+      end
+      if (map_count >= 6'd2 && map_count <= 6'd7) begin
+        product <= operand_a * operand_b;
       end
       case (map_count)
-        6'd2: cross_re <= 33'(product);
-        6'd3: cross_re <= cross_re - 33'(product);
-        6'd4: cross_im <= 33'(product);
-        6'd5: cross_im <= cross_im + 33'(product);
-        6'd6: power <= product;
-        6'd7: power <= power + product;
+        6'd3: power <= product;
+        6'd4: power <= power + product;
+        6'd5: cross_re <= 33'(product);
+        6'd6: cross_re <= cross_re - 33'(product);
+        6'd7: cross_im <= 33'(product);
+        6'd8: cross_im <= cross_im + 33'(product);
         default: ;
       endcase
       if (map_count == 6'd8) begin

@@ -30,6 +30,7 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+	$(ORFS) place_repair_timing
 
 # CI's part of the flow ends at global placement
 # Its placement is wirelength driven, which leaves out the resizer's rounds inside global
@@ -41,7 +42,7 @@ ci-flow: views
 	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 ci-early: VARIANT = ci
 ci-early:

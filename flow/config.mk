@@ -48,6 +48,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_drivers.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_nets.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
 # chains by scan port: 0 to 5 on mod_clk, 6 on hclk, 7 on bb_clk, as the SDCs time them

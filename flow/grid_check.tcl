@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   set height [$master getHeight]
   set orient [$inst getOrient]
   if {$orient ni {R0 MX}} {
-    utl::error FLW 10 "[$inst getName] has orientation $orient, expected R0 or MX"
+    utl::error FLW 9010 "[$inst getName] has orientation $orient, expected R0 or MX"
   }
   foreach {pin net_name} $ring_nets {
     set net [$block findNet $net_name]
@@ -64,9 +64,9 @@ foreach inst [$block getInsts] {
         }
         set where "[$inst getName] $pin at x [expr {$x0 / double($dbu)}]"
         if {$straps < 2} {
-          utl::error FLW 11 "$where is joined to $straps met5 straps"
+          utl::error FLW 9011 "$where is joined to $straps met5 straps"
         }
-        utl::info FLW 12 "$where is joined to $straps met5 straps"
+        utl::info FLW 9012 "$where is joined to $straps met5 straps"
       }
     }
   }

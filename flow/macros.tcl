@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $srams] != 8} {
-  utl::error FLW 1 "expected 8 $sram_master instances, found [llength $srams]"
+  utl::error FLW 9001 "expected 8 $sram_master instances, found [llength $srams]"
 }
 
 proc sram_named {srams wrapper} {
@@ -24,7 +24,7 @@ proc sram_named {srams wrapper} {
       return $inst
     }
   }
-  utl::error FLW 2 "no SRAM inside $wrapper"
+  utl::error FLW 9002 "no SRAM inside $wrapper"
 }
 
 set master [[lindex $srams 0] getMaster]
@@ -77,7 +77,7 @@ foreach {wrapper column row orient} $placement {
   $inst setOrient $orient
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  utl::info FLW 3 "[$inst getName] $orient at ([format %.2f $x], [format %.2f $y])"
+  utl::info FLW 9003 "[$inst getName] $orient at ([format %.2f $x], [format %.2f $y])"
 }
 
 # channel blockages
@@ -130,16 +130,16 @@ set grid [[ord::get_db_tech] getManufacturingGrid]
 foreach inst $srams {
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    utl::error FLW 4 "[$inst getName] lies outside the core"
+    utl::error FLW 9004 "[$inst getName] lies outside the core"
   }
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
-    utl::error FLW 5 "[$inst getName] is off the manufacturing grid"
+    utl::error FLW 9005 "[$inst getName] is off the manufacturing grid"
   }
   foreach other $srams {
     if {$other eq $inst} continue
     set other_box [$other getBBox]
     if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      utl::error FLW 6 "[$inst getName] overlaps [$other getName]"
+      utl::error FLW 9006 "[$inst getName] overlaps [$other getName]"
     }
   }
 }

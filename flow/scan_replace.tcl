@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
     set scan_master [$db findMaster sky130_fd_sc_hd__s${kind}_1]
   }
   if {$scan_master eq "NULL"} {
-    utl::error FLW 20 "[$inst getName]: no scan twin of $master_name"
+    utl::error FLW 9020 "[$inst getName]: no scan twin of $master_name"
   }
 
   set name [$inst getName]
@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set pin [[$iterm getMTerm] getName]
     set scan_iterm [$scan_inst findITerm $pin]
     if {$scan_iterm eq "NULL"} {
-      utl::error FLW 21 "$name: [$scan_master getName] has no pin $pin"
+      utl::error FLW 9021 "$name: [$scan_master getName] has no pin $pin"
     }
     $scan_iterm connect $net
   }
@@ -52,5 +52,5 @@ foreach inst [$block getInsts] {
 }
 
 dict for {master count} $swapped {
-  utl::info FLW 22 "$count flops now $master"
+  utl::info FLW 9022 "$count flops now $master"
 }

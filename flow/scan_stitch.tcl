@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} continue
   set domain [clock_root [$inst findITerm CLK]]
   if {$domain eq ""} {
-    utl::error FLW 30 "[$inst getName]: clock traces to no root"
+    utl::error FLW 9030 "[$inst getName]: clock traces to no root"
   }
   dict lappend flops $domain $inst
   if {[regexp $first_stage_pattern [$inst getName]]} {
@@ -65,7 +65,7 @@ dict for {domain insts} $flops {
 }
 dict for {net first} $first_stages {
   if {![dict exists $followers $first]} {
-    utl::error FLW 31 "[$first getName]: synchronizer first stage with no second stage"
+    utl::error FLW 9031 "[$first getName]: synchronizer first stage with no second stage"
   }
 }
 
@@ -101,7 +101,7 @@ set chain_index 0
 set report {}
 foreach {domain count} $::env(SCAN_CHAINS) {
   if {![dict exists $flops $domain]} {
-    utl::error FLW 32 "no scan flop in domain $domain"
+    utl::error FLW 9032 "no scan flop in domain $domain"
   }
   set units {}
   foreach inst [dict get $flops $domain] {
@@ -176,7 +176,7 @@ foreach {domain count} $::env(SCAN_CHAINS) {
       odb::dbNet_destroy $tied
     }
 
-    utl::info FLW 33 "chain $chain_index in $domain: [llength $names] flops, [lindex $names 0] to [lindex $names end]"
+    utl::info FLW 9033 "chain $chain_index in $domain: [llength $names] flops, [lindex $names 0] to [lindex $names end]"
     lappend report "chain $chain_index $domain [llength $names]" {*}$names ""
     incr chain_index
   }

@@ -47,7 +47,7 @@ proc row_orient {rows y x0 x1} {
   return ""
 }
 
-proc clear {keepouts x0 y0 x1 y1} {
+proc outside_keepouts {keepouts x0 y0 x1 y1} {
   foreach box $keepouts {
     lassign $box kx0 ky0 kx1 ky1
     if {$x0 < $kx1 && $kx0 < $x1 && $y0 < $ky1 && $ky0 < $y1} {
@@ -57,7 +57,7 @@ proc clear {keepouts x0 y0 x1 y1} {
   return 1
 }
 
-proc free {occupied y x0 x1} {
+proc row_free {occupied y x0 x1} {
   if {![dict exists $occupied $y]} {
     return 1
   }
@@ -88,7 +88,7 @@ foreach sram [$block getInsts] {
       }
     }
     if {$driver eq "NULL" || ![regexp {__(clk)?inv_} [[$driver getMaster] getName]]} {
-      utl::error FLW 40 "[$sram getName]/[[$iterm getMTerm] getName] is not driven by an inverter"
+      utl::error FLW 9040 "[$sram getName]/[[$iterm getMTerm] getName] is not driven by an inverter"
     }
 
     set pin [$iterm getBBox]
@@ -145,8 +145,8 @@ foreach sram [$block getInsts] {
       }
       set orient [row_orient $rows $y $x [expr {$x + $width}]]
       if {$orient eq ""} continue
-      if {![clear $keepouts $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} continue
-      if {![free $occupied $y $x [expr {$x + $width}]]} continue
+      if {![outside_keepouts $keepouts $x $y [expr {$x + $width}] [expr {$y + $row_height}]]} continue
+      if {![row_free $occupied $y $x [expr {$x + $width}]]} continue
       $driver setOrient $orient
       $driver setLocation $x $y
       $driver setPlacementStatus FIRM
@@ -156,8 +156,8 @@ foreach sram [$block getInsts] {
       break
     }
     if {!$placed} {
-      utl::error FLW 41 "no free spot beside [$sram getName]/[[$iterm getMTerm] getName]"
+      utl::error FLW 9041 "no free spot beside [$sram getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
-utl::info FLW 42 "$moved SRAM address and mask drivers fixed beside their pins"
+utl::info FLW 9042 "$moved SRAM address and mask drivers fixed beside their pins"

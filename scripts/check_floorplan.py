@@ -159,7 +159,7 @@ def check_keepouts(block, config, legal):
     if not soft:
         fail("no soft blockage over the channels between SRAMs")
 
-    # soft blockages admit taps and the resizer's buffers, a keep-out nothing once legalized
+    # taps and buffers may stand under a soft blockage, and no cell in a keep-out once legalized
     intruders = {}
     for inst in block.getInsts():
         master = inst.getMaster()

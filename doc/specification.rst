@@ -84,7 +84,9 @@ x_q = sat16((y_q (32768 + gamma) + y_i phi + 1024) >> 11), where gamma and phi a
 signed words latched at the chirp start and sat16 clamps to [-32768, 32767]. The words come
 from the estimates when CTRL.IRC_AUTO is set, else from IRC_GAMMA and IRC_PHI.
 
-The FIR filter has L = M T taps (M = MACS_PER_RAIL, T taps per MAC). Word k of a chirp is
+The FIR filter has L = M T taps (M = MACS_PER_RAIL, T taps per MAC). M is 3, set from the
+first synthesis as the value nearest the planned 38,000 cells (run 01 in runs/), so a
+profile holds at most 192 taps and the upper half of each u_coef1 row is unused. Word k of a chirp is
 made from samples kD to kD + D - 1 of each rail:
 
     acc = sum over j = 0..L-1 of h[j] x[kD + D - 1 - j],  x[i] = 0 for i < 0
@@ -134,8 +136,8 @@ Memories
      - as above
      - deselected
 
-A rail's history holds 512 samples, against at most M T + D + 2 = 322 at M = 4 and
-D = T = 64. SRAM content is never cleared, so coefficients and estimates survive every
+A rail's history holds 512 samples, against at most M T + D + 2 = 258 at M = 3 and
+D = T = 64 (322 at M = 4). SRAM content is never cleared, so coefficients and estimates survive every
 reset and every stop. History from before a chirp is never read, so its content after a
 reset does not matter.
 

@@ -36,3 +36,9 @@ reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, which no sky
 [power]
 sources.VPWR = [["met5", 2.500, 1760.880], ["met5", 2662.500, 1760.880], ["met5", 2.500, 1580.880], ["met5", 2662.500, 1580.880], ["met5", 2.500, 1400.880], ["met5", 2662.500, 1400.880], ["met5", 2.500, 1220.880], ["met5", 2662.500, 1220.880], ["met5", 2.500, 1040.880], ["met5", 2662.500, 1040.880], ["met5", 2.500, 860.880], ["met5", 2662.500, 860.880], ["met5", 2.500, 680.880], ["met5", 2662.500, 680.880], ["met5", 2.500, 500.880], ["met5", 2662.500, 500.880], ["met5", 2.500, 320.880], ["met5", 2662.500, 320.880], ["met5", 2.500, 140.880], ["met5", 2662.500, 140.880]]
 sources.VGND = [["met5", 2.500, 1670.880], ["met5", 2662.500, 1670.880], ["met5", 2.500, 1490.880], ["met5", 2662.500, 1490.880], ["met5", 2.500, 1310.880], ["met5", 2662.500, 1310.880], ["met5", 2.500, 1130.880], ["met5", 2662.500, 1130.880], ["met5", 2.500, 950.880], ["met5", 2662.500, 950.880], ["met5", 2.500, 770.880], ["met5", 2662.500, 770.880], ["met5", 2.500, 590.880], ["met5", 2662.500, 590.880], ["met5", 2.500, 410.880], ["met5", 2662.500, 410.880], ["met5", 2.500, 230.880], ["met5", 2662.500, 230.880], ["met5", 2.500, 50.880], ["met5", 2662.500, 50.880]]
+
+# AHB-Lite burst and protection signals carry nothing this slave needs
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot"]
+reason = "single-beat register and memory slave: bursts arrive as single transfers and protection is not decoded"

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, with ideal clocks and placement parasitics until the tree is built.
+SRAM timing rests on the macros' typical-only view, so every slack through a macro is an
+estimate. Overflow and DRC counts need a routed run, and none exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - mod_clk WNS (ns)
+     - mod_clk TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area
+   * - 01
+     - r01_trial_synthesis.rst
+     - synthesis, MACS_PER_RAIL 3 and 4
+     -
+     -
+     -
+     -
+     -
+     - 0.371 and 0.403 mm2 of cells (typical Liberty, generic mapping)
+   * - 02
+     - r02_recursion_alone.rst
+     - recursion alone, synthesis and sizing
+     - -1.825 as mapped, +0.059 sized
+     -
+     -
+     -
+     -
+     - 2,838 cells
+   * - 03
+     - r03_first_placement.rst
+     - detailed placement, MACS_PER_RAIL 4
+     - -0.433
+     - -2.53
+     - +0.165
+     -
+     -
+     - 2.13 mm2 with macros (flow synthesis)
+   * - 04
+     - r03_first_placement.rst
+     - detailed placement, MACS_PER_RAIL 3
+     - -0.825
+     - -11.83
+     - +0.150
+     -
+     -
+     - 2.05 mm2 with macros, 46% at the floorplan
+   * - 05
+     - r05_placement_repaired.rst
+     - detailed placement and timing repair
+     - -0.057
+     - -0.18
+     - +0.122
+     -
+     -
+     - 2.20 mm2 with macros, 47%

@@ -95,7 +95,8 @@ named by their ``+test`` argument.
        SRAM write in flight.
      - medium
      - Those flops take the domain reset synchronously (see also S1).
-     - ``reset_min``: resets in every cycle of a FIFO write and an SRAM write
+     - ``reset_min``: srst_mod_n in each cycle of a word's FIFO write, srst_bb_n in each cycle
+       after bb_valid rises, and resets in each cycle of a coefficient write
    * - R13
      - The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell at ss.
      - medium
@@ -117,8 +118,10 @@ named by their ``+test`` argument.
      - Writes into state that survives reset pass through three reset-free stages. A
        two-flop synchronized copy of the domain reset clears the last two, and the gate
        enables stay on while the reset is low, so the clear acts before the SRAM or FIFO.
-     - ``reset_min``: srst_mod_n swept over every cycle of a coefficient and an estimate
-       write, entries read back
+     - ``reset_min``: srst_mod_n and hresetn in each cycle of a coefficient write, row
+       read back old or new; control unit bench: 48 reset points of a coefficient write.
+       A reset swept over an estimate store write is tested in the model only
+       (test_calibration.py), not yet on the RTL
    * - S2
      - A profile disabled during a chirp is rewritten while the FIR still reads it.
      - medium
@@ -138,14 +141,16 @@ named by their ``+test`` argument.
      - medium
      - While the mod alive level is low, dfe_pmc drops the bb link and, once the bb side
        reports it down, takes the mod side as drained.
-     - ``resets``: bb stop with mod_clk stopped after srst_mod_n
+     - control unit bench (tests/unit/control): bb stop with mod_clk stopped after
+       srst_mod_n; ``resets``: each stop while its own domain is held in reset
    * - S5
      - A reset of one domain leaves the registers and the mod-domain configuration copy
        different.
      - medium
      - After a reset of either the hclk or the mod domain, the whole configuration is
        applied to the mod domain before the links come up.
-     - ``resets``: D read back and used after each reset alone
+     - ``resets``: after each reset alone, registers read back and the words equal the
+       model's at the programmed D
    * - S6
      - CAL_INDEX written during a slot makes the end-of-slot write go to the new entry.
      - medium

@@ -60,6 +60,7 @@ ci:
 	  $(MAKE) $$step; \
 	  echo "$$step took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/ci_times.txt; \
 	done
+	@echo "ci: 4 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

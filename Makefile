@@ -10,7 +10,7 @@ REPORTS = $(FLOW_WORK)/reports/sky130hd/dfe/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 SIGNOFF_CONFIG := signoff/dfe.toml
 
-.PHONY: views synth floorplan place ci ci-flow ci-signoff ci-early ci-check clean-flow
+.PHONY: views synth floorplan place cts route finish flow signoff ci ci-flow ci-signoff ci-early ci-check clean-flow
 
 # run-time macro views and corner parasitics
 views: $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/layer_rc.tcl
@@ -22,15 +22,42 @@ $(VIEWS)/layer_rc.tcl: flow/layer_rc.py
 	python3 flow/layer_rc.py $@
 
 # flow stages
+# Synthesis and the floorplan follow ORFS's own dependencies. From placement on, each stage
+# starts from the saved database of the one before, so a stage is run again by naming it.
 synth: views
 	$(ORFS) synth
 
 floorplan: synth
 	$(ORFS) floorplan
 
-place: floorplan
-	$(ORFS) place
-	$(ORFS) place_repair_timing
+place:
+	$(ORFS) do-place
+	$(ORFS) do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+
+cts:
+	$(ORFS) do-cts
+
+route:
+	$(ORFS) do-route
+
+finish:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+flow: views
+	$(MAKE) synth floorplan
+	$(MAKE) place
+	$(MAKE) cts
+	$(MAKE) route
+	$(MAKE) finish
+
+# every result from a clean checkout, then the whole sign-off run and the project's own checks
+signoff: flow
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	scripts/project_checks.sh $(VARIANT) || status=$$?; \
+	exit $$status
 
 # CI's part of the flow ends at global placement
 # Its placement is wirelength driven, which leaves out the resizer's rounds inside global

@@ -46,8 +46,8 @@ export MACRO_HALO_Y = 10
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/sram_drivers.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_nets.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
@@ -57,3 +57,22 @@ export SCAN_CHAINS = mod_clk 6 hclk 1 bb_clk 1
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+
+# clock tree
+# The roots stand at their pins (cts_pre.tcl). clkbuf_16 drives the root, and the tree is
+# rebuilt with the SDC sourced again after it (cts_post.tcl), so repair sees the port budgets
+# that follow the tree.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export DFE_FLOW_SDC = $(PROJECT_DIR)/constraints/dfe_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing stages
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+export SKIP_REPORT_METRICS = 1

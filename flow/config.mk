@@ -51,6 +51,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_nets.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
+# The resizer's own choice for port buffers is clkdlybuf4s15_1, a delay cell that the
+# footprint rule then keeps from being sized up on the port paths.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # chains by scan port: 0 to 5 on mod_clk, 6 on hclk, 7 on bb_clk, as the SDCs time them
 export SCAN_CHAINS = mod_clk 6 hclk 1 bb_clk 1
 
@@ -75,4 +78,5 @@ export SETUP_SLACK_MARGIN = 0.0
 # routing stages
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_post.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export SKIP_REPORT_METRICS = 1

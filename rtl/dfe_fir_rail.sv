@@ -54,6 +54,7 @@ module dfe_fir_rail #(
   endfunction
 
   logic [8:0][15:0]         chain;
+  logic [31:0]              history_din0;
   logic [31:0]              read0_data;
   logic [31:0]              read1_data;
   logic [31:0]              port0_data;
@@ -83,13 +84,17 @@ module dfe_fir_rail #(
     end
   end
 
-  // history write data, both copies
+  // history write data
+  // One register feeds both copies. Synthesis merged two equal registers into one anyway,
+  // and the merged register's start state then matched neither RTL copy.
   always_ff @(posedge clk) begin
     if (write) begin
-      copy0_din0 <= {chain[0], chain[1]};
-      copy1_din0 <= {chain[0], chain[1]};
+      history_din0 <= {chain[0], chain[1]};
     end
   end
+
+  assign copy0_din0 = history_din0;
+  assign copy1_din0 = history_din0;
 
   // sram controls
   always_ff @(posedge clk) begin

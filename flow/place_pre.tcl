@@ -4,9 +4,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # channels between neighbouring macros
-# Global routing overflowed in the channels of the north row, where the placer had filled
-# them with command and register logic. A soft blockage keeps the placer out and leaves the
-# tracks to the wires that cross the macro rows; the resizer may still put buffers there.
+# The macro step leaves the channels open beside the SRAMs' side pins, for their drivers.
+# The placer filled those windows with command and register logic, and global routing then
+# overflowed there. With the drivers fixed, a soft blockage now covers each whole channel.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -3,12 +3,13 @@ Run 06: clock trees and the second placement
 
 The first global route, on run 05's placement with a stock tree, overflowed in 1,978
 gcells, nearly all over the north macro row and in the 60 um channel between est1 and
-coef0. The placer had filled that channel with command and register logic, and the wires
-from the north strip to the MAC channel had nowhere else to go. Soft placement blockages now
-cover the six channels between neighbouring macros (flow/place_pre.tcl), and the placement
-was run again. The same hook holds the clock muxes and the mod_clk gates at their pins
-through global placement; run 05 had left them 1.4 mm inside the die, at the centre of their
-fanout.
+coef0. The macro step had left the channels open beside the SRAMs' side pins, for their
+drivers, and the placer had filled those windows with command and register logic, so the
+wires from the north strip to the MAC channel had nowhere else to go. A soft blockage now
+covers each of the six channels once the drivers are fixed (flow/place_pre.tcl), and the
+placement was run again. The same hook holds the clock muxes and the mod_clk gates at
+their pins through global placement; run 05 had left them 1.4 mm inside the die, at the
+centre of their fanout.
 
 The stock tree of the tree builder was measured on run 05's placement, and the project's
 tree on the new one, both with placement parasitics by scripts/clock_tree.tcl (late arrival

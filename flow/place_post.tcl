@@ -4,10 +4,3 @@ source [file join [file dirname [info script]] supplies.tcl]
 foreach name {u_mod_clk_mux/u_mux u_cg_front/u_gate u_cg_fir/u_gate u_cg_cal/u_gate u_cg_cmd/u_gate u_bb_clk_mux/u_mux u_hclk_mux/u_mux} {
   [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }
-
-# the calibration region admits other cells from here on
-# The resizer's new buffers join no group, and the clock roots stand at the mod_clk pin inside
-# the region, so an exclusive region left them with no legal site (DPL-0036, 1,591 cells).
-foreach region [[ord::get_db_block] getRegions] {
-  $region setRegionType INCLUSIVE
-}

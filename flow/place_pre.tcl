@@ -28,31 +28,6 @@ foreach left $macros {
 }
 puts "channel blockages: $channels"
 
-# calibration region
-# Without a fence the placer split the calibration unit between the north strip and the
-# MAC channel, and the loop model's one-cycle recursion then crossed the north macro row
-# (-2.1 ns at global routing). The region takes the west strip beside both macro rows and
-# the west end of the channel, below the estimate SRAMs' port 0 logic.
-set halo [expr {round($::env(MACRO_HALO_X) * $dbu)}]
-set um [expr {round($dbu)}]
-set west_edge [tcl::mathfunc::min {*}[lmap box $macros {lindex $box 0}]]
-set south_top [tcl::mathfunc::min {*}[lmap box $macros {lindex $box 3}]]
-set north_bottom [tcl::mathfunc::max {*}[lmap box $macros {lindex $box 1}]]
-set core [$block getCoreArea]
-set region [odb::dbRegion_create $block calibration]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$core xMin] [expr {$south_top - 260 * $um}] [expr {$west_edge - $halo}] [expr {$north_bottom + 350 * $um}]
-odb::dbBox_create $region [expr {$west_edge - $halo}] [expr {$south_top + 10 * $um}] [expr {$west_edge + 700 * $um}] [expr {$south_top + 490 * $um}]
-set group [odb::dbGroup_create $region calibration]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_lms/* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "calibration region: $members cells"
-
 # clock roots
 # The clock muxes and the mod_clk gates are held beside their pins through global placement,
 # so the enable flops and the first sinks are placed towards the root.

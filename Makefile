@@ -55,7 +55,7 @@ flow: views
 # every result from a clean checkout, then the whole sign-off run and the project's own checks
 signoff: flow
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) || status=$$?; \
 	scripts/project_checks.sh $(VARIANT) || status=$$?; \
 	exit $$status
 

@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something. Figures are at ss_100C_1v60 for setup and
 ff_n40C_1v95 for hold, with ideal clocks and placement parasitics until the tree is built.
 SRAM timing rests on the macros' typical-only view, so every slack through a macro is an
-estimate. Overflow and DRC counts need a routed run, and none exists yet.
+estimate. From run 06 on, clocks are propagated through the built tree.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +63,21 @@ estimate. Overflow and DRC counts need a routed run, and none exists yet.
      -
      -
      - 2.20 mm2 with macros, 47%
+   * - 06
+     - r06_clock_tree.rst
+     - clock tree on the second placement
+     - -0.026
+     -
+     - -0.064
+     - 1,978 gcells on run 05's placement, 0 on the second
+     -
+     - 2.20 mm2 with macros, 47.9%
+   * - 07
+     - r07_first_routed.rst
+     - routed, GDS, whole sign-off
+     - -0.488 (sign-off, func)
+     -
+     - -3.430 (sign-off, shift)
+     - 0
+     - 0 (router and deck)
+     - 2.20 mm2 with macros, 48.4% placed

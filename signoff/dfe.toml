@@ -2,14 +2,18 @@ include = "signoff/dfe.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant whose results are judged: signoff run ... -D variant=NAME
+[vars]
+variant = "base"
+
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [files]
-synth = "build/flow/results/sky130hd/dfe/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/dfe/base/6_final.odb"
-gds = "build/flow/results/sky130hd/dfe/base/6_final.gds"
+synth = "build/flow/results/sky130hd/dfe/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/dfe/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/dfe/$variant/6_final.gds"
 
 [[mode]]
 name = "func"

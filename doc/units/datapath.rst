@@ -172,8 +172,9 @@ Write pipeline and sample registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A rail's history is 512 samples in 256 words, with sample 2w in bits [15:0] and sample 2w+1 in
-bits [31:16] of word w mod 256, indexed by the chirp-relative sample count. Both copies are written
-together through port 0 at the end of every odd slot, so the write flops hold word w in cycle
+bits [31:16] of word w mod 256, indexed by the chirp-relative sample count. Both copies are
+written together from one data register through port 0 at the end of every odd slot, so the
+write flops hold word w in cycle
 2w+2 and the SRAM writes it at edge 2w+3. Port 0 is therefore busy in even cycles and free in odd
 cycles.
 

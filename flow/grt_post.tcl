@@ -7,6 +7,7 @@ estimate_parasitics -global_routing
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+global_connect
 
 # antennas with a 30% margin on the ratio, so that detailed routing's detours stay inside the rule
 repair_antennas -iterations 5 -ratio_margin 30

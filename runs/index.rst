@@ -81,3 +81,12 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      - 2.20 mm2 with macros, 48.4% placed
+   * - 08
+     - r08_frozen_rtl_routed.rst
+     - frozen RTL, routed, GDS, whole sign-off
+     - -1.634 (sign-off, func)
+     -
+     - -0.241 (sign-off, shift)
+     - 0
+     - 0 (router), 4 (deck)
+     - 2.21 mm2 with macros, 48.5% placed

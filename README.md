@@ -9,76 +9,79 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database, run 07: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r07.png)
+![Cells of the routed database of run 07: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r07.png)
 
 ## Status
 
-The block is not signed off. It is placed, routed and streamed to GDS at full size, and the
-whole sign-off has run on the routed design (run 07 in runs/). The figures below come from
-that run unless the table says otherwise; its RTL is commit 5965970 and its flow commit
-89e3e97 with the global-routing settings of 8c6c867. Every check that fails stands in
-signoff/pending with its figure.
+The block is not signed off. It has been placed, routed and streamed to GDS twice at full
+size, and the whole sign-off has run on each routed design (runs 07 and 08 in runs/). Run 07
+used the RTL of commit 5965970 and the flow of commit 89e3e97 with the global-routing
+settings of 8c6c867. Run 08 used the frozen RTL and the flow of commit 3b94e10, with two
+steps mended on the routed database that the flow now does itself (commit 749e74d). Every
+check that fails stands in signoff/pending with run 08's figure, and runs/signoff.csv holds
+run 08's main figures (written by --record).
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
 
 RTL freeze: the RTL is frozen at commit 8c6c867. Its one change after the trial netlist
-gives each FIR rail one history write register for both SRAM copies, because synthesis
-merged the two equal registers and the merged register's start state matched neither RTL
-copy in the rtl check. At the floorplan of that RTL the standard cells and taps take
-613,916 um2 (87,347 cells, 50,279 um2 of taps) and the eight SRAMs 1,525,700 um2. At the
-plan's 46% that gives a core of 4.65 mm2, and the outline stays 2665 x 1783 um (1.495:1),
-at 45.97%.
+gives each FIR rail one history write register for both SRAM copies, which synthesis had
+merged anyway. That change was meant to clear the rtl check's differences on u_hist_i1
+din0, and run 08 shows that it did not: the cause of those differences is still open. At
+the floorplan of the frozen RTL the standard cells and taps take 613,916 um2 (87,347 cells,
+50,279 um2 of taps) and the eight SRAMs 1,525,700 um2. At the plan's 46% that gives a core
+of 4.65 mm2, and the outline stays 2665 x 1783 um (1.495:1), at 45.97%.
 
-Closed in run 07: routing with 0 violations, antennas, DRC (0, SRAMs as black boxes), LVS,
-the grid, IR drop, macros, equivalence with the synthesized netlist, gate-level simulation,
-structure, crossings, constraints, exceptions, and every project check except the clock
-tree. Open:
+Closed in both runs: detailed routing with 0 violations, antennas, placement, macros,
+parasitics, corners, equivalence with the synthesized netlist, gate-level simulation,
+size, structure, crossings, power, sdc, constrained and exceptions, and the project checks
+except the clock tree. Run 07 also passed DRC (0, with the SRAMs as black boxes), LVS, grid
+and ir. Open:
 
-- setup in the loop model's recursion, -0.488 ns at ss_100C_1v60 (12 endpoints);
-- hold in shift mode, -3.43 ns (180 endpoints), with 74 output holds and 2 removal checks,
-  from scan_clk reaching the three clock muxes at different times; the flow now balances
-  them (commit 3b94e10), not yet in a routed run;
-- hold from scan_in[2] to the first flop of chain 2, -0.60 ns; the flow SDC now lets hold
-  repair reach it (commit f749d68);
-- 1,285 pins over the 0.75 ns slew limit and 12 over capacitance at ss_100C_1v60, mostly
-  hold buffers; the flow now repairs slew after hold repair (commit 3b94e10);
-- the mod_clk tree: insertion 5.31 ns against 3.5 ns, skew 1.13 ns and hclk skew 0.73 ns
-  against 0.6 ns, port-register skew 0.63 ns against 0.5 ns, and 11 clock pins over 150 ps
-  of slew at tt; no trunk along the MAC channel was built;
-- the rtl check on the run 07 netlist, which has the two history registers; the frozen RTL
-  has one;
-- runs/signoff.csv, which a whole run with --record writes;
-- the placement regions of the plan: no fence holds them, and the calibration unit lies
-  partly in the north strip. An exclusive region was tried and dropped (run 07's record).
+- setup in the loop model's recursion: -0.488 ns in run 07 and -1.634 ns in run 08 at
+  ss_100C_1v60; in both the placer split the calibration unit between the north strip and
+  the MAC channel, and an exclusive region to hold it was tried and dropped;
+- shift mode: hold -0.241 ns (25 endpoints) and removal -0.821 ns (15, hresetn) in run 08,
+  after the clock muxes were balanced for scan_clk (run 07: hold -3.43 ns, 180 endpoints);
+- 1,098 pins over the 0.75 ns slew limit and 16 over capacitance at ss_100C_1v60 (run 08);
+- the mod_clk tree: insertion 5.02 ns against 3.5 ns, skew 1.28 ns against 0.6 ns, and
+  port-register skew 0.69 ns against 0.5 ns, all in run 08; 10 clock pins over 150 ps of
+  slew at tt; no trunk along the MAC channel was built;
+- run 08's layout: one cell, u_lms/u_model/place15845, is a sky130_fd_sc_hd__probec_p_8
+  probe cell, which the platform lists as dont-use and whose pins are on met5. It is cut off
+  from both rails, so grid and ir fail, and it gives LVS one open and one short and DRC 4
+  via spacing errors. How it entered the netlist is not yet known. A VPWR to VGND short at
+  cell _16_ by the north edge is open too;
+- the rtl check: 16 differences at cycle 0 on u_hist_i1 din0 in random runs, in both runs;
+- the placement regions of the plan: no fence holds them.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | sign-off bench, run 07 |
-| stop and restart, 200 events per domain, bit-exact | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 / tt / ff | 0 | -0.488 / +0.648 / +1.053 ns | sign-off slack, run 07 |
-| hold, func, ss / tt / ff | 0 | -0.599 / -0.383 / -0.258 ns | sign-off slack, run 07 |
-| setup, shift, ss | 0 | +8.371 ns | sign-off slack, run 07 |
-| hold, shift, ss / tt / ff | 0 | -3.430 / -1.961 / -1.304 ns | sign-off slack, run 07 |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.306 ns | scripts/clock_tree.tcl, run 07 |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.131 / 0.733 / 0.080 ns | scripts/clock_tree.tcl, run 07 |
-| slew at ss_100C_1v60 | 0.75 ns | 1,285 pins over, worst 3.19 ns | sign-off electrical, run 07 |
-| idle power over full-load standard-cell power | 15% | 9.4% (9.26 / 98.55 mW, typical corner) | scripts/idle_power.sh, run 07 |
-| power on the workload, SRAMs at their Liberty (estimate) | | 77.4 mW, 43.8 mW of it SRAM | sign-off power, run 07 |
-| static IR drop per rail | 3% | 0.50% (9.0 mV) | sign-off ir, run 07 |
-| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | sign-off, run 07 |
-| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | scripts/scan_flush.sh, run 07 |
-| utilization at the floorplan | 46% | 45.98% (48.4% placed) | scripts/utilization.py, run 07 |
-| outline aspect ratio | at most 1.5:1 | 1.495:1 (2665 x 1783 um die) | run 07 |
-| synthesized cells (size check bar) | 114,000 | 87,062 | sign-off size, run 07 |
-| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3) | run 01 |
-| coverage, lines / branches | 90% | 97.6% / 96.6% | sign-off coverage, run 07 |
-| mutants caught, all / control | 85% / 70% | 87% / 80% | sign-off mutants, run 07 |
+| target | limit | run 07 | run 08 (frozen RTL) | source |
+|---|---|---|---|---|
+| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
+| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -0.488 ns | -1.634 ns | sign-off slack |
+| hold, func, worst corner | 0 | -0.599 ns | met | sign-off slack |
+| hold, shift, ss | 0 | -3.430 ns | -0.241 ns | sign-off slack |
+| removal, shift, ss | 0 | -0.273 ns | -0.821 ns | sign-off slack |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.306 ns | 5.018 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.131 / 0.733 / 0.080 ns | 1.284 / 0.468 / 0.072 ns | scripts/clock_tree.tcl |
+| slew at ss_100C_1v60 | 0.75 ns | 1,285 pins over | 1,098 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.4% | 9.46% (9.44 / 99.80 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) | | 77.4 mW | 77.8 mW, 43.8 mW of it SRAM | sign-off power |
+| static IR drop per rail | 3% | 0.50% (9.0 mV) | not computed (grid cut) | sign-off ir |
+| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 4 (via2.2, via3.2) / 1 open, 2 shorts / 0 / 0 | sign-off |
+| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
+| utilization at the floorplan | 46% | 45.98% | 45.97% | scripts/utilization.py |
+| outline aspect ratio | at most 1.5:1 | 1.495:1 | 1.495:1 (2665 x 1783 um die) | scripts/utilization.py |
+| synthesized cells (size check bar) | 114,000 | 87,062 | 87,081 | sign-off size |
+| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | | |
+| coverage, lines / branches | 90% | 97.6% / 96.6% | 97.6% / 96.6% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 87% / 80% | 87% / 80% | sign-off mutants |
 
 ## Using the repository
 

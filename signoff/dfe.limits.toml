@@ -81,3 +81,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_mod_cycles_per_word"
 max = 4.0
+
+# outline fixed at RTL freeze: 2665 x 1783 um, 46% utilization with the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 4751700.0

@@ -144,7 +144,8 @@ module dfe_fir #(
     .fir_profile(fir_profile)
   );
 
-  dfe_fir_rail #(.MACS(MACS)) u_rail_i (
+  // the image rejection's x_i has four zero bits at the bottom
+  dfe_fir_rail #(.MACS(MACS), .ZERO_BITS(4)) u_rail_i (
     .clk(clk),
     .rst_n(rst_n),
     .x(x_i),

@@ -1,5 +1,6 @@
 module dfe_fir_rail #(
-  parameter int MACS = dfe_pkg::MACS_PER_RAIL
+  parameter int MACS = dfe_pkg::MACS_PER_RAIL,
+  parameter int ZERO_BITS = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -48,6 +49,7 @@ module dfe_fir_rail #(
 );
 
   localparam int LAGS = MACS - 1;
+  localparam logic [15:0] SAMPLE_MASK = 16'hffff << ZERO_BITS;
 
   function automatic logic [39:0] csa_carry(logic [39:0] a, logic [39:0] b, logic [39:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
@@ -77,16 +79,16 @@ module dfe_fir_rail #(
   logic                     overflow;
 
   // sample chain
+  // Input bits that the source always holds at zero are tied here, inside the rail, so that
+  // synthesis drops their registers. The tie at the source alone stops at the rail's ports.
   always_ff @(posedge clk) begin
-    chain[0] <= x;
+    chain[0] <= x & SAMPLE_MASK;
     for (int k = 1; k <= 8; k++) begin
       chain[k] <= chain[k - 1];
     end
   end
 
-  // history write data
-  // One register feeds both copies. Synthesis merged two equal registers into one anyway,
-  // and the merged register's start state then matched neither RTL copy.
+  // history write data, one register for both copies
   always_ff @(posedge clk) begin
     if (write) begin
       history_din0 <= {chain[0], chain[1]};

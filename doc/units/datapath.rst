@@ -180,6 +180,11 @@ cycles.
 
 The input register is followed by a chain of eight sample registers that shifts in every cycle.
 When the operands of slot t are formed, the chain holds x[t] and the four samples before it.
+Since x_i = 16 y_i, the I rail's four low sample bits are always zero. The I rail ties them at
+its own input register (parameter ZERO_BITS = 4), so that no register in the rail carries a
+constant bit. Without the tie inside the rail, a flat reading of the RTL takes those registers
+as constants while the hierarchical netlist keeps them, and the sign-off rtl check then finds
+their start states different.
 MAC 0 takes x[t] from the chain, and any MAC whose lag is 1 to 4 takes its sample from the chain
 as well. These are the newest four samples, and they are never read
 from the SRAM. This covers T = 1 (lags 1, 2 and 3), T = 2 (lags 2 and 4), T = 3 (lag 3) and

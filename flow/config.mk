@@ -51,6 +51,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_nets.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 # The resizer's own choice for port buffers is clkdlybuf4s15_1, a delay cell that the
 # footprint rule then keeps from being sized up on the port paths.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
@@ -73,7 +75,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Repair aims 0.2 ns past zero at each stage. Run 08's loop model recursion met at placement
+# and lost 1.6 ns by sign-off, to the tree's skew, uncertainty and the routed wires.
+export SETUP_SLACK_MARGIN = 0.2
 
 # routing stages
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_pre.tcl

@@ -2,6 +2,7 @@
 # Run under OpenROAD's Python: openroad -exit -no_init -python scripts/check_floorplan.py --floorplan F --placed P --config C
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,6 +20,7 @@ MOD_CLK_OFFSET_UM = 20.0
 CHANNEL_CELLS_MOST = 20
 DRIVER_DISTANCE_UM = 30.0
 CHAINS = 8
+CANCEL_DISTANCE_UM = 20.0
 CHAIN_MOST = 1600
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$.*)?$")
 
@@ -401,12 +403,56 @@ def check_scan(block):
         passed(f"{len(flops)} scan flops in {CHAINS} chains")
 
 
+def check_cancel_sync(block):
+    for domain in ("mod", "bb"):
+        anchors = [i for i in block.getInsts() if i.getName().startswith(f"u_rst_{domain}/stage2")]
+        firsts = [i for i in block.getInsts() if i.getName().startswith(f"u_rst_{domain}_cancel/stage1")]
+        if len(anchors) != 1 or not firsts:
+            fail(f"u_rst_{domain}: {len(anchors)} last stages and {len(firsts)} cancel first stages")
+            continue
+        ax, ay = anchors[0].getLocation()
+        far = max(microns(block, abs(x - ax) + abs(y - ay)) for x, y in (f.getLocation() for f in firsts))
+        if far > CANCEL_DISTANCE_UM:
+            fail(f"u_rst_{domain}_cancel first stage {far:.1f} um from u_rst_{domain}/stage2 (at most {CANCEL_DISTANCE_UM})")
+        else:
+            passed(f"u_rst_{domain}_cancel first stage {far:.1f} um from u_rst_{domain}/stage2")
+
+
+def dont_use_cells(config):
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "sky130hd", "config.mk")
+    if not os.path.isfile(platform):
+        fail(f"no platform settings at {platform} to read the dont-use list from")
+        return set()
+    text = open(platform).read().replace("\\\n", " ")
+    cells = set()
+    for match in re.finditer(r"^\s*export\s+DONT_USE_CELLS\s*\+?=\s*(.*)$", text, re.M):
+        cells.update(match.group(1).split())
+    cells.update(config.get("DONT_USE_CELLS", "").split())
+    if not cells:
+        fail(f"no DONT_USE_CELLS in {platform}")
+    return cells
+
+
+def check_dont_use(block, cells, label):
+    used = {}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master in cells:
+            used.setdefault(master, []).append(inst.getName())
+    if used:
+        for master, names in sorted(used.items()):
+            fail(f"{label}: {len(names)} instances of dont-use {master}, first {names[0]}")
+    elif cells:
+        passed(f"{label}: no instance of the {len(cells)} dont-use masters")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--legal", action="store_true", help="the placed design is legalized")
+    parser.add_argument("--also", action="append", default=[], help="a later database, checked for dont-use masters only")
     args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
     config = settings(args.config)
@@ -422,6 +468,13 @@ def main():
     check_sram_drivers(block)
     check_supplies(block)
     check_scan(block)
+    check_cancel_sync(block)
+    dont_use = dont_use_cells(config)
+    check_dont_use(block, dont_use, "placed")
+
+    for path in args.also:
+        db, block = load(path)
+        check_dont_use(block, dont_use, os.path.basename(path))
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")

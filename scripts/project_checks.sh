@@ -8,7 +8,7 @@ results=build/flow/results/sky130hd/dfe/${1:-base}
 log=build/checks
 mkdir -p "$log"
 
-for file in 2_floorplan.odb 6_final.odb 6_final.v 6_final.spef; do
+for file in 2_floorplan.odb 3_place.odb 6_final.odb 6_final.v 6_final.spef; do
   if [ ! -f "$results/$file" ]; then
     echo "project checks: missing $results/$file"
     exit 1
@@ -30,6 +30,9 @@ check() {
   fi
 }
 
+check floorplan timeout 900 openroad -exit -no_init -python scripts/check_floorplan.py \
+  --floorplan "$results/2_floorplan.odb" --placed "$results/3_place.odb" --legal \
+  --config flow/config.mk --also "$results/6_final.odb"
 check xcheck tests/xcheck/run.sh
 check scan_flush scripts/scan_flush.sh "$results/6_final.v"
 check clock_tree env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" \

@@ -31,7 +31,8 @@ named by their ``+test`` argument.
      - Pointers are never reset. The flush is sequenced: bb link down and reported, write
        pointer to zero, then read pointer to zero. Each side is ready once its own pointer
        and its copy of the far pointer read zero.
-     - ``stop_mod``, ``stop_bb`` (200 events each); crossing check
+     - ``stop_mod``, ``stop_bb`` (200 events each, flush and link-up edge by edge after
+       each release); crossing check
    * - R3
      - History from before a chirp entered its first words. At D = T = 64 after por_n,
        word 0 used 192 never-written SRAM words, and later chirps used old samples.
@@ -96,7 +97,8 @@ named by their ``+test`` argument.
      - medium
      - Those flops take the domain reset synchronously (see also S1).
      - ``reset_min``: srst_mod_n in each cycle of a word's FIFO write, srst_bb_n in each cycle
-       after bb_valid rises, and resets in each cycle of a coefficient write
+       of its crossing and after bb_valid rises, and resets in each cycle of a coefficient
+       write and of an estimate write
    * - R13
      - The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell at ss.
      - medium
@@ -118,10 +120,11 @@ named by their ``+test`` argument.
      - Writes into state that survives reset pass through three reset-free stages. A
        two-flop synchronized copy of the domain reset clears the last two, and the gate
        enables stay on while the reset is low, so the clear acts before the SRAM or FIFO.
-     - ``reset_min``: srst_mod_n and hresetn in each cycle of a coefficient write, row
-       read back old or new; control unit bench: 48 reset points of a coefficient write.
-       A reset swept over an estimate store write is tested in the model only
-       (test_calibration.py), not yet on the RTL
+     - ``reset_min``: srst_mod_n, hresetn, por_n and all resets together in each cycle of
+       a coefficient write, and srst_mod_n, hresetn and por_n in each cycle of an estimate
+       write, word read back old or new; ``cal_events``: srst_mod_n at its minimum length in
+       each cycle of an estimate store write, entry read back whole or untouched and the next
+       slot started from it; control unit bench: 48 reset points of a coefficient write
    * - S2
      - A profile disabled during a chirp is rewritten while the FIR still reads it.
      - medium
@@ -134,7 +137,8 @@ named by their ``+test`` argument.
      - high
      - After a mod reset, PRBS, adaptation and the store write stay off until mod_cal has
        been seen low, and the working estimates are reloaded from the store.
-     - ``cal_events``: srst_mod_n in mid-slot, entry unchanged
+     - ``cal_events``: srst_mod_n in mid-slot, entry unchanged; srst_mod_n in each cycle
+       from a slot's drain to the end of its store, entry whole or untouched
    * - S4
      - mod_clk is stopped and the mod domain is reset during sleep. A bb stop request then
        waits for a drained level that no clock can set.
@@ -150,7 +154,8 @@ named by their ``+test`` argument.
      - After a reset of either the hclk or the mod domain, the whole configuration is
        applied to the mod domain before the links come up.
      - ``resets``: after each reset alone, registers read back and the words equal the
-       model's at the programmed D
+       model's at the programmed D; ``reset_min``: srst_mod_n and hresetn in each cycle of a
+       configuration apply
    * - S6
      - CAL_INDEX written during a slot makes the end-of-slot write go to the new entry.
      - medium

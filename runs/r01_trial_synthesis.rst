@@ -4,8 +4,8 @@ Run 01: trial synthesis and the sizing parameter
 The whole RTL was synthesized twice with Yosys (read_slang, ``synth -flatten``,
 ``dfflibmap`` and ``abc`` against the typical sky130_fd_sc_hd Liberty), once at each
 accepted value of MACS_PER_RAIL, to set the sizing parameter from the first synthesis.
-The script is the one under build/lead/synth at the time (generic ABC mapping, no scan, no
-clock tree), so the counts are for comparison between the two settings only.
+The script was a trial script in the uncommitted build folder at the time (generic ABC mapping,
+no scan, no clock tree), so the counts are for comparison between the two settings only.
 
 .. list-table::
    :header-rows: 1

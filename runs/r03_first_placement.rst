@@ -42,7 +42,7 @@ product followed in the same cycle::
 
 The second group was the loop model's recursion in dfe_lms (digits_re to state,
 -0.655 ns), with 173 pins in its adder tree above the slew limit after repair_design.
-Run 04 missed the milestone's allowance of 0.606 ns (5% of the mod_clk period).
+Run 04 missed the allowance for setup slack after placement, 0.606 ns (5% of the mod_clk period).
 
 Fix: the mapping's operands got a register stage of their own, with the power terms
 formed first so the division still starts at the same count and the words keep their

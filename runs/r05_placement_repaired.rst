@@ -39,9 +39,9 @@ now in the loop model's one-cycle recursion::
     SETUP mod_clk wns -0.057 from u_lms/u_model/digits_im_neg[6] to u_lms/u_model/state[25]
 
 The repair upsized 108 cells and inserted 4 buffers, which is the headroom that run 02
-found for this structure. The mod_clk figure is within the milestone's allowance of
-0.606 ns (5% of the period). The flow's own estimate after the repair read +0.003 ns. The
-difference comes from the parasitics that the two reports use.
+found for this structure. The mod_clk figure is within the allowance for setup slack
+after placement, 0.606 ns (5% of the period). The flow's own estimate after the repair read
++0.003 ns. The difference comes from the parasitics that the two reports use.
 
 Open after this run:
 

@@ -25,6 +25,9 @@ module dfe_tb;
   localparam int RESET_MOD_CYCLES = 14;
   localparam int RESET_BB_CYCLES = 10;
 
+  // first reset offset of the store sweep, in mod_clk cycles after the last line of a slot
+  localparam int STORE_OFFSET_FIRST = 5;
+
   localparam real BB_PERIOD = 16.0;
   localparam real HCLK_PERIOD = 20.0;
 
@@ -420,9 +423,26 @@ module dfe_tb;
     mod_cal = 1'b0;
   end
 
+  // random levels and data for the random start state, in place of a case
+  bit random_stim = 0;
+  bit random_chirp = 0;
+  bit random_cal = 0;
+
   always @(negedge mod_clk) begin
     mod_cycles++;
-    if (stim_on && stim_index < stim_len) begin
+    if (random_stim) begin
+      if ($urandom_range(0, 149) == 0) begin
+        random_chirp = !random_chirp;
+      end
+      if ($urandom_range(0, 149) == 0) begin
+        random_cal = !random_cal;
+      end
+      mod_chirp = random_chirp;
+      mod_cal = random_cal;
+      mod_ovld = ($urandom_range(0, 99) == 0) ? 2'($urandom_range(1, 3)) : 2'b00;
+      mod_data = $urandom;
+      last_progress = $realtime;
+    end else if (stim_on && stim_index < stim_len) begin
       mod_ovld = stim_mem[stim_index][35:34];
       mod_chirp = stim_mem[stim_index][33];
       mod_cal = stim_mem[stim_index][32];
@@ -618,6 +638,9 @@ module dfe_tb;
   int ready_low_run = 0;
   int ready_high_run = 0;
   bit bb_take = 0;
+  // words the read pointer has moved past since the last flush
+  int pointer_takes = 0;
+  bit words_on = 1;
   bit bb_reset_hit = 0;
   logic [31:0] bb_take_data;
   bit bb_take_first;
@@ -661,7 +684,10 @@ module dfe_tb;
     end
     bb_ready = ready_next;
 
-    bb_take = checks_on && bb_valid && ready_next;
+    bb_take = checks_on && words_on && bb_valid && ready_next;
+    if (bb_valid === 1'b1 && ready_next) begin
+      pointer_takes++;
+    end
     bb_take_data = bb_data;
     bb_take_first = bb_first;
     bb_take_ovld = bb_ovld;
@@ -695,6 +721,122 @@ module dfe_tb;
     end
   end
 
+  // rising edges of the functional clocks, kept for the latency checks
+  localparam int EDGE_RING = 4096;
+  realtime hclk_edge [0:EDGE_RING-1];
+  realtime mod_edge [0:EDGE_RING-1];
+  realtime bb_edge [0:EDGE_RING-1];
+  int hclk_edges = 0;
+  int mod_edges = 0;
+  int bb_edges = 0;
+
+  // the request pins and resets as the hclk side samples them
+  int mod_req_edge = 0;
+  int bb_req_edge = 0;
+  bit mod_req_sampled = 0;
+  bit bb_req_sampled = 0;
+  bit mod_req_before = 0;
+  bit bb_req_before = 0;
+  realtime mod_reset_seen = 0;
+  realtime bb_reset_seen = 0;
+
+  always @(posedge hclk) begin
+    hclk_edge[hclk_edges % EDGE_RING] = $realtime;
+    if (pm_mod_stop_req !== mod_req_sampled) begin
+      mod_req_edge = hclk_edges;
+    end
+    if (pm_bb_stop_req !== bb_req_sampled) begin
+      bb_req_edge = hclk_edges;
+    end
+    mod_req_before = mod_req_sampled;
+    bb_req_before = bb_req_sampled;
+    mod_req_sampled = pm_mod_stop_req;
+    bb_req_sampled = pm_bb_stop_req;
+    if (!por_n || !hresetn || !srst_mod_n) begin
+      mod_reset_seen = $realtime;
+    end
+    if (!por_n || !hresetn || !srst_bb_n) begin
+      bb_reset_seen = $realtime;
+    end
+
+    // every reset is followed by a flush, and no word is taken before it
+    if (!por_n || !hresetn || !srst_bb_n || !srst_mod_n) begin
+      pointer_takes = 0;
+    end
+    hclk_edges++;
+  end
+
+  always @(posedge mod_clk) begin
+    mod_edge[mod_edges % EDGE_RING] = $realtime;
+    mod_edges++;
+  end
+
+  always @(posedge bb_clk) begin
+    bb_edge[bb_edges % EDGE_RING] = $realtime;
+    bb_edges++;
+  end
+
+  // number of the first edge at or after time t, or the count so far when none has come yet
+  function automatic int edge_from(input int clock, input realtime t, input bit inclusive = 1);
+    int count;
+    int k;
+    count = (clock == 0) ? hclk_edges : (clock == 1) ? mod_edges : bb_edges;
+    k = count;
+    while (k > 0 && k > count - EDGE_RING + 1) begin
+      realtime e;
+      e = (clock == 0) ? hclk_edge[(k - 1) % EDGE_RING] : (clock == 1) ? mod_edge[(k - 1) % EDGE_RING] :
+          bb_edge[(k - 1) % EDGE_RING];
+      if (e < t || (!inclusive && e == t)) begin
+        break;
+      end
+      k--;
+    end
+    return k;
+  endfunction
+
+  function automatic realtime edge_time(input int clock, input int number);
+    if (clock == 0) begin
+      return (number < hclk_edges) ? hclk_edge[number % EDGE_RING] : 1s;
+    end else if (clock == 1) begin
+      return (number < mod_edges) ? mod_edge[number % EDGE_RING] : 1s;
+    end
+    return (number < bb_edges) ? bb_edge[number % EDGE_RING] : 1s;
+  endfunction
+
+  // earliest acknowledge edge: the level leaves hclk one edge after the pin is taken, the far
+  // side reports it from its third edge, and hclk sees the report two edges later. Edges at
+  // the same instant count as seen, which keeps the bound on the early side.
+  function automatic int earliest_ack_edge(input int clock, input int taken);
+    int far_edge;
+    far_edge = edge_from(clock, edge_time(0, taken + 1)) + 2;
+    return edge_from(0, edge_time(clock, far_edge)) + 2;
+  endfunction
+
+  int ack_latency_checks = 0;
+
+  // a reset of the domain or of hclk near the change lets the acknowledge follow other rules
+  localparam realtime ACK_RESET_CLEAR = 3us;
+
+  task automatic check_ack_latency(input bit mod_domain, input bit level);
+    int taken;
+    int earliest;
+    int now_edge;
+    realtime reset_seen;
+    taken = mod_domain ? mod_req_edge : bb_req_edge;
+    reset_seen = mod_domain ? mod_reset_seen : bb_reset_seen;
+    if (scan_mode || reset_seen > edge_time(0, taken) - ACK_RESET_CLEAR) begin
+      return;
+    end
+    earliest = earliest_ack_edge(mod_domain ? 1 : 2, taken);
+    now_edge = hclk_edges - 1;
+    ack_latency_checks++;
+    if (now_edge < earliest) begin
+      fail($sformatf("pm_%0s_stop_ack %0s %0d hclk edges after the request changed, before the %0s side can have seen the change (%0d edges)",
+                     mod_domain ? "mod" : "bb", level ? "rose" : "fell", now_edge - taken, mod_domain ? "mod" : "bb",
+                     earliest - taken));
+    end
+  endtask
+
   // stop handshake rules, on hclk
   bit mod_req_seen = 0;
   bit bb_req_seen = 0;
@@ -703,18 +845,26 @@ module dfe_tb;
 
   always @(negedge hclk) begin
     if (checks_on && por_n && hresetn) begin
-      if (pm_mod_stop_ack && !mod_ack_seen && !pm_mod_stop_req) begin
+      // the acknowledge flop answers the request as the edge before took it, so an acknowledge
+      // may still rise in the cycle in which the request falls
+      if (pm_mod_stop_ack && !mod_ack_seen && !mod_req_before) begin
         fail("pm_mod_stop_ack rose with no request");
       end
       if (!pm_mod_stop_ack && mod_ack_seen && pm_mod_stop_req && mod_req_seen) begin
         fail("pm_mod_stop_ack fell while the request was high");
       end
-      if (pm_bb_stop_ack && !bb_ack_seen && !pm_bb_stop_req) begin
+      if (pm_bb_stop_ack && !bb_ack_seen && !bb_req_before) begin
         fail("pm_bb_stop_ack rose with no request");
       end
       if (!pm_bb_stop_ack && bb_ack_seen && pm_bb_stop_req && bb_req_seen) begin
         fail("pm_bb_stop_ack fell while the request was high");
       end
+    end
+    if (checks_on && pm_mod_stop_ack !== mod_ack_seen) begin
+      check_ack_latency(1, pm_mod_stop_ack);
+    end
+    if (checks_on && pm_bb_stop_ack !== bb_ack_seen) begin
+      check_ack_latency(0, pm_bb_stop_ack);
     end
     mod_req_seen = pm_mod_stop_req;
     bb_req_seen = pm_bb_stop_req;
@@ -1045,6 +1195,10 @@ module dfe_tb;
   task automatic start_case(input string name);
     load_case(name);
     power_on();
+    begin_case();
+  endtask
+
+  task automatic begin_case();
     check_id();
     run_regs(1);
     wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before the stim");
@@ -1083,6 +1237,144 @@ module dfe_tb;
     end
   endtask
 
+  // back-to-back STATUS reads, each giving the state after the edge that took its address phase
+  localparam int WATCH_MAX = 400;
+  logic [10:0] watch_status [0:WATCH_MAX-1];
+  int watch_edge [0:WATCH_MAX-1];
+  int watch_count = 0;
+
+  task automatic watch_link_up();
+    int count;
+    while (ahb_lock) begin
+      @(negedge hclk);
+    end
+    ahb_lock = 1;
+    watch_count = 0;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = REG_STATUS;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    while (watch_count < WATCH_MAX) begin
+      // address phase taken at the next edge, data at the edge after
+      @(negedge hclk);
+      count = 0;
+      while (!hreadyout && count < 100) begin
+        @(negedge hclk);
+        count++;
+      end
+      if (hresp) begin
+        fail("STATUS read ended with ERROR");
+        break;
+      end
+      watch_status[watch_count] = hrdata[10:0];
+      watch_edge[watch_count] = hclk_edges - 2;
+      watch_count++;
+      if (hrdata[STATUS_LINK_UP] && watch_count > 1) begin
+        htrans = 2'b00;
+        hsel = 1'b0;
+        break;
+      end
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    ahb_lock = 0;
+    last_progress = $realtime;
+  endtask
+
+  // flush and link-up edges after a release, counted from the hclk edge that took it. The
+  // samples must match the edges computed with coincident edges taken as seen, or all of them
+  // with coincident edges taken as not seen.
+  int link_checks = 0;
+
+  function automatic bit link_sample_ok(input int released, input bit inclusive, input bit pointers_zero,
+                                        input int i, output string expected);
+    int flush_start;
+    int write_edge;
+    int flush_read;
+    int read_edge;
+    int pointer_edge;
+    int link_edge;
+    int bb_link_edge;
+    int mod_link_edge;
+    int link_up_edge;
+    int a;
+    logic [3:0] value;
+
+    flush_start = released + 14;
+    write_edge = edge_from(1, edge_time(0, flush_start), inclusive);
+    flush_read = edge_from(0, edge_time(1, write_edge + 6), inclusive) + 2;
+    read_edge = edge_from(2, edge_time(0, flush_read), inclusive);
+    pointer_edge = edge_from(1, edge_time(2, read_edge + 2), inclusive);
+    link_edge = edge_from(0, edge_time(2, read_edge + 3), inclusive);
+    if (edge_from(0, edge_time(1, pointer_edge + 2), inclusive) > link_edge) begin
+      link_edge = edge_from(0, edge_time(1, pointer_edge + 2), inclusive);
+    end
+    link_edge += 2;
+
+    // pointers already at zero leave both sides ready once the write side has cleared its own
+    if (pointers_zero) begin
+      link_edge = flush_read + 1;
+    end
+    bb_link_edge = edge_from(0, edge_time(2, edge_from(2, edge_time(0, link_edge), inclusive) + 2), inclusive) + 1;
+    mod_link_edge = edge_from(0, edge_time(1, edge_from(1, edge_time(0, link_edge), inclusive) + 3), inclusive) + 1;
+    link_up_edge = ((bb_link_edge > mod_link_edge) ? bb_link_edge : mod_link_edge) + 1;
+
+    a = watch_edge[i];
+    value[0] = (a >= flush_start) ? (a >= mod_link_edge) : watch_status[i][2];
+    value[1] = (a >= flush_start) ? (a >= bb_link_edge) : watch_status[i][3];
+    value[2] = (a >= link_up_edge);
+    value[3] = (a >= flush_start && a < link_edge);
+    expected = $sformatf("flush %0d to %0d, MOD_LINK %0d, BB_LINK %0d, LINK_UP %0d", flush_start - released,
+                         link_edge - released, mod_link_edge - released, bb_link_edge - released,
+                         link_up_edge - released);
+    if (a <= released) begin
+      return 1;
+    end
+    return watch_status[i][2] == value[0] && watch_status[i][3] == value[1] &&
+           watch_status[i][4] == value[2] && watch_status[i][5] == value[3];
+  endfunction
+
+  task automatic check_link_up(input bit mod_domain);
+    int released;
+    bit matched [0:1];
+    int first_bad [0:1];
+    string expected [0:1];
+    int takes;
+    takes = pointer_takes;
+    pointer_takes = 0;
+    watch_link_up();
+    released = mod_domain ? mod_req_edge : bb_req_edge;
+    if (!watch_status[watch_count - 1][STATUS_LINK_UP]) begin
+      fail("link not up after a stop release");
+    end
+    if ($realtime - mod_reset_seen < ACK_RESET_CLEAR ||
+        $realtime - bb_reset_seen < ACK_RESET_CLEAR || !mod_run || !bb_run) begin
+      return;
+    end
+    link_checks++;
+    for (int v = 0; v < 2; v++) begin
+      matched[v] = 1;
+      first_bad[v] = -1;
+      for (int i = 0; i < watch_count; i++) begin
+        string text;
+        if (!link_sample_ok(released, v == 0, (takes % 16) == 0, i, text)) begin
+          if (matched[v]) begin
+            first_bad[v] = i;
+          end
+          matched[v] = 0;
+        end
+        expected[v] = text;
+      end
+    end
+    if (!matched[0] && !matched[1]) begin
+      fail($sformatf("STATUS reads %03x at hclk edge %0d after a stop release, expected %0s", watch_status[first_bad[0]],
+                     watch_edge[first_bad[0]] - released, expected[0]));
+    end
+  endtask
+
   // stop and restart of one domain
   int stop_events = 0;
   int stops_between_chirps = 0;
@@ -1093,6 +1385,7 @@ module dfe_tb;
     int release_line;
     int count;
     real stop_ns;
+    realtime raise_time;
 
     // situation 1 waits for mid-chirp, 2 holds bb_ready low in mid-block, 0 is any time
     if (situation == 1) begin
@@ -1114,6 +1407,7 @@ module dfe_tb;
       pm_bb_stop_req = 1'b1;
     end
     raise_line = stim_index;
+    raise_time = $realtime;
     if (!mod_chirp) begin
       stops_between_chirps++;
     end
@@ -1180,9 +1474,13 @@ module dfe_tb;
     release_line = stim_index;
     window_forbid_release[w] = release_line;
 
-    // every release is followed by a flush, so the link goes down and comes up again
-    wait_status(STATUS_LINK_UP, 0, 40, "link after a stop release");
-    wait_status(STATUS_LINK_UP, 1, 400, "link after a stop release");
+    // every release is followed by a flush, so the link goes down and comes up again. A reset
+    // during the handshake may have taken it down already, and the release joins that flush.
+    if ((mod_domain ? mod_reset_seen : bb_reset_seen) < raise_time) begin
+      check_link_up(mod_domain);
+    end else begin
+      wait_status(STATUS_LINK_UP, 1, 400, "link after a stop release");
+    end
     close_window(w, stim_index + LINK_SLACK);
     stop_events++;
   endtask
@@ -1210,13 +1508,31 @@ module dfe_tb;
   localparam int RESET_MOD = 1;
   localparam int RESET_BB = 2;
   localparam int RESET_POR = 3;
+  localparam int RESET_ALL = 4;
+
+  function automatic bit covers_mod(input int kind);
+    return kind == RESET_MOD || kind >= RESET_POR;
+  endfunction
+
+  function automatic bit covers_bb(input int kind);
+    return kind == RESET_BB || kind >= RESET_POR;
+  endfunction
+
+  function automatic bit covers_hclk(input int kind);
+    return kind == RESET_HCLK || kind >= RESET_POR;
+  endfunction
+
+  function automatic real kind_min_ns(input int kind);
+    return min_reset_ns(covers_mod(kind), covers_bb(kind));
+  endfunction
 
   function automatic string reset_name(input int kind);
     case (kind)
       RESET_HCLK: return "hresetn";
       RESET_MOD: return "srst_mod_n";
       RESET_BB: return "srst_bb_n";
-      default: return "por_n";
+      RESET_POR: return "por_n";
+      default: return "all four resets";
     endcase
   endfunction
 
@@ -1225,12 +1541,19 @@ module dfe_tb;
       RESET_HCLK: hresetn = level;
       RESET_MOD: srst_mod_n = level;
       RESET_BB: srst_bb_n = level;
-      default: por_n = level;
+      RESET_POR: por_n = level;
+      default: begin
+        por_n = level;
+        hresetn = level;
+        srst_mod_n = level;
+        srst_bb_n = level;
+      end
     endcase
   endtask
 
   // assert one reset for length ns, release it, then an access and a transfer in the first cycle
   realtime reset_end = 0;
+  int reset_release_line = 0;
 
   task automatic reset_event(input int kind, input real length, input bit first_cycle_access);
     int high;
@@ -1242,7 +1565,7 @@ module dfe_tb;
     assert_line = stim_index;
     low = assert_line - LATENCY_MAX - (FIFO_DEPTH + 2) * decim_at(assert_line);
     w = open_window(low, 1);
-    if (kind == RESET_MOD || kind == RESET_POR) begin
+    if (covers_mod(kind)) begin
       window_forbid_low[w] = assert_line;
       window_forbid_by_start[w] = 1;
     end else begin
@@ -1260,7 +1583,7 @@ module dfe_tb;
       wait_hclk(4);
       expect_error(0, REG_DROP_COUNT, 0, 3'd2, 1, "DROP_COUNT read while the mod domain is in reset");
     end
-    if ((kind == RESET_HCLK || kind == RESET_POR) && length > 300.0) begin
+    if (covers_hclk(kind) && length > 300.0) begin
       ahb_access(1, REG_TAU_THR2, 32'h0000_0ABC, 3'd2);
     end
     if (reset_end > $realtime) begin
@@ -1278,12 +1601,13 @@ module dfe_tb;
       drive_reset(kind, 1'b1);
     end
     release_line = stim_index;
-    if (kind == RESET_MOD || kind == RESET_BB || kind == RESET_POR) begin
+    reset_release_line = release_line;
+    if (kind != RESET_HCLK) begin
       need_first = 1;
     end
 
     high = 0;
-    if (kind == RESET_HCLK || kind == RESET_POR) begin
+    if (covers_hclk(kind)) begin
       wait_hclk(2);
       expect_read(REG_TAU_THR2, 32'hFFF, 32'h0, "TAU_THR2 after the hclk reset");
       expect_read(REG_PROFILE_EN, 32'hF, 32'h0, "PROFILE_EN after the hclk reset");
@@ -1306,7 +1630,7 @@ module dfe_tb;
   // the AHB access in the first hclk cycle after the release, and a ready baseband
   task automatic first_cycle_transfer(input int kind);
     ready_hold_low = 0;
-    if (kind == RESET_HCLK || kind == RESET_POR) begin
+    if (covers_hclk(kind)) begin
       ahb_access(1, REG_IRC_PHI, 32'h0000_1234, 3'd2);
       if (!ahb_error) begin
         ahb_access(0, REG_IRC_PHI, 32'h0, 3'd2);
@@ -1373,7 +1697,50 @@ module dfe_tb;
     wait_mid_chirp();
     stop_in_reset(0);
 
+    // a chirp whose first line comes in the first mod_clk cycle after srst_mod_n
+    wait_mod_cycles(400);
+    reset_before_start(1);
+
     finish_case();
+  endtask
+
+  // srst_mod_n released just after the falling edge that presents the first line of the next
+  // chirp or slot, so the start is captured in the first mod_clk cycle after the reset. The
+  // configuration is not applied again by then, so the chirp gives no word.
+  localparam int START_RESET_LINES = 15;
+
+  task automatic reset_before_start(input bit chirp);
+    int k;
+    int first;
+    int last;
+    k = -1;
+    for (int i = (chirp ? chirp_count : slot_count) - 1; i >= 0; i--) begin
+      if ((chirp ? chirp_start[i] : slot_start[i]) > stim_index + START_RESET_LINES + 20) begin
+        k = i;
+      end
+    end
+    if (k < 0) begin
+      fail("no chirp or slot left for the reset before its start");
+      return;
+    end
+    first = chirp ? chirp_start[k] : slot_start[k];
+    last = chirp ? chirp_last[k] : slot_last[k];
+    do begin
+      @(negedge mod_clk);
+      #1;
+    end while (stim_index < first - START_RESET_LINES + 1);
+    reset_event(RESET_MOD, START_RESET_LINES * mod_period, 0);
+    if (reset_release_line != first + 1) begin
+      fail($sformatf("srst_mod_n was released after line %0d, not just before the start at line %0d",
+                     reset_release_line - 1, first));
+    end
+    if (!chirp) begin
+      return;
+    end
+    wait_stim(last + LATENCY_MAX + 2);
+    if (chirp_taken[k] != 0) begin
+      fail($sformatf("chirp %0d, which started in the first cycle after srst_mod_n, gave %0d words", k, chirp_taken[k]));
+    end
   endtask
 
   // hclk cycles allowed for an acknowledge to answer a request of a domain in reset
@@ -1476,37 +1843,125 @@ module dfe_tb;
   // a coefficient row that no chirp of the case uses
   int spare_row = 255;
 
-  task automatic reset_in_command(input int kind, input int offset);
+  task automatic reset_in_command(input int kind, input int offset, input logic [15:0] address);
     logic [31:0] earlier;
     logic [31:0] later;
     logic [31:0] value;
 
-    reg_read(COEF1_BASE + 16'(spare_row * 4), earlier);
+    reg_read(address, earlier);
     value = ~earlier;
 
     // the write and the reset race, offset hclk cycles after the address phase
     fork
-      ahb_access(1, COEF1_BASE + 16'(spare_row * 4), value, 3'd2);
+      ahb_access(1, address, value, 3'd2);
       begin
         wait (hsel && htrans == 2'b10);
         wait_hclk(offset);
-        reset_event(kind, min_reset_ns(kind == RESET_MOD || kind == RESET_POR, kind == RESET_BB || kind == RESET_POR), 0);
+        reset_event(kind, kind_min_ns(kind), 0);
       end
     join
     while (ahb_lock) @(negedge hclk);
     wait_status(STATUS_MOD_AVAILABLE, 1, 400, "mod domain after a reset in a command");
-    reg_read(COEF1_BASE + 16'(spare_row * 4), later);
+    reg_read(address, later);
     if (later !== earlier && later !== value) begin
-      fail($sformatf("coefficient row %0d reads %08x after %0s at cycle %0d of its write, expected %08x or %08x",
-                     spare_row, later, reset_name(kind), offset, earlier, value));
+      fail($sformatf("memory word at %04x reads %08x after %0s at cycle %0d of its write, expected %08x or %08x",
+                     address, later, reset_name(kind), offset, earlier, value));
     end
+  endtask
+
+  // a configuration write rewrites the value in force, so the words stay those of the case
+  task automatic reset_in_apply(input int kind, input int offset);
+    logic [31:0] value;
+    value = 0;
+    for (int i = 0; i < log_count; i++) begin
+      if (log_address[i] == REG_IRC_PHI) begin
+        value = log_data[i];
+      end
+    end
+    fork
+      ahb_access(1, REG_IRC_PHI, value, 3'd2);
+      begin
+        wait (hsel && htrans == 2'b10);
+        wait_hclk(offset);
+        reset_event(kind, kind_min_ns(kind), 0);
+      end
+    join
+    while (ahb_lock) @(negedge hclk);
+    wait_status(STATUS_CFG_APPLIED, 1, 400, "configuration apply after a reset in an apply");
+    expect_read(REG_IRC_PHI, 32'hFFFF, value, {"IRC_PHI after ", reset_name(kind), " in an apply"});
+  endtask
+
+  // a bb stop handshake, with the reset asserted offset hclk cycles after the request
+  task automatic reset_in_stop(input int kind, input int offset);
+    fork
+      stop_event(0, 0, 0);
+      begin
+        wait (pm_bb_stop_req);
+        wait_hclk(offset);
+        reset_event(kind, kind_min_ns(kind), 0);
+      end
+    join
+  endtask
+
+  // random inputs on every port, then each reset alone at its minimum length and all four
+  // together, from a state that no case leads to
+  task automatic random_start();
+    int count;
+    words_on = 0;
+    ready_mode = READY_RANDOM;
+    random_stim = 1;
+    for (int step = 0; step < 60; step++) begin
+      int choice;
+      logic [15:0] address;
+      choice = $urandom_range(0, 9);
+      if (choice < 4) begin
+        address = 16'(4 * $urandom_range(1, 10));
+        ahb_access(1, address, $urandom, 3'd2);
+      end else if (choice < 6) begin
+        address = (choice == 4) ? COEF0_BASE + 16'(4 * $urandom_range(0, 511)) : EST0_BASE + 16'(4 * $urandom_range(0, 511));
+        ahb_access($urandom_range(0, 1), address, $urandom, 3'd2);
+      end else if (choice == 6) begin
+        ahb_access(0, 16'(4 * $urandom_range(0, 15)), 32'h0, 3'd2);
+      end else if (choice == 7) begin
+        ready_hold_low = !ready_hold_low;
+      end else begin
+        @(negedge hclk);
+        if (choice == 8) begin
+          pm_mod_stop_req = !pm_mod_stop_req && !pm_mod_stop_ack;
+        end else begin
+          pm_bb_stop_req = !pm_bb_stop_req && !pm_bb_stop_ack;
+        end
+      end
+      wait_mod_cycles($urandom_range(5, 60));
+    end
+    random_stim = 0;
+    ready_hold_low = 0;
+    pm_mod_stop_req = 1'b0;
+    pm_bb_stop_req = 1'b0;
+    count = 0;
+    while ((pm_mod_stop_ack || pm_bb_stop_ack) && count < 2000) begin
+      @(negedge hclk);
+      count++;
+    end
+    wait_mod_cycles(40);
+
+    for (int kind = 0; kind < 4; kind++) begin
+      reset_event(kind, kind_min_ns(kind), 0);
+      wait_mod_cycles($urandom_range(10, 100));
+    end
+    reset_event(RESET_ALL, kind_min_ns(RESET_ALL), 0);
+    need_first = 0;
+    words_on = 1;
   endtask
 
   task automatic reset_min_run();
     int kind;
     logic [31:0] profile_keep;
 
-    start_case("chirps");
+    load_case("chirps");
+    power_on();
+    random_start();
+    begin_case();
     ready_mode = READY_RANDOM;
     wait_mod_cycles($urandom_range(50, 400));
 
@@ -1514,7 +1969,7 @@ module dfe_tb;
     for (int round = 0; round < 2; round++) begin
       for (kind = 0; kind < 4; kind++) begin
         wait_mod_cycles($urandom_range(20, 300));
-        reset_event(kind, min_reset_ns(kind == RESET_MOD || kind == RESET_POR, kind == RESET_BB || kind == RESET_POR), 0);
+        reset_event(kind, kind_min_ns(kind), 0);
       end
       wait_mod_cycles($urandom_range(20, 300));
       reset_together(min_reset_ns(1, 1));
@@ -1535,17 +1990,49 @@ module dfe_tb;
       reset_event(RESET_BB, min_reset_ns(0, 1), 0);
     end
 
+    // srst_bb_n in each bb_clk cycle of a word's crossing, from its earliest FIFO write
+    for (int offset = 0; offset < 8; offset++) begin
+      wait_mid_chirp();
+      wait_block_end(LATENCY_MIN);
+      wait_bb_cycles(offset);
+      reset_event(RESET_BB, kind_min_ns(RESET_BB), 0);
+    end
+
+    // mod and hclk resets in each hclk cycle of a configuration apply
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_in_apply(RESET_MOD, offset);
+      reset_in_apply(RESET_HCLK, offset);
+    end
+
+    // bb, mod and hclk resets in each hclk cycle of a bb stop handshake
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_in_stop(RESET_BB, offset);
+      reset_in_stop(RESET_MOD, offset);
+      reset_in_stop(RESET_HCLK, offset);
+    end
+
     // mod and hclk resets in each hclk cycle of a coefficient write, in a disabled profile
     profile_keep = profile_en_value;
     spare_row = 64 * (3 - int'(ctrl_value[5:4])) + 63;
     case_write(REG_PROFILE_EN, profile_en_value & ~(32'h1 << (spare_row / 64)));
     for (int offset = 0; offset < 14; offset++) begin
-      reset_in_command(RESET_MOD, offset);
+      reset_in_command(RESET_MOD, offset, COEF1_BASE + 16'(spare_row * 4));
     end
     for (int offset = 0; offset < 12; offset++) begin
-      reset_in_command(RESET_HCLK, offset);
+      reset_in_command(RESET_HCLK, offset, COEF1_BASE + 16'(spare_row * 4));
+    end
+    for (int offset = 0; offset < 14; offset++) begin
+      reset_in_command(RESET_POR, offset, COEF1_BASE + 16'(spare_row * 4));
+      reset_in_command(RESET_ALL, offset, COEF1_BASE + 16'(spare_row * 4));
     end
     case_write(REG_PROFILE_EN, profile_keep);
+
+    // mod, hclk and power-on resets in each hclk cycle of an estimate write
+    for (int offset = 0; offset < 16; offset++) begin
+      reset_in_command(RESET_MOD, offset, EST1_BASE + 16'h3FC);
+      reset_in_command(RESET_HCLK, offset, EST1_BASE + 16'h3FC);
+      reset_in_command(RESET_POR, offset, EST1_BASE + 16'h3FC);
+    end
 
     finish_case();
   endtask
@@ -1973,13 +2460,15 @@ module dfe_tb;
     fork
       prbs_watch();
     join_none
-    if (slot_count < 3) begin
-      fail($sformatf("the cal_events case has %0d slots, 3 are needed", slot_count));
+    if (slot_count < 4) begin
+      fail($sformatf("the cal_events case has %0d slots, 4 are needed", slot_count));
     end
     disturbed = '0;
 
-    // a stop in slot 0 and a mod reset in slot 1 cancel the store, a CAL_INDEX write in slot 2 does not
-    for (int s = 0; s < 3 && s < slot_count; s++) begin
+    // a stop in slot 0 and a mod reset in slot 1 cancel the store, a CAL_INDEX write in slot 2 does
+    // not, and slot 3 starts in the first cycle after a mod reset
+    for (int s = 0; s < 4 && s < slot_count; s++) begin
+      int slots_before;
       wait_stim(slot_start[s] - 250);
       entry = int'(cal_index_value[6:0]);
       other = (entry + 64) % 128;
@@ -1990,8 +2479,15 @@ module dfe_tb;
       if (stim_index >= slot_start[s]) begin
         fail($sformatf("entry %0d was read too late before slot %0d", entry, s));
       end
-      wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
-      if (s == 0) begin
+      slots_before = prbs_slots;
+      if (s == 3) begin
+        reset_before_start(0);
+        disturbed[entry] = 1;
+      end else begin
+        wait_stim(slot_start[s] + (slot_last[s] - slot_start[s]) / 2);
+      end
+      if (s == 3) begin
+      end else if (s == 0) begin
         stop_event(1, 0, 0);
         disturbed[entry] = 1;
       end else if (s == 1) begin
@@ -2006,7 +2502,10 @@ module dfe_tb;
       wait_stim(slot_last[s] + 80);
       read_entry(entry, later);
 
-      if (s < 2) begin
+      if (s == 3 && prbs_slots != slots_before) begin
+        fail("a slot that started in the first cycle after srst_mod_n drove the DAC bits");
+      end
+      if (s != 2) begin
         initial_entry(entry, written, found);
         if (!found) begin
           fail($sformatf("the case does not write entry %0d before the run", entry));
@@ -2033,6 +2532,123 @@ module dfe_tb;
       fail("no calibrating slot drove the DAC bits");
     end
     check_estimates("estimate store after the slots", disturbed);
+
+    store_sweep();
+  endtask
+
+  // a second case in the same run starts from a fresh scoreboard and a power-on reset
+  task automatic clear_case();
+    stim_on = 0;
+    stim_index = 0;
+    window_count = 0;
+    events_open = 0;
+    need_first = 0;
+    first_allowed = 0;
+    next_word = 0;
+    words_taken = 0;
+    words_missing = 0;
+    regs_position = 0;
+    regs_done = 0;
+    log_count = 0;
+    profile_en_value = 0;
+    ctrl_value = 0;
+    cal_index_value = 0;
+  endtask
+
+  // srst_mod_n at its minimum length in each cycle around the store of a slot. The reset
+  // follows the first slot of a pair, and the second slot must start from the words that the
+  // entry then holds.
+  localparam int STORE_MAX = 64;
+  logic [31:0] store_mem [0:17*STORE_MAX];
+
+  task automatic store_sweep();
+    int pairs;
+    int first;
+    int second;
+    int offset;
+    int entry;
+    int outcome;
+    logic [31:0] words [0:3];
+    logic [31:0] expected [0:3][0:3];
+    string outcomes;
+
+    clear_case();
+    for (int i = 0; i <= 17 * STORE_MAX; i++) begin
+      store_mem[i] = 32'hFFFFFFFF;
+    end
+    if (!file_exists("tests/cases/store_resets/store.hex")) begin
+      abort("tests/cases/store_resets/store.hex missing");
+    end
+    $readmemh("tests/cases/store_resets/store.hex", store_mem);
+    pairs = 0;
+    while (pairs < STORE_MAX && store_mem[17 * pairs] != 32'hFFFFFFFF) begin
+      pairs++;
+    end
+    start_case("store_resets");
+    if (pairs < 2 || slot_count != 2 * pairs) begin
+      fail($sformatf("store_resets has %0d slots for %0d pairs", slot_count, pairs));
+      return;
+    end
+
+    outcomes = "";
+    for (int p = 0; p < pairs; p++) begin
+      entry = int'(store_mem[17 * p]);
+      for (int g = 0; g < 4; g++) begin
+        for (int i = 0; i < 4; i++) begin
+          expected[g][i] = store_mem[17 * p + 1 + 4 * g + i];
+        end
+      end
+      first = 2 * p;
+      second = 2 * p + 1;
+      offset = STORE_OFFSET_FIRST + p;
+
+      // asserted in the cycle that ends at edge slot_last + offset
+      do begin
+        @(negedge mod_clk);
+        #1;
+      end while (stim_index < slot_last[first] + offset + 1);
+      reset_event(RESET_MOD, min_reset_ns(1, 0), 0);
+
+      // the entry holds the words from before the slot or the whole store, never a mix
+      read_entry(entry, words);
+      if (stim_index >= slot_start[second]) begin
+        fail($sformatf("entry %0d was read after the next slot began", entry));
+      end
+      outcome = -1;
+      for (int g = 0; g < 2; g++) begin
+        if (words[0] === expected[g][0] && words[1] === expected[g][1] &&
+            words[2] === expected[g][2] && words[3] === expected[g][3]) begin
+          outcome = g;
+        end
+      end
+      if (outcome < 0) begin
+        fail($sformatf("entry %0d reads %08x %08x %08x %08x after srst_mod_n %0d cycles after its slot, neither the words before it (%08x %08x %08x %08x) nor its store (%08x %08x %08x %08x)",
+                       entry, words[0], words[1], words[2], words[3], offset,
+                       expected[0][0], expected[0][1], expected[0][2], expected[0][3],
+                       expected[1][0], expected[1][1], expected[1][2], expected[1][3]));
+        outcome = 0;
+      end
+      if (p == 0 && outcome != 0) begin
+        fail($sformatf("srst_mod_n %0d cycles after a slot, before its store, let the store through", offset));
+      end
+      if (p == pairs - 1 && outcome != 1) begin
+        fail($sformatf("srst_mod_n %0d cycles after a slot, after its store, left the entry unwritten", offset));
+      end
+      outcomes = {outcomes, outcome == 0 ? " before" : " stored"};
+
+      // the next slot starts from the words reloaded from the entry
+      wait_stim(slot_last[second] + 80);
+      read_entry(entry, words);
+      for (int i = 0; i < 4; i++) begin
+        if (words[i] !== expected[2 + outcome][i]) begin
+          fail($sformatf("entry %0d word %0d reads %08x after the slot that followed the reset, expected %08x from the %0s words",
+                         entry, i, words[i], expected[2 + outcome][i], outcome == 0 ? "earlier" : "stored"));
+        end
+      end
+    end
+    note($sformatf("store sweep, srst_mod_n %0d to %0d cycles after a slot:%0s", STORE_OFFSET_FIRST,
+                   STORE_OFFSET_FIRST + pairs - 1, outcomes));
+    finish_case();
   endtask
 
   // shift-mode clocking with scan_en low, so the flops capture as in functional mode while
@@ -2119,6 +2735,8 @@ module dfe_tb;
       default: fail({"unknown test ", test_name});
     endcase
 
+    note($sformatf("%0d acknowledge edges checked against the far side's latency, %0d link-ups edge by edge",
+                   ack_latency_checks, link_checks));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -279,3 +279,13 @@ def test_committed_cases_match_generator():
             path = folder / file_name
             assert path.exists(), f"{path} is missing"
             assert path.read_text() == text, f"{path} differs from the generator"
+
+
+def test_committed_store_resets_match_generator():
+    import gen_store_resets
+
+    folder = gen_store_resets.CASES / gen_store_resets.NAME
+    for file_name, text in gen_store_resets.case_files().items():
+        path = folder / file_name
+        assert path.exists(), f"{path} is missing"
+        assert path.read_text() == text, f"{path} differs from the generator"

@@ -202,8 +202,8 @@ Reset, stop and restart
 
 The resets are por_n, hresetn, srst_mod_n and srst_bb_n, all active low and asserted
 asynchronously. Each domain's reset is por_n AND its own soft reset, released by that
-domain's dfe_rst_sync. A domain reset clears that domain's logic alone. In shift mode the
-domain resets follow por_n directly.
+domain's dfe_rst_sync. A domain reset clears that domain's logic alone. In shift mode each
+domain reset follows por_n AND its own reset port directly, without the synchronizer.
 
 Writes into state that survives reset (coefficient and estimate SRAM writes, FIFO
 storage and pointers) pass through three reset-free register stages. A two-flop
@@ -218,6 +218,66 @@ values of the configuration. The rest of such a chirp gives no words.
 
 The stop handshakes, the flush, the word emission rules and each reset's minimum length
 are given in the control unit's section below.
+
+Scan
+----
+
+Every flop is a muxed-D scan flop, and the flops are stitched by location after global
+placement into eight chains. Each chain stays inside one clock domain, so no chain needs a
+lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - domain
+   * - 0 to 5
+     - scan_in[5:0], scan_out[5:0]
+     - mod_clk
+   * - 6
+     - scan_in[6], scan_out[6]
+     - hclk
+   * - 7
+     - scan_in[7], scan_out[7]
+     - bb_clk
+
+Shift mode is entered with scan_mode and scan_en high. The three dfe_clk_mux cells then
+pass scan_clk to every root, SCE holds each clock gate open, csb0 and csb1 keep the SRAMs
+deselected, and each dfe_rst_sync passes por_n AND the domain's own reset port straight
+to its domain. The tester drives the ports as follows for the whole of shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - level during shift
+   * - scan_mode, scan_en
+     - 1
+   * - por_n, hresetn, srst_mod_n, srst_bb_n
+     - 1 (deasserted)
+   * - scan_in[7:0]
+     - changed only after the falling edge of scan_clk
+   * - every other input
+     - constant
+
+A reset must never be asserted during shift. The synchronizers are bypassed in this
+mode, so a low level on a reset port clears the flops of its domain at once, and the
+chains behind it lose their content. por_n clears every chain, srst_mod_n chains 0 to 5,
+hresetn chain 6 and srst_bb_n chain 7. The shift constraints hold the four ports at 1 for
+this reason, and they time no recovery or removal from them.
+
+In shift mode every flop loads its scan input (SCD), so nothing that arrives at its
+functional inputs (D and DE) is captured, and the shift constraints time no hold there.
+The chains and the clock gates stay inside one domain, so every path from one domain to
+another ends at such an input, and no hold check between domains remains in this mode.
+The shift simulation shows every chain moving by exactly its length.
+
+Every port is timed in shift mode against one mean scan_clk arrival over all registers.
+Without added delay, scan_clk reaches the mod_clk registers about 4 ns after those of
+bb_clk and hclk at the slow corner, so the scan inputs of the bb_clk and hclk muxes are
+delayed at clock tree synthesis until the mean register arrivals of the three domains agree
+within 0.15 ns.
 
 Floorplan
 ---------

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN]
+# usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN] [--pulse RESET]
 #        scan_flush.py check WORK LOG...
 
 import json
@@ -7,8 +7,11 @@ import re
 import sys
 
 CHAINS = 8
-HELD_HIGH = ["por_n", "srst_mod_n", "srst_bb_n", "hresetn", "scan_mode", "scan_en"]
+RESETS = ["por_n", "srst_mod_n", "srst_bb_n", "hresetn"]
+HELD_HIGH = RESETS + ["scan_mode", "scan_en"]
 PERIOD_NS = 40
+# a pulsed reset is held low for this many shift cycles from the middle of the run
+PULSE_CYCLES = 2
 # a lag is only accepted over at least this many compared bits
 WINDOW_LEAST = 64
 
@@ -378,7 +381,7 @@ def cut(path, copy, instance):
     open(copy, "w").write(text[:opening + 1] + "1'b0" + text[closing:])
 
 
-def testbench(module, cycles):
+def testbench(module, cycles, pulsed=None):
     ports = module["ports"]
     missing = [name for name in HELD_HIGH + ["scan_clk", "scan_in", "scan_out"] if name not in ports]
     if missing:
@@ -390,6 +393,8 @@ def testbench(module, cycles):
         size = abs(bits[0] - bits[1]) + 1 if bits else 1
         if name in ("scan_clk", "scan_in", "scan_out"):
             value = name
+        elif name == pulsed:
+            value = "pulsed_n"
         elif direction == "output":
             value = ""
         else:
@@ -397,9 +402,20 @@ def testbench(module, cycles):
                 f"{{{size}{{1'b{'1' if name in HELD_HIGH else '0'}}}}}"
         connections.append(f"    .{name}({value})")
     half = PERIOD_NS // 2
+    # the pulse starts and ends a quarter period after a falling edge, away from both edges
+    first = cycles // 2
+    pulse = "" if pulsed is None else f"""
+  initial begin
+    wait (cycle == {first});
+    #{half // 2} pulsed_n = 1'b0;
+    wait (cycle == {first + PULSE_CYCLES});
+    #{half // 2} pulsed_n = 1'b1;
+  end
+"""
     return f"""`timescale 1ns/1ps
 module scan_tb;
   reg scan_clk;
+  reg pulsed_n;
   reg [{width}:0] scan_in;
   wire [{width}:0] scan_out;
   reg [31:0] state;
@@ -419,7 +435,9 @@ module scan_tb;
   endtask
 
   initial begin
+    cycle = 0;
     scan_clk = 1'b0;
+    pulsed_n = 1'b1;
     state = 32'h2545f491;
     next;
     #{half};
@@ -433,11 +451,11 @@ module scan_tb;
     $display("done %0d", {cycles});
     $finish;
   end
-endmodule
+{pulse}endmodule
 """
 
 
-def prepare(netlist_path, cells_path, work, broken):
+def prepare(netlist_path, cells_path, work, broken, pulsed):
     outputs, model_pins = model_outputs(cells_path)
     outputs["sky130_sram_1kbyte_1rw1r_32x256_8"] = {"dout0", "dout1"}
     module = read_design(netlist_path, outputs)
@@ -495,7 +513,11 @@ def prepare(netlist_path, cells_path, work, broken):
         for chain in chains:
             listing.write(f"chain {chain['chain']} {chain['domain']} {chain['length']}\n")
             listing.write("".join(f"{name}\n" for name in chain["flops"]) + "\n")
-    open(f"{work}/scan_tb.sv", "w").write(testbench(module, cycles))
+    if pulsed is not None:
+        summary["pulse"] = {"reset": pulsed, "first": cycles // 2, "cycles": PULSE_CYCLES}
+        json.dump(summary, open(f"{work}/chains.json", "w"), indent=1)
+        print(f"{pulsed} asserted from shift cycle {cycles // 2} for {PULSE_CYCLES} cycles")
+    open(f"{work}/scan_tb.sv", "w").write(testbench(module, cycles, pulsed))
 
 
 def read_log(path, cycles):
@@ -580,15 +602,21 @@ def main():
     try:
         if len(sys.argv) >= 5 and sys.argv[1] == "prepare":
             broken = None
-            if len(sys.argv) == 7 and sys.argv[5] == "--break":
-                broken = int(sys.argv[6])
-            elif len(sys.argv) != 5:
-                fail("usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN]")
-            prepare(sys.argv[2], sys.argv[3], sys.argv[4], broken)
+            pulsed = None
+            options = sys.argv[5:]
+            while options:
+                if len(options) >= 2 and options[0] == "--break" and broken is None:
+                    broken = int(options[1])
+                elif len(options) >= 2 and options[0] == "--pulse" and pulsed is None and options[1] in RESETS:
+                    pulsed = options[1]
+                else:
+                    fail("usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN] [--pulse RESET]")
+                options = options[2:]
+            prepare(sys.argv[2], sys.argv[3], sys.argv[4], broken, pulsed)
         elif len(sys.argv) >= 4 and sys.argv[1] == "check":
             sys.exit(check(sys.argv[2], sys.argv[3:]))
         else:
-            fail("usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN] | check WORK LOG...")
+            fail("usage: scan_flush.py prepare NETLIST.v CELLS.v WORK [--break CHAIN] [--pulse RESET] | check WORK LOG...")
     except (NetlistError, ValueError, IndexError, OSError) as error:
         fail(str(error))
 

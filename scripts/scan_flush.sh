@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--icarus]
+# usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--pulse RESET] [--icarus]
 set -euo pipefail
 
 fail() {
@@ -10,6 +10,7 @@ fail() {
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=""
 broken=""
+pulsed=""
 simulator=verilator
 while [ $# -gt 0 ]; do
   case $1 in
@@ -17,6 +18,12 @@ while [ $# -gt 0 ]; do
       [ $# -ge 2 ] || fail "--break needs a chain number"
       [[ $2 =~ ^[0-7]$ ]] || fail "no chain $2"
       broken=$2
+      shift 2
+      ;;
+    --pulse)
+      [ $# -ge 2 ] || fail "--pulse needs a reset port"
+      [[ $2 =~ ^(por_n|srst_mod_n|srst_bb_n|hresetn)$ ]] || fail "no reset port $2"
+      pulsed=$2
       shift 2
       ;;
     --icarus)
@@ -27,13 +34,13 @@ while [ $# -gt 0 ]; do
       fail "unknown option $1"
       ;;
     *)
-      [ -z "$netlist" ] || fail "usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--icarus]"
+      [ -z "$netlist" ] || fail "usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--pulse RESET] [--icarus]"
       netlist=$1
       shift
       ;;
   esac
 done
-[ -n "$netlist" ] || fail "usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--icarus]"
+[ -n "$netlist" ] || fail "usage: scripts/scan_flush.sh NETLIST.v [--break CHAIN] [--pulse RESET] [--icarus]"
 [ -f "$netlist" ] || fail "missing $netlist"
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 
@@ -53,7 +60,7 @@ for file in "$liberty" "$sram" "$root/scripts/scan_flush.py"; do
   [ -f "$file" ] || fail "missing $file"
 done
 
-work=$root/build/scan/flush_$(basename "$netlist" .v)${broken:+_break$broken}
+work=$root/build/scan/flush_$(basename "$netlist" .v)${broken:+_break$broken}${pulsed:+_pulse_$pulsed}
 [ $simulator = verilator ] || work=${work}_$simulator
 case $netlist in
   "$work"/*) fail "$netlist lies in the work folder $work" ;;
@@ -68,7 +75,7 @@ timeout 300 yosys -q -l "$work/yosys.log" \
   -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" > /dev/null \
   || fail "yosys could not read $liberty, see $work/yosys.log"
 timeout 600 python3 "$root/scripts/scan_flush.py" prepare "$netlist" "$work/cells.v" "$work" \
-  ${broken:+--break $broken} || fail "the netlist could not be read or traced"
+  ${broken:+--break $broken} ${pulsed:+--pulse $pulsed} || fail "the netlist could not be read or traced"
 design=$netlist
 [ -z "$broken" ] || design=$work/netlist.v
 sources=("$work/scan_tb.sv" "$work/cells.v" "$work/extra_cells.v" "$sram" "$design")
@@ -76,7 +83,8 @@ sources=("$work/scan_tb.sv" "$work/cells.v" "$work/extra_cells.v" "$sram" "$desi
 # shift
 logs=()
 if [ $simulator = verilator ]; then
-  timeout 1800 verilator --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style \
+  jobs=${SCAN_FLUSH_JOBS:-2}
+  timeout 1800 verilator --binary --timing -j "$jobs" --build-jobs "$jobs" -Wno-fatal -Wno-lint -Wno-style \
     --x-initial unique --top-module scan_tb -Mdir "$work/obj" -o scan_sim "${sources[@]}" \
     > "$work/build.log" 2>&1 || fail "verilator build failed, see $work/build.log"
 
@@ -96,6 +104,6 @@ fi
 
 status=0
 python3 "$root/scripts/scan_flush.py" check "$work" "${logs[@]}" || status=$?
-echo "scan_flush: $(basename "$netlist")${broken:+ with chain $broken cut}, $simulator, $((SECONDS - start)) s"
+echo "scan_flush: $(basename "$netlist")${broken:+ with chain $broken cut}${pulsed:+ with $pulsed pulsed}, $simulator, $((SECONDS - start)) s"
 [ $status -eq 0 ] || fail "chain check failed"
 echo "scan_flush: pass"

@@ -38,8 +38,17 @@ place:
 cts:
 	$(ORFS) do-cts
 
+# Global routing, then the hold repair over both modes (flow/shift_hold.tcl), then detailed
+# routing. The repair stage writes its output in place of 5_1_grt.odb, so a failed stage
+# leaves no database for the router.
 route:
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_repaired.odb
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_repaired.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_shift_hold \
+	  DFE_SHIFT_HOLD_INPUT=$(RESULTS)/5_1_grt_repaired.odb DFE_SHIFT_HOLD_OUTPUT=$(RESULTS)/5_1_grt.odb
+	test -f $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 finish:
 	$(ORFS) do-finish
@@ -91,3 +100,4 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+include flow/handoff.mk

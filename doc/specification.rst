@@ -299,6 +299,15 @@ repair, and starts at 46%. The outline is fixed at RTL freeze from the measured 
     +--------------------------------------------------------------------+
     west: mod_*                                              east: bb_*
 
+The diagram gives the units' order along the data flow, and no region holds them to it.
+The placer follows the data flow: the calibration unit takes the west half of the MAC
+channel and the north-west strip beside the estimate SRAMs, whose port 1 read data leave
+from their north edge, and the FIR rails take the east half of the channel and spill into
+the east strip beside the FIFO, where their registers stay on clk_fir. Regions were tried
+for the calibration unit and for the loop model alone, and both placed worse than the free
+placement, because the global placer counts every fixed cell of the die against a region
+and then spreads the region's cells over all of it.
+
 The macros stand in two rows of four with 60 um between neighbours. The history SRAMs
 face port 1 up into the MAC channel. The coefficient SRAMs are mirrored, so port 1 faces
 down into the channel. Pins are on met3 on the west and east edges and on met2 on the north

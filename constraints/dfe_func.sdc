@@ -65,9 +65,13 @@ set_output_delay {*}$bb_arrival -min 0.0 [get_ports scan_out[7]]
 # scan_out is read by the tester in shift mode alone, so in this mode neither port carries
 # a path. The equivalence checks, which hold scan_en at 0 against the RTL that has no scan,
 # show that no register and no functional output depends on scan_in. The budgets above stay
-# as the ports' description; the shift mode's constraints time these ports.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# as the ports' description; the shift mode's constraints time these ports. The layout
+# flow's constraints keep the paths (::dfe_flow_scan_paths), for hold repair at the first
+# and last flop of each chain.
+if {![info exists ::dfe_flow_scan_paths] || !$::dfe_flow_scan_paths} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # asynchronous resets
 set resets [get_ports {por_n srst_mod_n srst_bb_n hresetn}]

@@ -124,7 +124,10 @@ named by their ``+test`` argument.
        a coefficient write, and srst_mod_n, hresetn and por_n in each cycle of an estimate
        write, word read back old or new; ``cal_events``: srst_mod_n at its minimum length in
        each cycle of an estimate store write, entry read back whole or untouched and the next
-       slot started from it; control unit bench: 48 reset points of a coefficient write
+       slot started from it; control unit bench: 48 reset points of a coefficient write;
+       the flow places each cancel synchronizer's first flop beside its reset
+       synchronizer, and the floorplan check holds it within 20 um (run 13: 15.1 um for
+       mod, 12.3 um for bb)
    * - S2
      - A profile disabled during a chirp is rewritten while the FIR still reads it.
      - medium

@@ -64,16 +64,14 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # clock tree
-# The roots stand at their pins. cts_pre.tcl builds the mod_clk taps and trunks along the MAC
-# channel (clock_trunk.tcl) and gives the tree builder only the tap nets and the bb_clk and
-# hclk nets (-clk_nets, added at run time). repair_clock_nets is left out, since it buffers
-# the hand-built trunks again. The SDC is sourced again after the tree (cts_post.tcl), so
-# repair sees the port budgets that follow it.
+# The roots stand at their pins (cts_pre.tcl). clkbuf_16 drives the root, and the tree is
+# rebuilt with the SDC sourced again after it (cts_post.tcl), so repair sees the port budgets
+# that follow the tree.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export DFE_FLOW_SDC = $(PROJECT_DIR)/constraints/dfe_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export HOLD_SLACK_MARGIN = 0.05

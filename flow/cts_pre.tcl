@@ -19,18 +19,11 @@ proc dfe_root_spot {block core dbu pin_name depth} {
   return [list $x $y]
 }
 
-# the clock muxes, and the mod_clk gates on its mux output
-set mod_clk_gates {}
-foreach iterm [[[[$block findInst u_mod_clk_mux/u_mux] findITerm X] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-    lappend mod_clk_gates [$inst getName]
-  }
+set roots {
+  mod_clk {u_mod_clk_mux/u_mux u_cg_front/u_gate u_cg_fir/u_gate u_cg_cal/u_gate u_cg_cmd/u_gate}
+  bb_clk  {u_bb_clk_mux/u_mux}
+  hclk    {u_hclk_mux/u_mux}
 }
-set roots [list \
-  mod_clk [concat u_mod_clk_mux/u_mux [lsort $mod_clk_gates]] \
-  bb_clk u_bb_clk_mux/u_mux \
-  hclk u_hclk_mux/u_mux]
 foreach {pin_name names} $roots {
   set step 0
   foreach name $names {
@@ -50,7 +43,35 @@ foreach {pin_name names} $roots {
   }
 }
 
-source [file join [file dirname [info script]] clock_trunk.tcl]
+# mod_clk top
+# Left to itself the tree builder lets each gate drive its branch's first wire, over 1 ns at
+# the slow corner. A buf_16 beside each gate takes the gate's load, and one beside the mux
+# takes the ungated registers, so the mux drives five cells within 20 um. The tree builder
+# treats buf_16 as it treats a gate, and builds and balances the five branches below.
+proc dfe_load_net {buffer} {
+  return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+set mux [$block findInst u_mod_clk_mux/u_mux]
+lassign [$mux getLocation] mux_x mux_y
+set mux_x [expr {$mux_x / double($dbu)}]
+set mux_y [expr {$mux_y / double($dbu)}]
+set ungated {}
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+  if {[$iterm isOutputSignal] || [string match u_cg_* [[$iterm getInst] getName]]} continue
+  lappend ungated [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $ungated \
+  -location [list [expr {$mux_x + 24}] $mux_y] -buffer_name mod_clk_ungated_buffer -net_name mod_clk_ungated]
+set ::dfe_branches [list ungated [get_full_name $buffer]]
+foreach branch {front fir cal cmd} {
+  set gate [$block findInst u_cg_$branch/u_gate]
+  lassign [$gate getLocation] x y
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 \
+    -net [get_nets -of_objects [get_pins u_cg_$branch/u_gate/GCLK]] \
+    -location [list [expr {$x / double($dbu) + 12}] [expr {$y / double($dbu)}]] -buffer_name clk_${branch}_buffer -net_name clk_${branch}_tree]
+  lappend ::dfe_branches $branch [get_full_name $buffer]
+}
+puts "mod_clk branches: $::dfe_branches"
 
 # conb_1 against some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -63,29 +84,3 @@ foreach {pin_name names} $roots {
     $inst setPlacementStatus FIRM
   }
 }
-
-# The tree builder moves a tap net's driver to the root of the tree it builds, which pulls
-# the tap buffers of sinks north and south of the macro rows out of the channel and
-# stretches their trunk across a macro. The trunk and tap cells are fixed where they were
-# legalized.
-foreach name $::dfe_trunk_cells {
-  [$block findInst $name] setPlacementStatus FIRM
-}
-
-# tree builder nets
-# The tree builder gets the mod_clk tap nets, the bb_clk and hclk roots and the nets behind
-# the hclk gates by name. A net left off the list keeps its wiring, so the trunks stay as
-# built. The list cannot stand in CTS_ARGS, since the tap nets are made here.
-set tree_nets $::dfe_tap_nets
-foreach mux {u_bb_clk_mux/u_mux u_hclk_mux/u_mux} {
-  set net [[[$block findInst $mux] findITerm X] getNet]
-  lappend tree_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} {
-      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-  }
-}
-set ::env(CTS_ARGS) [concat [list {*}$::env(CTS_ARGS)] -clk_nets [list [join $tree_nets " "]]]
-puts "tree builder nets: [llength $tree_nets]"

@@ -90,3 +90,57 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router), 4 (deck)
      - 2.21 mm2 with macros, 48.5% placed
+   * - 09
+     - r09_loop_model_region.rst
+     - global placement with a region for the loop model, stopped in repair
+     - -8.128 before repair
+     -
+     -
+     -
+     -
+     - frozen floorplan, 45.97%
+   * - 10
+     - r10_stop_restart.rst
+     - stop and restart on the RTL and run 08's netlist
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 11
+     - r11_clock_trunks.rst
+     - mod_clk taps and trunks on run 08's placement
+     - -0.030
+     -
+     - +0.050
+     -
+     -
+     -
+   * - 12
+     - r12_electrical_classes.rst
+     - run 08's slew violators by class; post-route ECO
+     - -1.919 (sign-off, func, after the ECO)
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - 13
+     - r13_routed_rtl_fix.rst
+     - RTL with the I rail's tie, routed, GDS, whole sign-off
+     - -0.498 (sign-off, func)
+     - -5.65
+     - +0.018 (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 2.20 mm2 with macros, 48.44% placed
+   * - 14
+     - r14_trunks_routed.rst
+     - taps and trunks routed (r5b); antennas ahead of slew repair (r5c, stopped)
+     - -0.641 (sign-off subset, partial parasitics)
+     - -7.97
+     - -0.857 (shift, repair refused)
+     - 0
+     - 0 (router)
+     -

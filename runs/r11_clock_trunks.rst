@@ -57,5 +57,6 @@ drivers (0.46 to 0.56 ns), and the tap is a stage that the budget does not have.
 that ran each tap straight from the root reached 3.80 ns but lost 0.25 ns of setup in the
 loop model, whose registers then shared only 0.13 ns of clock path. Not yet tried: at most
 four taps a trunk, the loop model's registers on one tap, and a second balance after
-legalization. Not measured in this run: routed figures, skew at ff, and power of the 127
-delay cells now in the tree.
+legalization. Not measured in this run: skew at ff, and power of the 127 delay cells in the tree. Routed in
+run 14, 87 of the tree's nets had no or only partial parasitics in sign-off's extraction,
+though they carry wires, and the flow went back to run 08's tree.

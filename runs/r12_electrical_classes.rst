@@ -55,8 +55,8 @@ um drives three loads at x = 986 um over 895 um of wire (186.6 fF), already 800 
 global route, and no repair step flagged it. At global routing, with no margin, the slew
 repair found 60 slew and 33 capacitance violations where sign-off finds 1,098 pins.
 
-The flow therefore repairs antennas once, ahead of the slew repair at global routing, with
-margins of 30% on slew and 20% on capacitance (run 13 measures that).
+Repairing antennas once, ahead of the slew repair at global routing, with margins of 30% on
+slew and 20% on capacitance, was tried in run 14 and stopped at global routing (EST-0104).
 
 A post-route ECO on run 08's routed database (read with sign-off's SPEF per corner, slew,
 setup and hold repair, legalization with unchanged cells locked, incremental routing of the

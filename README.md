@@ -9,79 +9,77 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 07: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r07.png)
+![Cells of the routed database of run 13: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r13.png)
 
 ## Status
 
-The block is not signed off. It has been placed, routed and streamed to GDS twice at full
-size, and the whole sign-off has run on each routed design (runs 07 and 08 in runs/). Run 07
-used the RTL of commit 5965970 and the flow of commit 89e3e97 with the global-routing
-settings of 8c6c867. Run 08 used the frozen RTL and the flow of commit 3b94e10, with two
-steps mended on the routed database that the flow now does itself (commit 749e74d). Every
-check that fails stands in signoff/pending with run 08's figure, and runs/signoff.csv holds
-run 08's main figures (written by --record).
+The block is not signed off. The whole sign-off of run 13 (variant r5, recorded in
+runs/signoff.csv) gives SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical stay
+open under their pending rows. Of the project's checks, all pass but the clock tree's.
+Run 13 used the RTL of commit 310747f, the placement flow of commit 30a18de, run 08's clock
+tree, the routing of commit a392c75 with the shift hold repair, and the mode constraints of
+commit 2525391. The flow at the head of the repository is that flow. Its layout constraints
+keep the scan ports' paths through a variable instead of by leaving them uncut, which times
+the same paths, so `make signoff` should rebuild run 13; no clean-checkout run of it has been
+made yet.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
 
-RTL freeze: the RTL is frozen at commit 8c6c867. Its one change after the trial netlist
-gives each FIR rail one history write register for both SRAM copies, which synthesis had
-merged anyway. That change was meant to clear the rtl check's differences on u_hist_i1
-din0, and run 08 shows that it did not: the cause of those differences is still open. At
-the floorplan of the frozen RTL the standard cells and taps take 613,916 um2 (87,347 cells,
-50,279 um2 of taps) and the eight SRAMs 1,525,700 um2. At the plan's 46% that gives a core
-of 4.65 mm2, and the outline stays 2665 x 1783 um (1.495:1), at 45.97%.
+RTL: the RTL was frozen at commit 8c6c867. One change followed, with the sign-off rtl
+check's report as its reason (commit 310747f): x_i's four low bits are always zero, and the
+I rail now ties them at its own input register, so that no register carries a constant bit
+that the check's flat reading of the RTL folds away. The rtl check passes since. At the
+floorplan the standard cells and taps take 612,419 um2 and the eight SRAMs 1,525,700 um2,
+45.94% of the core; the outline stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in both runs: detailed routing with 0 violations, antennas, placement, macros,
-parasitics, corners, equivalence with the synthesized netlist, gate-level simulation,
-size, structure, crossings, power, sdc, constrained and exceptions, and the project checks
-except the clock tree. Run 07 also passed DRC (0, with the SRAMs as black boxes), LVS, grid
-and ir. Open:
+Closed in run 13: setup and hold in shift mode at every corner, hold in functional mode, DRC
+(0), LVS, grid and IR drop (0.39% on VPWR, 0.50% on VGND), antennas, routing (0 violations),
+the rtl and equivalence checks, gate-level simulation, crossings, port-register skew, power,
+placement and the floorplan check (no dont-use cell, cancel synchronizers within 20 um of
+their reset synchronizers), the scan shift of all eight chains on the final netlist, idle
+power and utilization. Open, each with its row in signoff/pending and its attempts:
 
-- setup in the loop model's recursion: -0.488 ns in run 07 and -1.634 ns in run 08 at
-  ss_100C_1v60; in both the placer split the calibration unit between the north strip and
-  the MAC channel, and an exclusive region to hold it was tried and dropped;
-- shift mode: hold -0.241 ns (25 endpoints) and removal -0.821 ns (15, hresetn) in run 08,
-  after the clock muxes were balanced for scan_clk (run 07: hold -3.43 ns, 180 endpoints);
-- 1,098 pins over the 0.75 ns slew limit and 16 over capacitance at ss_100C_1v60 (run 08);
-- the mod_clk tree: insertion 5.02 ns against 3.5 ns, skew 1.28 ns against 0.6 ns, and
-  port-register skew 0.69 ns against 0.5 ns, all in run 08; 10 clock pins over 150 ps of
-  slew at tt; no trunk along the MAC channel was built;
-- run 08's layout: one cell, u_lms/u_model/place15845, is a sky130_fd_sc_hd__probec_p_8
-  probe cell, which the platform lists as dont-use and whose pins are on met5. It is cut off
-  from both rails, so grid and ir fail, and it gives LVS one open and one short and DRC 4
-  via spacing errors. How it entered the netlist is not yet known. A VPWR to VGND short at
-  cell _16_ by the north edge is open too;
-- the rtl check: 16 differences at cycle 0 on u_hist_i1 din0 in random runs, in both runs;
-- the placement regions of the plan: no fence holds them.
+- setup: -0.498 ns at ss_100C_1v60 on 15 endpoints, all in the loop model's one-cycle
+  recursion; the placer spreads its two Booth trees over the west and north strips, and a
+  placement region for them is miscounted by the placer (run 09);
+- clock-pin slew at tt_025C_1v80: 9 pins over 150 ps, worst 419 ps;
+- slew and capacitance at ss_100C_1v60: 881 pins over 0.75 ns and 9 over capacitance, on
+  long nets from placement repair and on nets with stacked antenna diodes (run 12);
+- the mod_clk tree: insertion 5.054 ns against 3.5 ns and skew 1.053 ns against 0.6 ns
+  (scripts/clock_tree.tcl). A tree of taps and trunks along the MAC channel reached 4.15 ns
+  and 0.31 ns with placement parasitics (run 11), but routed in run 14 some of its nets had
+  no full parasitics, and it was taken out again.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 07 | run 08 (frozen RTL) | source |
+| target | limit | run 08 | run 13 | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
-| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.488 ns | -1.634 ns | sign-off slack |
-| hold, func, worst corner | 0 | -0.599 ns | met | sign-off slack |
-| hold, shift, ss | 0 | -3.430 ns | -0.241 ns | sign-off slack |
-| removal, shift, ss | 0 | -0.273 ns | -0.821 ns | sign-off slack |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.306 ns | 5.018 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.131 / 0.733 / 0.080 ns | 1.284 / 0.468 / 0.072 ns | scripts/clock_tree.tcl |
-| slew at ss_100C_1v60 | 0.75 ns | 1,285 pins over | 1,098 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.4% | 9.46% (9.44 / 99.80 mW) | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) | | 77.4 mW | 77.8 mW, 43.8 mW of it SRAM | sign-off power |
-| static IR drop per rail | 3% | 0.50% (9.0 mV) | not computed (grid cut) | sign-off ir |
-| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 4 (via2.2, via3.2) / 1 open, 2 shorts / 0 / 0 | sign-off |
+| stop and restart, 200 events per domain, bit-exact | pass | pass | pass (also on run 08's netlist, run 10) | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -1.634 ns | -0.498 ns | sign-off slack |
+| hold, func and shift, every corner | 0 | shift -0.241 ns | met (+0.018 ns) | sign-off slack |
+| removal, shift | 0 | -0.821 ns | no check (resets held high in shift) | sign-off slack |
+| mod_clk port-register skew | 0.5 ns | 0.694 ns | met | sign-off clocks |
+| clock-pin slew at tt | 150 ps | 10 pins, 493 ps | 9 pins, 419 ps | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.018 ns | 5.054 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.284 / 0.468 / 0.072 ns | 1.053 / 0.491 / 0.082 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 1,098 / 16 pins over | 881 / 9 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.46% | 10.03% (9.87 / 98.42 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) | | 77.8 mW | 77.2 mW, 43.8 mW of it SRAM | sign-off power |
+| static IR drop per rail | 3% | not computed (grid cut) | 0.50% (8.93 mV, VGND) | sign-off ir |
+| DRC / LVS / antennas / router | 0 | 4 / 1 open, 2 shorts / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
+| rtl check | pass | 16 differences | pass | sign-off rtl |
 | scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
-| utilization at the floorplan | 46% | 45.98% | 45.97% | scripts/utilization.py |
-| outline aspect ratio | at most 1.5:1 | 1.495:1 | 1.495:1 (2665 x 1783 um die) | scripts/utilization.py |
-| synthesized cells (size check bar) | 114,000 | 87,062 | 87,081 | sign-off size |
+| utilization at the floorplan | 46% | 45.97% | 45.94% | scripts/utilization.py |
+| die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
+| synthesized cells (size check bar) | 114,000 | 87,081 | 87,009 | sign-off size |
 | planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | | |
-| coverage, lines / branches | 90% | 97.6% / 96.6% | 97.6% / 96.6% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | 87% / 80% | 87% / 80% | sign-off mutants |
+| coverage, lines / branches | 90% | 97.6% / 96.6% | 98.4% / 97.9% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 87% / 80% | 93% / 85% | sign-off mutants |
 
 ## Using the repository
 
@@ -106,14 +104,18 @@ the whole `signoff run signoff/dfe.toml` (about 25 minutes) and the project's ow
 four-state reset simulation (tests/xcheck), the scan shift of every chain on the final
 netlist (scripts/scan_flush.sh, tests/scan), mod_clk insertion delay and the skew of every
 clock (scripts/clock_tree.tcl), idle against full-load power (scripts/idle_power.sh,
-tests/power), utilization as the plan defines it (scripts/utilization.py) and the IR feed
-points at the met5 straps' ends (scripts/feed_points.py, tests/physcheck). Each fails when
+tests/power), utilization as the plan defines it (scripts/utilization.py), the IR feed
+points at the met5 straps' ends (scripts/feed_points.py, tests/physcheck), and the
+floorplan check on the placed and final databases (scripts/check_floorplan.py: no dont-use
+cell, the cancel synchronizers beside the reset synchronizers). Each fails when
 it cannot run, and each was seen to fail once on a bad input.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
 | `make signoff` | the whole flow, the sign-off run and the project checks |
+| `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |
+| `tests/netlist/stop_restart.sh NETLIST SEEDS` | the stop and restart runs on a routed netlist |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |
 | `python3 -m pytest model/tests` | model tests |
 | `tb/run.sh [test]` | builds the top-level testbench with Verilator and runs it |
@@ -126,5 +128,6 @@ build/ is a link to a folder outside the checkout, so a clean checkout starts em
 - doc/specification.rst: the design, its arithmetic, memories, clocks, reset and floorplan,
   with the units' sections in doc/units/
 - doc/interface.rst: ports and registers
+- doc/integration.rst: notes for chip integration, with the hand-off views
 - doc/design_review.rst: review findings and the tests that cover them
 - runs/: the run table and a record of each run that decided something

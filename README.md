@@ -18,7 +18,8 @@ runs/signoff.csv) gives SIGNOFF OPEN: 26 checks pass, and slack, clocks and elec
 open under their pending rows. Of the project's checks, all pass but the clock tree's.
 Run 13 used the RTL of commit 310747f, the placement flow of commit 30a18de, run 08's clock
 tree, the routing of commit a392c75 with the shift hold repair, and the mode constraints of
-commit 2525391. The flow at the head of the repository is that flow. Its layout constraints
+commit 2525391; the whole sign-off was run again on the same layout with the files of commit
+2936f44 and gave the same verdict and figures. The flow at the head of the repository is that flow. Its layout constraints
 keep the scan ports' paths through a variable instead of by leaving them uncut, which times
 the same paths, so `make signoff` should rebuild run 13; no clean-checkout run of it has been
 made yet.

@@ -61,11 +61,14 @@ flow: views
 	$(MAKE) route
 	$(MAKE) finish
 
-# every result from a clean checkout, then the whole sign-off run and the project's own checks
+# every result from a clean checkout, then the whole sign-off run, the project's own checks
+# and the hand-off views from that run's parasitics
 signoff: flow
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) || status=$$?; \
 	scripts/project_checks.sh $(VARIANT) || status=$$?; \
+	$(MAKE) handoff VARIANT=$(VARIANT) SIGNOFF_OUT=build/signoff/dfe || status=$$?; \
+	$(MAKE) handoff-check VARIANT=$(VARIANT) SIGNOFF_OUT=build/signoff/dfe || status=$$?; \
 	exit $$status
 
 # CI's part of the flow ends at global placement

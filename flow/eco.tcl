@@ -146,41 +146,65 @@ dict for {name master} $unsizable {
 }
 eco_report "after sizing"
 
-# a buffer beside each SRAM output and each largest driver that is still over
-# The buffer takes the loads, so the driver sees a short net. The new net has no extracted
-# parasitics until the sign-off extraction, so the buffer is sized for the whole old net.
-set dbu [$block getDbUnitsPerMicron]
+# buffers for the SRAM outputs and for the largest drivers that are still over
+# A net with few loads gets one buffer beside its driver, which then sees a short net. The
+# loads of a larger net are split by x into two groups, each with a buffer at its centre.
+# The new nets have no extracted parasitics until the sign-off extraction, so the buffers are
+# sized for the whole old net.
 set buffered 0
-foreach pin_name [concat [dict keys $sram_outputs] [dict keys $unsizable]] {
-  set code [catch {
-    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
-    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      puts "  no output net at $pin_name"
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    set master_name [expr {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]] ? "sky130_fd_sc_hd__buf_4" : "sky130_fd_sc_hd__buf_8"}]
-    puts "  buffering [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+proc eco_buffer {net loads x y master_name} {
+  set block [ord::get_db_block]
+  set name eco_buffer_$::buffered
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set load_net [odb::dbNet_create $block eco_net_$::buffered]
+  $load_net setSigType SIGNAL
+  foreach load $loads {
+    $load disconnect
+    $load connect $load_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "  $name ($master_name) on [$net getName], [llength $loads] loads"
+  incr ::buffered
+}
+
+proc eco_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
     set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_buffer_$buffered]
-    set load_net [odb::dbNet_create $block eco_net_$buffered]
-    $load_net setSigType SIGNAL
-    foreach load [$net getITerms] {
-      if {$load ne $iterm} {
-        $load disconnect
-        $load connect $load_net
-      }
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+foreach pin_name [concat [dict keys $sram_outputs] [dict keys $unsizable]] {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net at $pin_name"
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      lappend loads $load
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $load_net
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    puts "  eco_buffer_$buffered ($master_name) after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    incr buffered
-  } message]
-  if {$code == 1} {
-    puts "  not buffered: $pin_name ($message)"
+  }
+  if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+    eco_buffer $net $loads {*}[eco_centre [list $iterm]] sky130_fd_sc_hd__buf_4
+  } elseif {[llength $loads] < 8} {
+    eco_buffer $net $loads {*}[eco_centre [list $iterm]] sky130_fd_sc_hd__buf_8
+  } else {
+    set sorted [lsort -real -index 0 [lmap load $loads {list [lindex [eco_centre [list $load]] 0] $load}]]
+    set half [expr {[llength $sorted] / 2}]
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      set members [lmap entry $group {lindex $entry 1}]
+      eco_buffer $net $members {*}[eco_centre $members] sky130_fd_sc_hd__buf_8
+    }
   }
 }
 puts "eco: $buffered buffers added"

@@ -135,11 +135,15 @@ text = "\n".join(head + body) + "\n"
 with open(args.out, "w") as file:
     file.write(text)
 
-# the timing model's copy leaves the drivers out, which write_timing_model would count into every arc
+# the timing model's copy leaves out the drivers, which write_timing_model would count into
+# every arc, and the derates, which it would bake into the arcs' delays
+# The model then holds nominal delays, and the integration SDC derates them like any cell.
 if args.model:
-    model = [line for line in body if not line.startswith("set_driving_cell")]
-    if len(model) == len(body):
-        fail(f"{label} sets no driving cell, so the model copy would equal it")
+    model = [line for line in body if not line.startswith(("set_driving_cell", "set_timing_derate"))]
+    if not any(line.startswith("set_driving_cell") for line in body):
+        fail(f"{label} sets no driving cell, so the model copy would keep its arcs' drivers")
+    if not any(line.startswith("set_timing_derate") for line in body):
+        fail(f"{label} sets no derate, so the model copy cannot leave one out")
     with open(args.model, "w") as file:
         file.write("\n".join(head + model) + "\n")
 print(f"handoff_sdc: {args.out}, clocks {', '.join(sorted(arrival))}")

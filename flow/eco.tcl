@@ -106,6 +106,10 @@ proc eco_driver {pin_name} {
   return [lindex $drivers 0]
 }
 
+# The global router follows every edit from here on, so that each new or changed net gets
+# new route guides. A net made before this point would keep none and stay unrouted.
+global_route -start_incremental
+
 # slew and capacitance, by sizing the driver
 # Sizing keeps every net's extracted parasitics valid, which a new buffer's net would not
 # have. Targets carry 10% of margin for the reroute of the sized cells' nets.
@@ -221,7 +225,6 @@ eco_report "after hold repair, changed nets unestimated"
 
 # legalize new and resized cells only
 remove_fillers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -231,7 +234,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -286,33 +288,64 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 
 # The router can stop on a pin with no access point (DRT-1231) on a net that the ECO did not
 # touch. That net's wire is then taken up and the net is connected again, so that the global
-# router routes it anew, and the routing is run again.
+# router routes it anew, and the routing is run again. Any net still without a wire gets the
+# same treatment.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} break
-  # the router names the pin only in its log
-  set log $::env(LOG_DIR)/5_4_eco.log
-  if {$attempt == 5 || ![string match *DRT-1231* $message] || ![file isfile $log]
-      || ![regexp {Pin (\S+) does not have access point} [lindex [split [exec grep DRT-1231 $log] \n] end] - pin_name]} {
-    error $message
-  }
-  set iterm [sta::sta_to_db_pin [sta::find_pin [string map {\\ {}} $pin_name]]]
+proc eco_reroute {iterm} {
   set net [$iterm getNet]
-  puts "eco: no access point at $pin_name, net [$net getName] routed again"
-  global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   $iterm disconnect
   $iterm connect $net
-  global_route -end_incremental
 }
+
+proc eco_unrouted {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+proc eco_route {} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {[catch {detailed_route {*}$::route_args} message]} {
+      # the router names the pin only in its log
+      set log $::env(LOG_DIR)/5_4_eco.log
+      if {$attempt == 5 || ![string match *DRT-1231* $message] || ![file isfile $log]
+          || ![regexp {Pin (\S+) does not have access point} [lindex [split [exec grep DRT-1231 $log] \n] end] - pin_name]} {
+        error $message
+      }
+      puts "eco: no access point at $pin_name, its net routed again"
+      global_route -start_incremental
+      eco_reroute [sta::sta_to_db_pin [sta::find_pin [string map {\\ {}} $pin_name]]]
+      global_route -end_incremental
+      continue
+    }
+    set unrouted [eco_unrouted]
+    if {[llength $unrouted] == 0} break
+    if {$attempt == 5} {
+      error "eco: [llength $unrouted] nets stay unrouted"
+    }
+    puts "eco: [llength $unrouted] nets without wires routed again: [lmap net [lrange $unrouted 0 9] {$net getName}]"
+    global_route -start_incremental
+    foreach net $unrouted {
+      eco_reroute [lindex [$net getITerms] 0]
+    }
+    global_route -end_incremental
+  }
+}
+eco_route
 
 # Each antenna round reruns the router's pin access, so a round that clears nothing ends it.
 set violations [check_antennas]
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
   repair_antennas -iterations 1
-  detailed_route {*}$route_args
+  eco_route
   set previous $violations
   set violations [check_antennas]
   if {$violations >= $previous} break

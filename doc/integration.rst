@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |run| replace:: run 08
+.. |run| replace:: run 16
 
 dfe is one flat hard block of 2665 x 1783 um in sky130hd, with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros inside. The chip places four copies, one for each
@@ -10,7 +10,8 @@ holds only the block's supply straps, which the chip continues. The block is not
 Its open items are listed at the end of this section with their figures.
 
 Every figure below names the run that made it. The hand-off views and figures of this
-release come from |run|, the routed database of flow variant r4 and the sign-off run on it.
+release come from |run|, one ``make signoff`` from a clean checkout of commit 06bc78c (tag
+v1.0), with the routed database of flow variant base and the sign-off run on it.
 
 Hand-off views
 --------------
@@ -204,8 +205,8 @@ from the strap ends, at the workload's power with each SRAM counted at 4 mW.
      - 0.50% (9.0 mV)
      - 2.50%
    * - |run|
-     - not computed, the grid check failed (see open items)
-     -
+     - 0.50% (8.91 mV, VGND), 0.39% (6.99 mV, VPWR)
+     - 2.50%
 
 The split of the 3% between the two levels is not fixed yet. Until it is, the chip should
 hold its own drop to the strap ends within 2.5%.
@@ -228,62 +229,62 @@ as min_clock_tree_path and max_clock_tree_path on each clock pin.
      - latest, late derate (ns)
    * - mod_clk
      - ss_100C_1v60
-     - 3.932
-     - 3.51
-     - 4.91
+     - 4.149
+     - 3.79
+     - 5.06
    * - mod_clk
      - tt_025C_1v80
-     - 2.196
-     - 1.97
-     - 2.74
+     - 2.318
+     - 2.10
+     - 2.89
    * - mod_clk
      - ff_n40C_1v95
-     - 1.452
+     - 1.531
+     - 1.40
+     - 1.93
+   * - bb_clk
+     - ss_100C_1v60
+     - 1.359
      - 1.29
-     - 1.80
-   * - bb_clk
-     - ss_100C_1v60
-     - 1.475
-     - 1.38
-     - 1.72
+     - 1.53
    * - bb_clk
      - tt_025C_1v80
-     - 0.832
-     - 0.78
-     - 0.96
+     - 0.764
+     - 0.72
+     - 0.84
    * - bb_clk
      - ff_n40C_1v95
-     - 0.554
-     - 0.52
-     - 0.61
+     - 0.508
+     - 0.48
+     - 0.54
    * - hclk
      - ss_100C_1v60
-     - 3.361
-     - 2.94
-     - 3.61
+     - 3.318
+     - 2.78
+     - 3.86
    * - hclk
      - tt_025C_1v80
-     - 1.844
-     - 1.62
-     - 2.01
+     - 1.812
+     - 1.52
+     - 2.22
    * - hclk
      - ff_n40C_1v95
-     - 1.194
-     - 1.07
-     - 1.31
+     - 1.171
+     - 1.00
+     - 1.46
    * - scan_clk
      - ss_100C_1v60
-     - 8.016
+     - 6.722
      -
      -
    * - scan_clk
      - tt_025C_1v80
-     - 4.380
+     - 3.730
      -
      -
    * - scan_clk
      - ff_n40C_1v95
-     - 2.805
+     - 2.446
      -
      -
 
@@ -305,32 +306,32 @@ ss_100C_1v60 (scripts/clock_tree.tcl, |run|), is as follows.
      - skew (ns)
      - limit (ns)
    * - mod_clk
-     - 5420
-     - 3.734
-     - 4.045
-     - 5.018
-     - 1.284
+     - 5376
+     - 3.960
+     - 4.263
+     - 4.756
+     - 0.797
      - 0.6
    * - bb_clk
      - 66
-     - 1.479
-     - 1.518
-     - 1.551
-     - 0.072
+     - 1.414
+     - 1.426
+     - 1.435
+     - 0.021
      - 0.6
    * - hclk
      - 375
-     - 3.242
-     - 3.440
-     - 3.710
-     - 0.468
+     - 3.048
+     - 3.360
+     - 3.822
+     - 0.774
      - 0.6
 
 The four copies are identical, so their internal insertion delays are equal to within
 on-die variation. To balance the four channels, the chip delivers mod_clk to the four
 mod_clk pins with equal arrival and budgets the block's insertion once, at the mean
 arrival above. The specification's limit on mod_clk insertion is 3.5 ns, and |run| reads
-5.018 ns at the latest register, so the four channels balance only with the chip's own
+4.756 ns at the latest register and 5.218 ns at the latest SRAM clock pin (falling edge), so the four channels balance only with the chip's own
 tree built for the figures above. bb_clk and hclk are asynchronous to mod_clk and need no
 balance between the copies beyond the port budgets.
 
@@ -365,8 +366,8 @@ Port budgets
 The hand-off SDCs state each budget from the clock at the block's pin. An input delay is
 the budget plus the mean arrival, and an output delay the budget minus the mean arrival,
 both taken from a table in the file for the corner in ``::dfe_corner`` (ss_100C_1v60 when
-unset). At ss_100C_1v60 in |run|, a mod_* input therefore carries 8.132 ns of input delay
-against the mod_clk pin and a mod_* output 0.268 ns of output delay.
+unset). At ss_100C_1v60 in |run|, a mod_* input therefore carries 8.349 ns of input delay
+against the mod_clk pin and a mod_* output 0.051 ns of output delay.
 
 The resets carry a 6.0 ns maximum delay from their pins to the first stage of each
 synchronizer, and no hold check. The crossings between the three functional clocks are
@@ -456,11 +457,12 @@ the next chirp start, and its first word carries bb_first, so the words of the c
 ran across the stop are not delivered after the release.
 
 The testbench's stop and restart tests ran 200 events per domain within 25,476 to 32,431
-mod_clk cycles, with five seeds each, on the RTL and on the final netlist of |run| (run 10).
-Every run passed. Every word taken was bit-exact to the reference model, none was lost
-outside the windows that these rules allow and none was duplicated. Between 2,021 and
-2,783 of the 5,366 expected words of a run were taken, and the rest fell inside the
-windows, nearly all because a stop discards the rest of the running chirp.
+mod_clk cycles, with five seeds each, on the RTL and on the final netlist of |run|
+(runs/r16_release_build.rst). Every run passed. Every word taken was bit-exact to the
+reference model, none was lost outside the windows that these rules allow and none was
+duplicated. Between 2,021 and 2,783 of the 5,366 expected words of a run were taken, and
+the rest fell inside the windows, nearly all because a stop discards the rest of the
+running chirp.
 
 Scan
 ----
@@ -477,7 +479,7 @@ Every flop is a muxed-D scan flop in one of eight chains, each inside one clock 
    * - 0 to 5
      - scan_in[5:0], scan_out[5:0]
      - mod_clk
-     - 903, 904, 903, 903, 904, 903
+     - 896 each
    * - 6
      - scan_in[6], scan_out[6]
      - hclk
@@ -506,8 +508,8 @@ deselected. During shift the tester holds these levels.
    * - mod_clk, bb_clk, hclk and every other input
      - constant
 
-Shifting every chain through takes 904 scan_clk cycles for the longest chain. All eight
-chains shifted on the final netlist of |run| (scripts/scan_flush.sh, 5861 of 5861 flops).
+Shifting every chain through takes 896 scan_clk cycles for the longest chain. All eight
+chains shifted on the final netlist of |run| (scripts/scan_flush.sh, 5817 of 5817 flops).
 
 Power
 -----
@@ -515,8 +517,8 @@ Power
 The idle figure is the power of the standard cells with mod_clk running and no chirp,
 calibration slot or bus traffic, against their power at full load (D = 4, bb_ready always
 high). scripts/idle_power.sh measures both on the final layout at tt_025C_1v80 with the
-activity of the testbench's workload run, in its full-load window (7.28 to 103.48 us) and
-its idle window (2000 mod_clk cycles, 179.66 to 203.90 us). The SRAMs are left out of both,
+activity of the testbench's workload run, in its full-load window (7.26 to 103.44 us) and
+its idle window (2000 mod_clk cycles, 179.62 to 203.87 us). The SRAMs are left out of both,
 as the specification's idle target counts standard cells alone.
 
 .. list-table::
@@ -526,19 +528,19 @@ as the specification's idle target counts standard cells alone.
      - |run|
      - limit
    * - idle, standard cells
-     - 9.44 mW
+     - 9.78 mW
      -
    * - full load, standard cells
-     - 99.80 mW
+     - 98.64 mW
      -
    * - idle over full load
-     - 9.46%
+     - 9.92%
      - 15%
    * - SRAMs at full load and idle, from their Liberty (estimate)
      - 19.06 mW and 0.08 mW
      -
    * - whole workload, sign-off power check (SRAMs estimated)
-     - 77.8 mW, 43.8 mW of it SRAM
+     - 77.5 mW, 43.8 mW of it SRAM
      -
 
 Estimates
@@ -547,10 +549,11 @@ Estimates
 The SRAM macros have a typical view only. Every figure that rests on it is an estimate:
 
 * the timing of every path into or out of a macro, and the macros' share of the timing
-  models (the SRAM clock pins receive mod_clk, 3.69 to 4.46 ns late at ss_100C_1v60);
+  models (the SRAM clock pins receive mod_clk 4.06 to 5.22 ns late at ss_100C_1v60, with the late
+  derate);
 * read data 0.34 to 0.48 ns after the falling edge of the macro clock, at the typical
   corner, on which the half-cycle read paths rest;
-* the SRAMs' power, 43.8 mW of the workload's 77.8 mW in |run|, and the 4 mW each that the
+* the SRAMs' power, 43.8 mW of the workload's 77.5 mW in |run|, and the 4 mW each that the
   drop analysis counts.
 
 Open items
@@ -563,44 +566,40 @@ Open items
      - figure (|run|)
      - target
    * - setup in the loop model's recursion, ss_100C_1v60
-     - -1.634 ns, 39 endpoints
+     - -0.438 ns, 15 endpoints
      - 0
-   * - shift mode hold and removal, ss_100C_1v60
-     - -0.241 ns (25 endpoints), -0.821 ns (15 endpoints, hresetn)
+   * - hold at tt_025C_1v80 and ff_n40C_1v95, both modes
+     - -0.040 ns (ff), 4 endpoints, the worst at u_regs/fir_cfg[18] (scan data)
      - 0
+   * - clock-pin slew at tt_025C_1v80
+     - 7 pins over 150 ps, worst 185 ps
+     - 150 ps
    * - mod_clk insertion delay
-     - 5.018 ns
+     - 5.218 ns
      - 3.5 ns
-   * - mod_clk skew at the registers
-     - 1.284 ns
+   * - mod_clk and hclk skew at the registers
+     - 0.797 ns and 0.774 ns
      - 0.6 ns
-   * - mod_clk skew at the port registers
-     - 0.694 ns
-     - 0.5 ns
    * - slew and capacitance at ss_100C_1v60
-     - 1,098 pins over 0.75 ns, 16 over capacitance
-     - 0
-   * - probe cell u_lms/u_model/place15845 cut off from both rails
-     - grid and IR not computed, LVS 1 open and 1 short, DRC 4
-     - 0
-   * - VPWR to VGND short at cell _16_ by the north edge
-     - 1 short
-     - 0
-   * - final netlist against the RTL in random cycles
-     - 16 differences on u_hist_i1 din0 at cycle 0
+     - 893 pins over 0.75 ns, 10 over capacitance
      - 0
    * - IR split between chip and block
-     - not fixed, 0.50% in run 07
+     - not fixed, 0.50% in |run|
      - 3% in total
    * - output slacks through the ss_100C_1v60 model with the SDC's derates against
        sign-off
-     - 164 of 166 within 0.22 ns, bb_valid and bb_first hold 0.41 and 0.45 ns more
-       optimistic
+     - bb_first, bb_valid and hreadyout hold 0.389, 0.222 and 0.315 ns more optimistic,
+       because the model's SDC kept the derates (changed after the release, see below)
      - within 5% of the clock's arrival and 50 ps
    * - input slacks through the ss_100C_1v60 model against sign-off
-     - setup and hold 0.43 to 0.52 ns (mod_clk), 0.17 to 0.29 ns (bb_clk) and up to
-       0.49 ns (hclk) more optimistic
+     - listed by the hand-off check for information: model minus sign-off from -2.843 to
+       +0.559 ns (hclk setup), +0.481 to +0.547 ns (mod_clk setup) and +0.451 to +0.509 ns
+       (mod_clk hold)
      - not judged
    * - timing model of shift mode
      - not written
      -
+
+After the release, the model's SDC leaves the derates out, so that the models hold nominal
+delays. On run 13's layout that brought the two worst output hold differences from 0.41 and
+0.45 ns to 0.16 and 0.25 ns, still above the check's allowance.

@@ -144,3 +144,30 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router)
      -
+   * - 15
+     - r17_post_route_eco.rst
+     - post-route ECO on run 13's layout (r5e), stopped on unrouted nets
+     - -0.316 (ECO's own view, before the reroute)
+     - -0.36
+     -
+     -
+     -
+     -
+   * - 16
+     - r16_release_build.rst
+     - release 1.0: clean-checkout make signoff at commit 06bc78c
+     - -0.438 (sign-off, func)
+     - -4.55
+     - -0.040 (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 2.20 mm2 with macros, 48.36% placed
+   * - 17
+     - r17_post_route_eco.rst
+     - post-route ECO on run 16's layout (v1e)
+     - -0.209 (sign-off, func)
+     - -1.60
+     - -0.039 (sign-off)
+     - 0
+     - 0 (router)
+     -

@@ -9,20 +9,17 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 13: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r13.png)
+![Cells of the routed database of run 16: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r16.png)
 
 ## Status
 
-The block is not signed off. The whole sign-off of run 13 (variant r5, recorded in
-runs/signoff.csv) gives SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical stay
-open under their pending rows. Of the project's checks, all pass but the clock tree's.
-Run 13 used the RTL of commit 310747f, the placement flow of commit 30a18de, run 08's clock
-tree, the routing of commit a392c75 with the shift hold repair, and the mode constraints of
-commit 2525391; the whole sign-off was run again on the same layout with the files of commit
-2936f44 and gave the same verdict and figures. The flow at the head of the repository is that flow. Its layout constraints
-keep the scan ports' paths through a variable instead of by leaving them uncut, which times
-the same paths, so `make signoff` should rebuild run 13; no clean-checkout run of it has been
-made yet.
+The block is not signed off. Release 1.0 is commit 06bc78c (tag v1.0), and its status is
+run 16: one `make signoff` from a clean checkout of that commit with an empty build folder
+(runs/r16_release_build.rst). Sign-off gives SIGNOFF FAIL: 25 checks pass, slack, clocks
+and electrical stay open under their rows in signoff/pending, and the record check fails
+on one figure (excepted endpoints 7,654 against run 13's recorded 7,642). Of the project's
+checks, all pass but the clock tree's, and the hand-off check fails on three output hold
+slacks of the timing model.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
@@ -30,57 +27,87 @@ freshly extracted parasitics, is the block's flat timing. No other timing view i
 RTL: the RTL was frozen at commit 8c6c867. One change followed, with the sign-off rtl
 check's report as its reason (commit 310747f): x_i's four low bits are always zero, and the
 I rail now ties them at its own input register, so that no register carries a constant bit
-that the check's flat reading of the RTL folds away. The rtl check passes since. At the
-floorplan the standard cells and taps take 612,419 um2 and the eight SRAMs 1,525,700 um2,
-45.94% of the core; the outline stays 2665 x 1783 um (1.495:1), the locked die area.
+that the check's flat reading of the RTL folds away. At the floorplan the standard cells and
+taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
+stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 13: setup and hold in shift mode at every corner, hold in functional mode, DRC
-(0), LVS, grid and IR drop (0.39% on VPWR, 0.50% on VGND), antennas, routing (0 violations),
-the rtl and equivalence checks, gate-level simulation, crossings, port-register skew, power,
-placement and the floorplan check (no dont-use cell, cancel synchronizers within 20 um of
-their reset synchronizers), the scan shift of all eight chains on the final netlist, idle
-power and utilization. Open, each with its row in signoff/pending and its attempts:
+Closed in run 16: setup in shift mode, DRC (0), LVS, grid and IR drop (0.39% on VPWR,
+0.50% on VGND), antennas, routing (0 violations), the rtl and equivalence checks, gate-level
+simulation, crossings, port-register skew, power, placement and the floorplan check (no
+dont-use cell, cancel synchronizers beside their reset synchronizers), the scan shift of all
+eight chains on the final netlist, idle power and utilization. Open, each with its row in
+signoff/pending and its attempts:
 
-- setup: -0.498 ns at ss_100C_1v60 on 15 endpoints, all in the loop model's one-cycle
-  recursion; the placer spreads its two Booth trees over the west and north strips, and a
-  placement region for them is miscounted by the placer (run 09);
-- clock-pin slew at tt_025C_1v80: 9 pins over 150 ps, worst 419 ps;
-- slew and capacitance at ss_100C_1v60: 881 pins over 0.75 ns and 9 over capacitance, on
+- setup: -0.438 ns at ss_100C_1v60 on 15 endpoints, all in the loop model's one-cycle
+  recursion;
+- hold: -0.040 ns at ff_n40C_1v95 and -0.027 ns at tt_025C_1v80 on four endpoints in both
+  modes, which the shift hold stage met with global-route parasitics;
+- clock-pin slew at tt_025C_1v80: 7 pins over 150 ps, worst 185 ps;
+- slew and capacitance at ss_100C_1v60: 893 pins over 0.75 ns and 10 over capacitance, on
   long nets from placement repair and on nets with stacked antenna diodes (run 12);
-- the mod_clk tree: insertion 5.054 ns against 3.5 ns and skew 1.053 ns against 0.6 ns
-  (scripts/clock_tree.tcl). A tree of taps and trunks along the MAC channel reached 4.15 ns
-  and 0.31 ns with placement parasitics (run 11), but routed in run 14 some of its nets had
-  no full parasitics, and it was taken out again.
+- the clock trees: mod_clk insertion 5.218 ns against 3.5 ns, mod_clk skew 0.797 ns and
+  hclk skew 0.774 ns against 0.6 ns (scripts/clock_tree.tcl);
+- the timing model: output hold through the ss_100C_1v60 model up to 0.389 ns more
+  optimistic than sign-off (bb_first), because the model's SDC kept the derates.
+
+Since the release, `make flow` ends with a post-route ECO stage (flow/eco.tcl, `make eco`)
+that sizes drivers and adds buffers on the parasitics that sign-off extracts, repairs setup
+by sizing, and reroutes only the nets it touched. On the release layout (run 17,
+runs/r17_post_route_eco.rst) it took setup from -0.438 to -0.209 ns and the slew and
+capacitance misses at ss_100C_1v60 from 893 and 10 to 115 and 1, with routing, antennas
+and placement still clean; hold and the clock pins did not change. No clean-checkout
+`make signoff` has run it yet, so these figures are not the release's. The model SDC of the
+hand-off views also changed after the release (commit bb5b6dc, derates left out).
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 08 | run 13 | source |
+| target | limit | run 13 | run 16 (release 1.0) | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
-| stop and restart, 200 events per domain, bit-exact | pass | pass | pass (also on run 08's netlist, run 10) | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -1.634 ns | -0.498 ns | sign-off slack |
-| hold, func and shift, every corner | 0 | shift -0.241 ns | met (+0.018 ns) | sign-off slack |
-| removal, shift | 0 | -0.821 ns | no check (resets held high in shift) | sign-off slack |
-| mod_clk port-register skew | 0.5 ns | 0.694 ns | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 10 pins, 493 ps | 9 pins, 419 ps | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.018 ns | 5.054 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.284 / 0.468 / 0.072 ns | 1.053 / 0.491 / 0.082 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 1,098 / 16 pins over | 881 / 9 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.46% | 10.03% (9.87 / 98.42 mW) | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) | | 77.8 mW | 77.2 mW, 43.8 mW of it SRAM | sign-off power |
-| static IR drop per rail | 3% | not computed (grid cut) | 0.50% (8.93 mV, VGND) | sign-off ir |
-| DRC / LVS / antennas / router | 0 | 4 / 1 open, 2 shorts / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
-| rtl check | pass | 16 differences | pass | sign-off rtl |
+| stop and restart, 200 events per domain, bit-exact | pass | pass (also on run 08's netlist, run 10) | pass | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -0.498 ns | -0.438 ns | sign-off slack |
+| hold, func and shift, every corner | 0 | met (+0.018 ns) | -0.040 ns (ff), 4 endpoints | sign-off slack |
+| removal, shift | 0 | no check (resets held high in shift) | no check | sign-off slack |
+| port-register skew | 0.5 ns | met | met | sign-off clocks |
+| clock-pin slew at tt | 150 ps | 9 pins, 419 ps | 7 pins, 185 ps | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.054 ns | 5.218 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.053 / 0.491 / 0.082 ns | 0.797 / 0.774 / 0.021 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 881 / 9 pins over | 893 / 10 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 10.03% (9.87 / 98.42 mW) | 9.92% (9.78 / 98.64 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) | | 77.2 mW, 43.8 mW of it SRAM | 77.5 mW, 43.8 mW of it SRAM | sign-off power |
+| static IR drop per rail | 3% | 0.50% (8.93 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |
+| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
+| rtl check | pass | pass | pass | sign-off rtl |
 | scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
-| utilization at the floorplan | 46% | 45.97% | 45.94% | scripts/utilization.py |
+| utilization at the floorplan | 46% | 45.94% | 45.94% | scripts/utilization.py |
 | die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
-| synthesized cells (size check bar) | 114,000 | 87,081 | 87,009 | sign-off size |
+| synthesized cells (size check bar) | 114,000 | 87,009 | 87,009 | sign-off size |
 | planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | | |
-| coverage, lines / branches | 90% | 97.6% / 96.6% | 98.4% / 97.9% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | 87% / 80% | 93% / 85% | sign-off mutants |
+| coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 93% / 85% | 93% / 85% | sign-off mutants |
+
+## Release 1.0
+
+Release 1.0 is commit 06bc78c, tagged v1.0. It is not signed off: its one clean-checkout
+`make signoff` (run 16) gave SIGNOFF FAIL, with the open items listed under Status and in
+signoff/pending.
+
+It contains the RTL (rtl/), the reference model and its cases (model/, tests/cases/), the
+testbenches (tb/, tests/), the constraints of both modes (constraints/), the flow
+(flow/, Makefile), the project's checks (scripts/), the sign-off configuration (signoff/),
+the specification and integration notes (doc/), and the run records (runs/). No layout,
+netlist or parasitics file is committed. To rebuild it:
+
+    git checkout v1.0
+    make signoff
+
+which writes the GDS, netlists, SPEF, timing models and mode SDCs under build/handoff/base
+(doc/integration.rst lists them) and the sign-off report under build/signoff/dfe. Its
+hand-off check fails on three output hold slacks of the ss_100C_1v60 model, whose SDC kept
+the derates; that SDC changed after the release.
 
 ## Using the repository
 
@@ -99,22 +126,24 @@ through global placement, `signoff run --early` on the placed database, and the 
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing and GDS (`make flow`, about 2 hours with 8 threads), then
-the whole `signoff run signoff/dfe.toml` (about 25 minutes) and the project's own checks,
-`scripts/project_checks.sh`. Those measure what the sign-off command does not: the
-four-state reset simulation (tests/xcheck), the scan shift of every chain on the final
-netlist (scripts/scan_flush.sh, tests/scan), mod_clk insertion delay and the skew of every
-clock (scripts/clock_tree.tcl), idle against full-load power (scripts/idle_power.sh,
-tests/power), utilization as the plan defines it (scripts/utilization.py), the IR feed
-points at the met5 straps' ends (scripts/feed_points.py, tests/physcheck), and the
-floorplan check on the placed and final databases (scripts/check_floorplan.py: no dont-use
-cell, the cancel synchronizers beside the reset synchronizers). Each fails when
-it cannot run, and each was seen to fail once on a bad input.
+placement, clock tree, routing, GDS and the post-route ECO (`make flow`), then the whole
+`signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views with their
+check. Without the ECO it took 1 h 48 min with 8 threads (run 16); the ECO adds sign-off's
+extraction, about 15 minutes of OpenROAD and the finish again. The project checks measure
+what the sign-off command does not: the four-state reset simulation (tests/xcheck), the
+scan shift of every chain on the final netlist (scripts/scan_flush.sh, tests/scan),
+mod_clk insertion delay and the skew of every clock (scripts/clock_tree.tcl), idle against
+full-load power (scripts/idle_power.sh, tests/power), utilization as the plan defines it
+(scripts/utilization.py), the IR feed points at the met5 straps' ends
+(scripts/feed_points.py, tests/physcheck), and the floorplan check on the placed and final
+databases (scripts/check_floorplan.py: no dont-use cell, the cancel synchronizers beside
+the reset synchronizers). Each fails when it cannot run, and each was seen to fail once on
+a bad input.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
-| `make signoff` | the whole flow, the sign-off run and the project checks |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
+| `make signoff` | the whole flow, the sign-off run, the project checks and the hand-off views |
 | `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |
 | `tests/netlist/stop_restart.sh NETLIST SEEDS` | the stop and restart runs on a routed netlist |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |

@@ -138,4 +138,8 @@ word lost outside the stop windows or duplicated.
      - 3,219 to 3,249
      - 0
 
+The whole sign-off was then repeated on a copy of this run's layout with the files of commit
+8f75ab6 and --record, so runs/signoff.csv now holds run 16's figures. It gave SIGNOFF OPEN,
+26 checks passing, with the same slack, clock and electrical figures.
+
 The layout picture of this run is runs/routed_r16.png.

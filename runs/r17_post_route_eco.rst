@@ -72,7 +72,13 @@ Routing ended with 0 violations and no antenna violation. Sign-off on the result
      - pass
      - pass
 
-FULL_SIGNOFF
+The whole sign-off on run 17's layout gives SIGNOFF FAIL with 26 checks passing, DRC (0),
+LVS, grid, IR drop, gate-level simulation, the rtl and equivalence checks among them, open
+slack, clocks and electrical, and a failed record check: setup moved from run 13's recorded
+-0.498 ns to -0.209 ns, and the excepted endpoints from 7,642 to 7,654 as in run 16.
+``make eco VARIANT=v1`` on a second copy of run 16's layout, through the Makefile's own
+stage with sign-off's extraction and the finish, ran to the end and repeated the ECO's own
+figures up to the reroute, with 6 threads against 8; its routed result was not signed off.
 
 The ECO's own timing read +0.035 ns of setup before the reroute, and sign-off -0.209 ns
 after it, so the rerouted nets of the loop model lost about 0.24 ns. Its hold view at

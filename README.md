@@ -19,7 +19,8 @@ run 16: one `make signoff` from a clean checkout of that commit with an empty bu
 and electrical stay open under their rows in signoff/pending, and the record check fails
 on one figure (excepted endpoints 7,654 against run 13's recorded 7,642). Of the project's
 checks, all pass but the clock tree's, and the hand-off check fails on three output hold
-slacks of the timing model.
+slacks of the timing model. runs/signoff.csv has since been recorded from run 16's layout
+(the whole sign-off again, with --record), which gave SIGNOFF OPEN with 26 checks passing.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.

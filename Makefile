@@ -10,7 +10,7 @@ REPORTS = $(FLOW_WORK)/reports/sky130hd/dfe/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 SIGNOFF_CONFIG := signoff/dfe.toml
 
-.PHONY: views synth floorplan place cts route finish eco flow signoff ci ci-flow ci-signoff ci-early ci-check clean-flow
+.PHONY: views synth floorplan place cts route finish eco eco-round flow signoff ci ci-flow ci-signoff ci-early ci-check clean-flow
 
 # run-time macro views and corner parasitics
 views: $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/layer_rc.tcl
@@ -55,18 +55,25 @@ finish:
 	$(ORFS) do-gds
 
 # post-route ECO (flow/eco.tcl) on the parasitics that sign-off extracts from the routed
-# database, then the finish again. The routed database before the ECO stays as
-# 5_route_before_eco.odb, and running the stage again starts another round from 6_final.odb.
+# database, then the finish again, in ECO_ROUNDS rounds: each round reads the parasitics of
+# the layout that the round before left. The routed database before the first round stays as
+# 5_route_before_eco.odb, and running the stage again starts more rounds from 6_final.odb.
 ECO_SPEF = build/signoff/eco_$(VARIANT)
+ECO_ROUNDS ?= 2
+LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)
 
 eco:
+	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round; done
+
+eco-round:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only parasitics --out $(ECO_SPEF)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  DFE_ECO_INPUT=$(RESULTS)/6_final.odb DFE_ECO_SDC=$(RESULTS)/6_final.sdc \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) \
+	  DFE_ECO_INPUT=$(RESULTS)/6_final.odb DFE_ECO_SDC=$(RESULTS)/6_final.sdc DFE_ECO_LOG=$(LOGS)/5_4_eco_$(ECO_ROUND).log \
 	  DFE_ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics DFE_ECO_OUTPUT=$(RESULTS)/5_4_eco.odb
 	test -f $(RESULTS)/5_4_eco.odb
 	test -f $(RESULTS)/5_route_before_eco.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	rm $(RESULTS)/5_4_eco.odb
 	$(MAKE) finish
 
 flow: views

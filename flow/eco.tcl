@@ -1,6 +1,6 @@
 # post-route ECO on sign-off's parasitics: drivers sized up for slew and capacitance, SRAM
 # outputs buffered, setup repaired by sizing alone, then only the touched nets rerouted
-foreach name {DFE_ECO_INPUT DFE_ECO_SDC DFE_ECO_SPEF_DIR DFE_ECO_OUTPUT} {
+foreach name {DFE_ECO_INPUT DFE_ECO_SDC DFE_ECO_SPEF_DIR DFE_ECO_OUTPUT DFE_ECO_LOG} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco: $name is not set"
   }
@@ -22,6 +22,18 @@ set ::clock_tree_built 1
 read_sdc $::env(DFE_ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# The tree builder escapes the slash in the names of the trees under the register file's
+# clock gates (clkbuf_0_u_regs\/gclk\[9\]), and sign-off's SPEF writes the plain form. Those
+# nets would stay without parasitics, and their registers' clocks would arrive early: hold
+# then read up to 0.09 ns optimistic (run 17). The names take the plain form while the SPEF
+# is read, and their own form again after, so that the database keeps its names.
+set escaped {}
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    lappend escaped [list $object [$object getName]]
+    $object rename $plain
+  }
+}
 foreach corner $corners {
   set spef $::env(DFE_ECO_SPEF_DIR)/$corner.spef
   if {![file isfile $spef]} {
@@ -31,6 +43,40 @@ foreach corner $corners {
   read_spef -corner $corner $spef
   sta::set_path_divider /
 }
+foreach entry $escaped {
+  [lindex $entry 0] rename [lindex $entry 1]
+}
+puts "eco: [llength $escaped] names with an escaped slash read in the plain form"
+
+# every net with a load must carry the extracted parasitics
+# The report also lists drivers without a load (tie cells, unread SRAM outputs).
+proc eco_unannotated {} {
+  set report [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+  if {[regexp -all {Found \d+} $report] != 2} {
+    error "eco: cannot read the annotation report"
+  }
+  set bare {}
+  foreach line [lrange [split $report \n] 1 end] {
+    dict set bare [string map {\\ {}} [string trim $line]] 1
+  }
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $pins] < 2 || [$net getSigType] in {POWER GROUND}} continue
+    foreach pin $pins {
+      if {[dict exists $bare [string map {\\ {}} [$pin getName]]]} {
+        lappend missing [$net getName]
+        break
+      }
+    }
+  }
+  return $missing
+}
+set missing [eco_unannotated]
+if {[llength $missing] > 0} {
+  error "eco: [llength $missing] loaded nets have no parasitics, for example [lrange $missing 0 4]"
+}
+puts "eco: every loaded net has parasitics in every corner"
 
 proc eco_violators {corner} {
   set text [sta::redirect_string_begin; report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 1000000 -no_line_splits -digits 4; sta::redirect_string_end]
@@ -90,11 +136,22 @@ proc eco_larger {master} {
   return $best
 }
 
-proc eco_driver {pin_name} {
+# Reports print the tree's escaped names in the plain form (clkbuf_0_u_regs/gclk[9]/A), which
+# the network finds only with the slash in the instance's name escaped again.
+proc eco_find_pin {pin_name} {
   set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    set cut [string last / $pin_name]
+    set pin [sta::find_pin "[string map {/ \\/} [string range $pin_name 0 [expr {$cut - 1}]]][string range $pin_name $cut end]"]
+  }
   if {$pin eq "NULL" || $pin eq ""} {
     error "eco: no pin $pin_name"
   }
+  return $pin
+}
+
+proc eco_driver {pin_name} {
+  set pin [eco_find_pin $pin_name]
   set net [get_nets -of_objects $pin]
   if {$net eq ""} {
     return ""
@@ -127,13 +184,13 @@ for {set round 1} {$round <= 4} {incr round} {
       set inst_name [get_full_name $inst]
       set master [get_property $inst ref_name]
       if {[string match sky130_sram_* $master]} {
-        dict set sram_outputs [get_full_name $driver] 1
+        dict set sram_outputs [get_full_name $driver] $driver
         continue
       }
       if {[dict exists $sized $inst_name] && [dict get $sized $inst_name] eq "round $round"} continue
       set larger [eco_larger $master]
       if {$larger eq ""} {
-        dict set unsizable [get_full_name $driver] $master
+        dict set unsizable [get_full_name $driver] [list $driver $master]
         continue
       }
       replace_cell $inst_name $larger
@@ -145,8 +202,46 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$changed == 0} break
 }
 puts "eco: [dict size $sized] drivers sized up, [dict size $unsizable] at their largest size, [dict size $sram_outputs] SRAM outputs over"
-dict for {name master} $unsizable {
+dict for {name entry} $unsizable {
+  set master [lindex $entry 1]
   puts "  largest already: $name ($master)"
+}
+
+# clock pins over sign-off's clock-pin slew limit of 150 ps at the typical corner, with 10 ps
+# of margin: their drivers are sized up, or split below if at their largest size
+proc eco_clock_pins {} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    set text [sta::redirect_string_begin; report_slews -scenes tt_025C_1v80 -digits 4 $pin; sta::redirect_string_end]
+    if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+) v ([-0-9.e]+):([-0-9.e]+)} $text - - rise - fall]} {
+      error "eco: cannot read the slew of [get_full_name $pin] from '$text'"
+    }
+    if {max($rise, $fall) > 0.140} {
+      lappend found [get_full_name $pin]
+    }
+  }
+  return $found
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  set pins [eco_clock_pins]
+  foreach pin $pins {
+    set driver [eco_driver $pin]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {[dict exists $sized $inst_name] && [dict get $sized $inst_name] eq "clock pins $round"} continue
+    set larger [eco_larger [get_property $inst ref_name]]
+    if {$larger eq ""} {
+      dict set unsizable [get_full_name $driver] [list $driver [get_property $inst ref_name]]
+      continue
+    }
+    replace_cell $inst_name $larger
+    dict set sized $inst_name "clock pins $round"
+    incr changed
+  }
+  puts "eco clock pins round $round: [llength $pins] clock pins over 140 ps at tt_025C_1v80, $changed drivers sized up"
+  if {$changed == 0} break
 }
 eco_report "after sizing"
 
@@ -156,12 +251,23 @@ eco_report "after sizing"
 # The new nets have no extracted parasitics until the sign-off extraction, so the buffers are
 # sized for the whole old net.
 set buffered 0
-proc eco_buffer {net loads x y master_name} {
+# A later round finds the cells and nets of the rounds before, so each name is the first
+# free one of its kind.
+set serial 0
+proc eco_name {prefix} {
   set block [ord::get_db_block]
-  set name eco_buffer_$::buffered
+  while {[$block findInst ${prefix}_$::serial] ne "NULL" || [$block findNet ${prefix}_net_$::serial] ne "NULL"} {
+    incr ::serial
+  }
+  return ${prefix}_$::serial
+}
+
+proc eco_buffer {net loads x y master_name {sig_type SIGNAL}} {
+  set block [ord::get_db_block]
+  set name [eco_name eco_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set load_net [odb::dbNet_create $block eco_net_$::buffered]
-  $load_net setSigType SIGNAL
+  set load_net [odb::dbNet_create $block [string map {eco_buffer eco_buffer_net} $name]]
+  $load_net setSigType $sig_type
   foreach load $loads {
     $load disconnect
     $load connect $load_net
@@ -185,8 +291,9 @@ proc eco_centre {iterms} {
   list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-foreach pin_name [concat [dict keys $sram_outputs] [dict keys $unsizable]] {
-  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+foreach pin [concat [dict values $sram_outputs] [lmap entry [dict values $unsizable] {lindex $entry 0}]] {
+  set pin_name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: no net at $pin_name"
   }
@@ -212,6 +319,141 @@ foreach pin_name [concat [dict keys $sram_outputs] [dict keys $unsizable]] {
   }
 }
 puts "eco: $buffered buffers added"
+
+# clock nets whose driver is at its largest size, in the hclk and bb_clk trees
+# A net with up to three loads is a long run from one driver: a clkbuf_16 repeater takes its
+# far loads (those beyond half the farthest load's distance), halfway between the driver and
+# their centre, or at the corner of the two legs that stands clear of the SRAMs. In run 17
+# the hclk root (a mux2_8 with 0.44 pF of wire, 1.51 ns at ss_100C_1v60) was such a net. A
+# net with more loads gets a copy of its driver on the driver's own input net, which takes
+# the half of the loads farther from the driver, so that every sink keeps its number of
+# tree levels. The mod_clk trees are left alone: the copy loads the level above, and on run
+# 16's layout two copies in the clk_cmd tree slowed clkbuf_0_clk_cmd by 0.3 ns and made the
+# path from u_cmd/cfg_mu_g into u_lms/gacc_im the worst at -0.341 ns (run 18, first round).
+set clock_edit_roots {hclk bb_clk}
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+proc eco_clear {x y} {
+  set margin 5000
+  foreach box $::macros {
+    if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set cloned 0
+proc eco_clone {driver loads x y} {
+  set block [ord::get_db_block]
+  set inst [$driver getInst]
+  set name [eco_name eco_clock]
+  set clone [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set load_net [odb::dbNet_create $block [string map {eco_clock eco_clock_net} $name]]
+  $load_net setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $load_net
+  }
+  [$clone findITerm [[$driver getMTerm] getName]] connect $load_net
+  $clone setLocation [expr {int($x)}] [expr {int($y)}]
+  $clone setPlacementStatus PLACED
+  puts "  $name ([[$inst getMaster] getName]) copies [$inst getName], [llength $loads] loads"
+  incr ::cloned
+}
+set clock_buffers 0
+foreach entry [dict values $unsizable] {
+  set driver [sta::sta_to_db_pin [lindex $entry 0]]
+  set net [$driver getNet]
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  set root [eco_clock_root $net]
+  if {$root ni $clock_edit_roots} {
+    puts "  clock net [$net getName] left alone: its tree starts at '$root'"
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  set origin [eco_centre [list $driver]]
+  if {[llength $loads] <= 3} {
+    set farthest 0
+    foreach load $loads {
+      set farthest [expr {max($farthest, [eco_distance $origin [eco_centre [list $load]]])}]
+    }
+    set far {}
+    foreach load $loads {
+      if {[eco_distance $origin [eco_centre [list $load]]] > $farthest / 2.0} {
+        lappend far $load
+      }
+    }
+    lassign $origin x0 y0
+    lassign [eco_centre $far] x1 y1
+    set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    foreach candidate [list $point [list $x1 $y0] [list $x0 $y1]] {
+      if {[eco_clear {*}$candidate]} {
+        set point $candidate
+        break
+      }
+    }
+    eco_buffer $net $far {*}$point sky130_fd_sc_hd__clkbuf_16 CLOCK
+    incr clock_buffers
+  } elseif {[string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+    set spread {}
+    foreach axis {0 1} {
+      set values [lsort -real [lmap load $loads {lindex [eco_centre [list $load]] $axis}]]
+      lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
+    }
+    set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 0 : 1}]
+    set sorted [lsort -real -index 0 [lmap load $loads {list [lindex [eco_centre [list $load]] $axis] $load}]]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}] \
+      [lmap entry [lrange $sorted $half end] {lindex $entry 1}]]
+    set distances [lmap group $groups {eco_distance $origin [eco_centre $group]}]
+    set group [lindex $groups [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]]
+    eco_clone $driver $group {*}[eco_centre $group]
+    incr clock_buffers
+  } else {
+    puts "  clock net [$net getName] left alone: [llength $loads] loads on [[[$driver getInst] getMaster] getName]"
+  }
+}
+puts "eco: $clock_buffers clock nets split, $buffered buffers and $cloned driver copies in all"
 
 # setup, by sizing alone
 # The resizer wants a wire value for its buffer checks, though it adds no buffer here.
@@ -315,7 +557,7 @@ proc eco_route {} {
   for {set attempt 1} {1} {incr attempt} {
     if {[catch {detailed_route {*}$::route_args} message]} {
       # the router names the pin only in its log
-      set log $::env(LOG_DIR)/5_4_eco.log
+      set log $::env(DFE_ECO_LOG)
       if {$attempt == 5 || ![string match *DRT-1231* $message] || ![file isfile $log]
           || ![regexp {Pin (\S+) does not have access point} [lindex [split [exec grep DRT-1231 $log] \n] end] - pin_name]} {
         error $message

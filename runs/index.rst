@@ -171,3 +171,21 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router)
      -
+   * - 18
+     - r18_eco_views_and_rounds.rst
+     - post-route ECO in two rounds on run 16's layout (t2), hold view mended
+     - -0.246 (sign-off, func)
+     - -2.28
+     - +0.049 (sign-off)
+     - 0
+     - 0 (router)
+     -
+   * - 19
+     - r19_clean_build_with_eco.rst
+     - clean-checkout make signoff at commit 0fb3d6c, ECO in one round
+     - -0.209 (sign-off, func)
+     - -1.60
+     - -0.039 (sign-off)
+     - 0
+     - 0 (router and deck)
+     -

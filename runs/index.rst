@@ -189,3 +189,12 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 20
+     - r20_clean_build_two_rounds.rst
+     - clean-checkout make signoff at commit f4dda28, ECO in two rounds
+     - -0.246 (sign-off, func)
+     - -2.28
+     - +0.049 (sign-off)
+     - 0
+     - 0 (router and deck)
+     - 48.41% placed

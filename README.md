@@ -9,18 +9,19 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 16: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r16.png)
+![Cells of the routed database of run 20: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r20.png)
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit 06bc78c (tag v1.0), and its status is
-run 16: one `make signoff` from a clean checkout of that commit with an empty build folder
-(runs/r16_release_build.rst). Sign-off gives SIGNOFF FAIL: 25 checks pass, slack, clocks
-and electrical stay open under their rows in signoff/pending, and the record check fails
-on one figure (excepted endpoints 7,654 against run 13's recorded 7,642). Of the project's
-checks, all pass but the clock tree's, and the hand-off check fails on three output hold
-slacks of the timing model. runs/signoff.csv has since been recorded from run 16's layout
-(the whole sign-off again, with --record), which gave SIGNOFF OPEN with 26 checks passing.
+The block is not signed off. The current status is run 20 (runs/r20_clean_build_two_rounds.rst):
+one `make signoff` from a clean checkout of commit f4dda28 with an empty build folder, the
+post-route ECO in two rounds included. Sign-off gives SIGNOFF FAIL: 27 checks pass,
+slack and electrical stay open under their rows in signoff/pending, and the clocks check
+fails only because the pending row dfe:clocks, which that commit still held, had nothing
+left to cover: every clocks item passed. Commit 4a9079c removed the row; on run 20's layout,
+`signoff run --only slack,clocks,electrical` at that commit passes clocks (16 of 16 items)
+and leaves slack and electrical open. The record check passed against runs/signoff.csv (run 16's figures lie within its 2%). Release 1.0 (commit 06bc78c, run 16) is
+unchanged; its figures stand in the table below and in doc/integration.rst.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
@@ -32,54 +33,57 @@ that the check's flat reading of the RTL folds away. At the floorplan the standa
 taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
 stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 16: setup in shift mode, DRC (0), LVS, grid and IR drop (0.39% on VPWR,
-0.50% on VGND), antennas, routing (0 violations), the rtl and equivalence checks, gate-level
-simulation, crossings, port-register skew, power, placement and the floorplan check (no
-dont-use cell, cancel synchronizers beside their reset synchronizers), the scan shift of all
-eight chains on the final netlist, idle power and utilization. Open, each with its row in
-signoff/pending and its attempts:
+Closed in run 20: hold in both modes at every corner (+0.049 ns), clock-pin slew at
+tt_025C_1v80, setup in shift mode, DRC (0), LVS, grid and IR drop, antennas, routing (0
+violations), the rtl and equivalence checks, gate-level simulation, crossings, port-register
+skew, power, placement, and of the project checks the floorplan check, the four-state reset simulation, the scan shift of all eight chains on the final netlist, idle power (9.92%), utilization and the feed points. Open, each with its row in signoff/pending and its
+attempts:
 
-- setup: -0.438 ns at ss_100C_1v60 on 15 endpoints, all in the loop model's one-cycle
-  recursion;
-- hold: -0.040 ns at ff_n40C_1v95 and -0.027 ns at tt_025C_1v80 on four endpoints in both
-  modes, which the shift hold stage met with global-route parasitics;
-- clock-pin slew at tt_025C_1v80: 7 pins over 150 ps, worst 185 ps;
-- slew and capacitance at ss_100C_1v60: 893 pins over 0.75 ns and 10 over capacitance, on
-  long nets from placement repair and on nets with stacked antenna diodes (run 12);
-- the clock trees: mod_clk insertion 5.218 ns against 3.5 ns, mod_clk skew 0.797 ns and
-  hclk skew 0.774 ns against 0.6 ns (scripts/clock_tree.tcl);
-- the timing model: output hold through the ss_100C_1v60 model up to 0.389 ns more
-  optimistic than sign-off (bb_first), because the model's SDC kept the derates.
+- setup: -0.246 ns at ss_100C_1v60 on 13 endpoints, all in the loop model's one-cycle
+  recursion; the ECO's view reads 0.25 to 0.29 ns better before its reroute than the
+  extracted result (run 18);
+- slew and capacitance: 126 pins over 0.75 ns and 3 over capacitance at ss_100C_1v60, 1 and
+  2 at tt_025C_1v80; the worst is the read clock of u_est1 (1.498 ns), a mod_clk net that
+  the ECO leaves alone, since copies in the mod_clk trees cost setup (run 18);
+- the clock trees: mod_clk insertion 5.252 ns against 3.5 ns, mod_clk skew 0.798 ns and
+  hclk skew 0.671 ns against 0.6 ns (scripts/clock_tree.tcl); the ECO's hclk root repeater
+  took hclk's arrivals from 3.05-3.82 ns to 2.28-2.96 ns (run 19 against run 20);
+- the timing model: output hold through the ss_100C_1v60 model more optimistic than
+  sign-off for three ports (bb_first 0.358 ns, hreadyout 0.333 ns and bb_valid 0.183 ns apart, against allowances of 0.118 to 0.176 ns). The cause is now known: write_timing_model writes
+  one arc per output, from the longest path, so an output with a shorter path from another
+  register (bb_first: setup from u_pmc/u_bb/rd_link_a, hold from u_ofifo/out_word[33]) keeps
+  only the long delay in the model.
 
-Since the release, `make flow` ends with a post-route ECO stage (flow/eco.tcl, `make eco`)
-that sizes drivers and adds buffers on the parasitics that sign-off extracts, repairs setup
-by sizing, and reroutes only the nets it touched. On the release layout (run 17,
-runs/r17_post_route_eco.rst) it took setup from -0.438 to -0.209 ns and the slew and
-capacitance misses at ss_100C_1v60 from 893 and 10 to 115 and 1, with routing, antennas
-and placement still clean; hold and the clock pins did not change. No clean-checkout
-`make signoff` has run it yet, so these figures are not the release's. The model SDC of the
-hand-off views also changed after the release (commit bb5b6dc, derates left out).
+The post-route ECO (flow/eco.tcl, `make eco`, two rounds) reads sign-off's parasitics of
+each round's input. In its first version (runs 17 and 19) it read the register file's
+clock-gate trees without parasitics, because the tree builder escapes the slash in their
+names; its hold view was 0.09 ns optimistic and it left hold at -0.039 ns. It now reads them
+(its view equals sign-off's), sizes drivers of clock pins over 140 ps at tt, and splits
+slow hclk and bb_clk tree nets. Its second round lost setup on this layout (-0.214 ns after
+the first, -0.246 ns after the second), because its routing stopped on a pin without an
+access point and the retry routed most nets again (run 18); the two rounds stay as built,
+and this is listed as open.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 13 | run 16 (release 1.0) | source |
+| target | limit | run 16 (release 1.0) | run 20 (f4dda28) | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
-| stop and restart, 200 events per domain, bit-exact | pass | pass (also on run 08's netlist, run 10) | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.498 ns | -0.438 ns | sign-off slack |
-| hold, func and shift, every corner | 0 | met (+0.018 ns) | -0.040 ns (ff), 4 endpoints | sign-off slack |
-| removal, shift | 0 | no check (resets held high in shift) | no check | sign-off slack |
+| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.246 ns | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.049 ns) | sign-off slack |
+| removal, shift | 0 | no check | no check | sign-off slack |
 | port-register skew | 0.5 ns | met | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 9 pins, 419 ps | 7 pins, 185 ps | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.054 ns | 5.218 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 1.053 / 0.491 / 0.082 ns | 0.797 / 0.774 / 0.021 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 881 / 9 pins over | 893 / 10 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 10.03% (9.87 / 98.42 mW) | 9.92% (9.78 / 98.64 mW) | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) | | 77.2 mW, 43.8 mW of it SRAM | 77.5 mW, 43.8 mW of it SRAM | sign-off power |
-| static IR drop per rail | 3% | 0.50% (8.93 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |
+| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (146 ps) | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.252 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.798 / 0.671 / 0.021 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 126 / 3 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.92% (9.78 / 98.67 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | sign-off power |
+| static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |
 | DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
 | rtl check | pass | pass | pass | sign-off rtl |
 | scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
@@ -107,8 +111,9 @@ netlist or parasitics file is committed. To rebuild it:
 
 which writes the GDS, netlists, SPEF, timing models and mode SDCs under build/handoff/base
 (doc/integration.rst lists them) and the sign-off report under build/signoff/dfe. Its
-hand-off check fails on three output hold slacks of the ss_100C_1v60 model, whose SDC kept
-the derates; that SDC changed after the release.
+hand-off check fails on three output hold slacks of the ss_100C_1v60 model. The model's SDC
+kept the derates then (changed after the release), and the model carries only the longest
+clock-to-output path of each output, which stays a cause after that change (run 20).
 
 ## Using the repository
 
@@ -127,10 +132,10 @@ through global placement, `signoff run --early` on the placed database, and the 
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, GDS and the post-route ECO (`make flow`), then the whole
-`signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views with their
-check. Without the ECO it took 1 h 48 min with 8 threads (run 16); the ECO adds sign-off's
-extraction, about 15 minutes of OpenROAD and the finish again. The project checks measure
+placement, clock tree, routing, GDS and the post-route ECO in two rounds (`make flow`), then
+the whole `signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views
+with their check. It took 3 h 42 min with 8 threads in run 20, with two other runs sharing
+the machine for its first two hours (1 h 48 min without the ECO in run 16). The project checks measure
 what the sign-off command does not: the four-state reset simulation (tests/xcheck), the
 scan shift of every chain on the final netlist (scripts/scan_flush.sh, tests/scan),
 mod_clk insertion delay and the skew of every clock (scripts/clock_tree.tcl), idle against

@@ -60,9 +60,10 @@ clock-gate trees without parasitics, because the tree builder escapes the slash 
 names; its hold view was 0.09 ns optimistic and it left hold at -0.039 ns. It now reads them
 (its view equals sign-off's), sizes drivers of clock pins over 140 ps at tt, and splits
 slow hclk and bb_clk tree nets. Its second round lost setup on this layout (-0.214 ns after
-the first, -0.246 ns after the second), because its routing stopped on a pin without an
-access point and the retry routed most nets again (run 18); the two rounds stay as built,
-and this is listed as open.
+the first, -0.246 ns after the second). Its routing stopped on a pin without an access
+point, and the retry began at ten times the first round's violations, which points to most
+nets being routed again (run 18); not proven. The two rounds stay as built, and this is
+listed as open.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a

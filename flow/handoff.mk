@@ -15,7 +15,7 @@ HANDOFF_SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 HANDOFF_OPENROAD = timeout 3600 openroad -exit -no_init -threads $(HANDOFF_THREADS)
 
 HANDOFF_VIEWS := $(HANDOFF)/dfe.gds $(HANDOFF)/dfe.lef $(HANDOFF)/dfe.v $(HANDOFF)/dfe.pg.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/dfe_$(corner).spef $(HANDOFF)/lib/dfe_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/dfe_$(corner).spef $(HANDOFF)/lib/dfe_$(corner).lib $(HANDOFF)/lib/dfe_$(corner)_min.lib) \
   $(HANDOFF)/sdc/dfe_func.sdc $(HANDOFF)/sdc/dfe_shift.sdc
 
 .PHONY: handoff handoff-check handoff-inputs
@@ -64,16 +64,18 @@ $(HANDOFF)/sdc/dfe_shift.sdc: $(HANDOFF)/arrival.tsv $(HANDOFF_SDC_DIR)/dfe_shif
 	@mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py shift $< $@ --source $(HANDOFF_SDC_DIR)/dfe_shift.sdc --run "$(HANDOFF_RUN)"
 
-# timing models, one corner a session
+# timing models, one corner a session, each as a max and a min view
 # Each corner waits for the one before, so that one OpenROAD session runs at a time.
 define handoff_model_rule
-$(HANDOFF)/lib/dfe_$(1).lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF)/spef/dfe_$(1).spef $(HANDOFF)/lib/dfe_func_model.sdc \
-  scripts/handoff_model.tcl scripts/handoff_names.tcl | $(2) $(HANDOFF)/dfe.lef
+$(HANDOFF)/lib/dfe_$(1).lib $(HANDOFF)/lib/dfe_$(1)_min.lib &: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF)/spef/dfe_$(1).spef \
+  $(HANDOFF)/lib/dfe_func_model.sdc scripts/handoff_model.tcl scripts/handoff_names.tcl | $(2) $(HANDOFF)/dfe.lef
 	HANDOFF_ODB=$$< HANDOFF_SPEF=$(HANDOFF)/spef/dfe_$(1).spef HANDOFF_SDC=$(HANDOFF)/lib/dfe_func_model.sdc \
-	  HANDOFF_CORNER=$(1) HANDOFF_LIB=$$@.tmp $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF)/lib/dfe_$(1).log 2>&1 \
+	  HANDOFF_CORNER=$(1) HANDOFF_LIB=$(HANDOFF)/lib/dfe_$(1).lib.tmp HANDOFF_MIN_LIB=$(HANDOFF)/lib/dfe_$(1)_min.lib.tmp \
+	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF)/lib/dfe_$(1).log 2>&1 \
 	  || { grep -v STA-1648 $(HANDOFF)/lib/dfe_$(1).log | tail -20; exit 1; }
-	mv $$@.tmp $$@
-	@echo "handoff: $$@"
+	mv $(HANDOFF)/lib/dfe_$(1).lib.tmp $(HANDOFF)/lib/dfe_$(1).lib
+	mv $(HANDOFF)/lib/dfe_$(1)_min.lib.tmp $(HANDOFF)/lib/dfe_$(1)_min.lib
+	@echo "handoff: $(HANDOFF)/lib/dfe_$(1).lib and its min view"
 endef
 $(eval $(call handoff_model_rule,ss_100C_1v60,))
 $(eval $(call handoff_model_rule,tt_025C_1v80,$(HANDOFF)/lib/dfe_ss_100C_1v60.lib))

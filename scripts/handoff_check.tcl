@@ -21,7 +21,7 @@ set tech_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 set timing $::env(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv
 set files [list $tech_lef $handoff/dfe.lef $handoff/dfe.v $handoff/sdc/dfe_func.sdc $timing]
 foreach corner $corners {
-  lappend files $handoff/lib/dfe_$corner.lib
+  lappend files $handoff/lib/dfe_$corner.lib $handoff/lib/dfe_${corner}_min.lib
 }
 foreach file $files {
   if {![file isfile $file]} {
@@ -127,9 +127,9 @@ foreach net {VPWR VGND} {
   puts "straps $net: [llength $centres] across the block, centres [format %.2f [lindex $centres 0]] to [format %.2f [lindex $centres end]] um, pitches [lsort -unique $pitches] um"
 }
 
-# models: same pins and directions as the netlist, at every corner
+# models: same pins and directions as the netlist, at every corner, max and min views
 # The models are compared as text, because a session that reads all three links the last.
-foreach corner $corners {
+foreach corner [concat $corners [lmap corner $corners {string cat $corner _min}]] {
   set text [read [open $handoff/lib/dfe_$corner.lib]]
   if {[string first "library (dfe_$corner)" $text] < 0 || [string first {cell ("dfe")} $text] < 0} {
     problem "$handoff/lib/dfe_$corner.lib is not the library dfe_$corner with the cell dfe"
@@ -164,7 +164,8 @@ if {![file isfile $cell_lib]} {
   stop "missing $cell_lib"
 }
 read_liberty $cell_lib
-read_liberty $handoff/lib/dfe_ss_100C_1v60.lib
+read_liberty -max $handoff/lib/dfe_ss_100C_1v60.lib
+read_liberty -min $handoff/lib/dfe_ss_100C_1v60_min.lib
 set top [file join [file dirname $handoff/check] check_top.v]
 set out [open $top w]
 puts $out "module dfe_top ("

@@ -456,9 +456,12 @@ foreach entry [dict values $unsizable] {
 puts "eco: $clock_buffers clock nets split, $buffered buffers and $cloned driver copies in all"
 
 # setup, by sizing alone
-# The resizer wants a wire value for its buffer checks, though it adds no buffer here.
+# The resizer wants a wire value for its buffer checks, though it adds no buffer here. Pin
+# swaps are left out: the extracted network of a net still ends at the pin it had, so a
+# swapped pin reads no wire delay at all. In run 21's first round 58 swaps took the view to
+# +0.035 ns where the extracted result read -0.214 ns.
 set_wire_rc -layer met2
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 200 -verbose
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 200 -verbose
 eco_report "after setup sizing"
 
 # hold, if sizing took any below its margin

@@ -58,8 +58,11 @@ finish:
 # database, then the finish again, in ECO_ROUNDS rounds: each round reads the parasitics of
 # the layout that the round before left. The routed database before the first round stays as
 # 5_route_before_eco.odb, and running the stage again starts more rounds from 6_final.odb.
+# One round is the default: on run 21's layout the first round alone left fewer slew and
+# capacitance pins and better setup than two (107 and 1 pins, -0.214 ns against 126, 3 and
+# -0.246 ns in run 20), with hold and every clock item met after either.
 ECO_SPEF = build/signoff/eco_$(VARIANT)
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 1
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)
 
 eco:

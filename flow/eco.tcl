@@ -321,13 +321,13 @@ foreach pin [concat [dict values $sram_outputs] [lmap entry [dict values $unsiza
 puts "eco: $buffered buffers added"
 
 # clock nets whose driver is at its largest size, in the hclk and bb_clk trees
-# A net with up to three loads is a long run from one driver: a clkbuf_16 repeater takes its
-# far loads (those beyond half the farthest load's distance), halfway between the driver and
-# their centre, or at the corner of the two legs that stands clear of the SRAMs. In run 17
-# the hclk root (a mux2_8 with 0.44 pF of wire, 1.51 ns at ss_100C_1v60) was such a net. A
-# net with more loads gets a copy of its driver on the driver's own input net, which takes
-# the half of the loads farther from the driver, so that every sink keeps its number of
-# tree levels. The mod_clk trees are left alone: the copy loads the level above, and on run
+# Up to three far loads (those beyond half the farthest load's distance) are a long run from
+# one driver: a clkbuf_16 repeater takes them, halfway between the driver and their centre,
+# or at the corner of the two legs that stands clear of the SRAMs. In run 17 the hclk root
+# (a mux2_8 with 0.44 pF of wire, 1.51 ns at ss_100C_1v60) was such a net. With more far
+# loads the net gets a copy of its driver on the driver's own input net, which takes the
+# half of the loads farther from the driver, so that every sink keeps its number of tree
+# levels. The mod_clk trees are left alone: the copy loads the level above, and on run
 # 16's layout two copies in the clk_cmd tree slowed clkbuf_0_clk_cmd by 0.3 ns and made the
 # path from u_cmd/cfg_mu_g into u_lms/gacc_im the worst at -0.341 ns (run 18, first round).
 set clock_edit_roots {hclk bb_clk}
@@ -412,17 +412,21 @@ foreach entry [dict values $unsizable] {
   }
   set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
   set origin [eco_centre [list $driver]]
-  if {[llength $loads] <= 3} {
-    set farthest 0
-    foreach load $loads {
-      set farthest [expr {max($farthest, [eco_distance $origin [eco_centre [list $load]]])}]
+  set farthest 0
+  foreach load $loads {
+    set farthest [expr {max($farthest, [eco_distance $origin [eco_centre [list $load]]])}]
+  }
+  set far {}
+  foreach load $loads {
+    if {[eco_distance $origin [eco_centre [list $load]]] > $farthest / 2.0} {
+      lappend far $load
     }
-    set far {}
-    foreach load $loads {
-      if {[eco_distance $origin [eco_centre [list $load]]] > $farthest / 2.0} {
-        lappend far $load
-      }
-    }
+  }
+
+  # A copy splits loads by position and can leave a lone far load on the driver (on run 21's
+  # layout, u_regs/fir_cfg[0] 450 um from its clkbuf_16, 154 ps at tt after the copy), so up
+  # to three far loads get a repeater whatever the net's size.
+  if {[llength $far] <= 3} {
     lassign $origin x0 y0
     lassign [eco_centre $far] x1 y1
     set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]

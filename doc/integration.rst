@@ -42,6 +42,10 @@ reads the views back.
    * - lib/dfe_CORNER.lib
      - timing model of the functional mode at each corner, written in a session of its
        own from the routed design with these parasitics and the SRAMs' typical view
+   * - lib/dfe_CORNER_min.lib
+     - min view of the same model (library dfe_CORNER_min) for hold analysis, with each
+       clock-to-output table set to the earliest arrival at the port (added after the
+       release)
    * - sdc/dfe_func.sdc, sdc/dfe_shift.sdc
      - constraints of each mode for integration, sourcing nothing outside the file
 
@@ -603,3 +607,20 @@ Open items
 After the release, the model's SDC leaves the derates out, so that the models hold nominal
 delays. On run 13's layout that brought the two worst output hold differences from 0.41 and
 0.45 ns to 0.16 and 0.25 ns, still above the check's allowance.
+
+Since the release, each corner also has a min view, lib/dfe_CORNER_min.lib, which an
+OpenSTA session reads with ``read_liberty -min`` beside the model read with ``-max``.
+write_timing_model gives each output one table for each clock edge, taken from its longest
+path, so an output with a shorter path from another register was timed for hold through
+the long one (bb_first: the longest path starts at u_pmc/u_bb/rd_link_a, the shortest at
+u_ofifo/out_word[33]). In the min view each clock-to-output table is reduced by the
+difference between the latest and the earliest arrival at the port, for that clock edge and
+output edge, at the SDC's load. Both paths end in the port's own output buffer, so the
+difference holds at every load. scan_out carries no path in the functional mode, and its
+arcs are kept as written.
+
+On run 21's routed layout before the post-route ECO, the hand-off check passes with the min
+views. The 150 output slacks through the ss_100C_1v60 model lie within 0.226 ns of
+sign-off, and output hold reads 0.059 to 0.203 ns pessimistic. Read with the max tables as
+the min view, the same layout fails the check on bb_first, bb_valid and hreadyout hold
+(0.389, 0.222 and 0.315 ns optimistic).

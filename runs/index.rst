@@ -198,3 +198,13 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      - 48.41% placed
+   * - 21
+     - r21_eco_pin_swaps.rst
+     - clean-checkout flow at commit ad48c8e to the ECO (stopped in its second round); ECO
+       variants on its layout, without pin swaps (e1) and with far-load repeaters (e2)
+     - -0.068 (e2, sign-off subset)
+     - -0.43
+     - +0.046 (e2, sign-off subset)
+     - 0
+     - 0 (router)
+     -

@@ -102,6 +102,15 @@ e2 (the same round with that rule, 6 threads) the repeater took fir_cfg[0] alone
 clocks item passed. Routing and antennas passed in e1 and e2. e2 took 35
 minutes with 6 threads, the finish and a sign-off subset included.
 
+A second swap-free round on e2 (variant e3) reached +0.051 ns in its own view. Its routing
+again stopped on the pin without an access point that run 18's second round met
+(u_lms/part_d_re[11] RESET_B), and the retry routed most nets anew. The result read setup
+-0.048 ns on 7 endpoints (0.109 ns in all), hold +0.047 ns and every clocks item passing,
+but 135 slew and 3 capacitance pins over at ss_100C_1v60 and 3 capacitance pins at
+tt_025C_1v80, the worst at SRAM outputs (u_hist_i1/u_macro/dout1[30], 30.3 fF). The second
+round stays off: it trades 0.02 ns of setup for 26 more slew pins and new capacitance
+misses at tt.
+
 Min timing views
 ----------------
 
@@ -117,5 +126,4 @@ with the max tables copied into the min views fails as run 20 did:
    FAIL hreadyout hold: 1.535 ns through the model, 1.221 ns in sign-off, 0.315 apart, 0.216 allowed
    handoff_check: 3 failures
 
-Not checked here: the whole sign-off on any variant of this run, and the two-round ECO
-without swaps.
+Not checked here: the whole sign-off on any variant of this run.

@@ -208,3 +208,12 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router)
      -
+   * - 22
+     - r22_clean_build_one_round.rst
+     - clean-checkout make signoff at commit 9cde660, ECO in one round without pin swaps
+     - -0.068 (sign-off, func)
+     - -0.43
+     - +0.046 (sign-off)
+     - 0
+     - 0 (router and deck)
+     -

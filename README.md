@@ -9,18 +9,21 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 20: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r20.png)
+![Cells of the routed database of run 22: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r22.png)
 
 ## Status
 
-The block is not signed off. The current status is run 20 (runs/r20_clean_build_two_rounds.rst):
-one `make signoff` from a clean checkout of commit f4dda28 with an empty build folder, the
-post-route ECO in two rounds included. Sign-off gives SIGNOFF FAIL: 27 checks pass,
-slack and electrical stay open under their rows in signoff/pending, and the clocks check
-fails only because the pending row dfe:clocks, which that commit still held, had nothing
-left to cover: every clocks item passed. Commit 4a9079c removed the row; on run 20's layout,
-`signoff run --only slack,clocks,electrical` at that commit passes clocks (16 of 16 items)
-and leaves slack and electrical open. The record check passed against runs/signoff.csv (run 16's figures lie within its 2%). Release 1.0 (commit 06bc78c, run 16) is
+The block is not signed off. The current status is run 22 (runs/r22_clean_build_one_round.rst):
+one `make signoff` from a clean checkout with an empty build folder, begun at commit 7c80558
+and checked out to commit 9cde660 during global placement. The two commits differ only in
+flow/eco.tcl, which the flow first reads at the post-route ECO, so every file that the run
+read is that of 9cde660. Sign-off gave SIGNOFF FAIL: 27 checks passed, slack and electrical
+stayed open under their rows in signoff/pending, and the record check failed only because
+setup had moved from run 16's recorded figure by more than 2% of the period. On the same
+layout, `signoff run --only slack --record` then wrote run 22's slack figures to
+runs/signoff.csv, and with that file and the renewed pending rows, `signoff run --only
+slack,electrical,clocks,record` passes clocks and record and leaves slack and electrical
+open. The whole sign-off was not run again. Release 1.0 (commit 06bc78c, run 16) is
 unchanged; its figures stand in the table below and in doc/integration.rst.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
@@ -33,56 +36,60 @@ that the check's flat reading of the RTL folds away. At the floorplan the standa
 taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
 stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 20: hold in both modes at every corner (+0.049 ns), clock-pin slew at
-tt_025C_1v80, setup in shift mode, DRC (0), LVS, grid and IR drop, antennas, routing (0
-violations), the rtl and equivalence checks, gate-level simulation, crossings, port-register
-skew, power, placement, and of the project checks the floorplan check, the four-state reset simulation, the scan shift of all eight chains on the final netlist, idle power (9.92%), utilization and the feed points. Open, each with its row in signoff/pending and its
-attempts:
+Closed in run 22: hold in both modes at every corner (+0.046 ns), clock-pin slew at
+tt_025C_1v80 (144.7 ps), setup in shift mode, DRC (0), LVS, grid and IR drop, antennas,
+routing (0 violations), the rtl and equivalence checks, gate-level simulation, crossings,
+port-register skew, power and placement. Of the project checks, the floorplan check, the
+four-state reset simulation, the scan shift of all eight chains on the final netlist, idle
+power (9.95%), utilization and the feed points pass, and the hand-off check passes with the
+new min timing views. Open, each with its row in signoff/pending and its attempts:
 
-- setup: -0.246 ns at ss_100C_1v60 on 13 endpoints, all in the loop model's one-cycle
-  recursion; the ECO's view reads 0.25 to 0.29 ns better before its reroute than the
-  extracted result (run 18);
-- slew and capacitance: 126 pins over 0.75 ns and 3 over capacitance at ss_100C_1v60, 1 and
-  2 at tt_025C_1v80; the worst is the read clock of u_est1 (1.498 ns), a mod_clk net that
-  the ECO leaves alone, since copies in the mod_clk trees cost setup (run 18);
-- the clock trees: mod_clk insertion 5.252 ns against 3.5 ns, mod_clk skew 0.798 ns and
-  hclk skew 0.671 ns against 0.6 ns (scripts/clock_tree.tcl); the ECO's hclk root repeater
-  took hclk's arrivals from 3.05-3.82 ns to 2.28-2.96 ns (run 19 against run 20);
-- the timing model: output hold through the ss_100C_1v60 model more optimistic than
-  sign-off for three ports (bb_first 0.358 ns, hreadyout 0.333 ns and bb_valid 0.183 ns apart, against allowances of 0.118 to 0.176 ns). The cause is now known: write_timing_model writes
-  one arc per output, from the longest path, so an output with a shorter path from another
-  register (bb_first: setup from u_pmc/u_bb/rd_link_a, hold from u_ofifo/out_word[33]) keeps
-  only the long delay in the model.
+- setup: -0.068 ns at ss_100C_1v60 on 9 endpoints, all in the loop model's one-cycle
+  recursion; the ECO's sizing stops at -0.039 ns in its own view, which now agrees with the
+  extracted result (run 21);
+- slew and capacitance: 109 pins over 0.75 ns and 1 over capacitance at ss_100C_1v60, 1 slew
+  pin at tt_025C_1v80; the worst is the read clock of u_est1 (1.426 ns), a mod_clk net that
+  the ECO leaves alone, then 70 leaf buffer inputs in the mod_clk trees, whose drivers are
+  at their largest size;
+- the clock trees: mod_clk insertion 5.225 ns against 3.5 ns, mod_clk skew 0.791 ns and
+  hclk skew 1.000 ns against 0.6 ns (scripts/clock_tree.tcl); hclk skew rose from 0.671 ns
+  in run 20 because the ECO's repeater for u_regs/fir_cfg[0] made that register the latest
+  hclk register by 0.33 ns.
 
-The post-route ECO (flow/eco.tcl, `make eco`, two rounds) reads sign-off's parasitics of
-each round's input. In its first version (runs 17 and 19) it read the register file's
-clock-gate trees without parasitics, because the tree builder escapes the slash in their
-names; its hold view was 0.09 ns optimistic and it left hold at -0.039 ns. It now reads them
-(its view equals sign-off's), sizes drivers of clock pins over 140 ps at tt, and splits
-slow hclk and bb_clk tree nets. Its second round lost setup on this layout (-0.214 ns after
-the first, -0.246 ns after the second). Its routing stopped on a pin without an access
-point, and the retry began at ten times the first round's violations, which points to most
-nets being routed again (run 18); not proven. The two rounds stay as built, and this is
-listed as open.
+The post-route ECO (flow/eco.tcl, `make eco`) runs one round on sign-off's parasitics of
+the routed layout. It sizes drivers for slew, capacitance and clock-pin slew, buffers SRAM
+outputs, splits slow hclk and bb_clk tree nets (a clkbuf_16 repeater for up to three far
+loads, else a copy of the driver), repairs setup by sizing alone, repairs hold, and reroutes
+the touched nets. Its setup repair no longer swaps pins: a swapped pin falls outside its
+net's extracted network and reads no wire delay, which made the ECO's view about 0.25 ns
+better than the extracted result in runs 17 to 21. A second round gave -0.048 ns of setup
+on run 21's layout, but 135 slew and 3 capacitance pins, because its routing stopped on a
+pin without an access point and routed most nets again (run 21, variant e3), so it stays
+off.
+
+The hand-off timing models now have a min view for each corner (doc/integration.rst).
+write_timing_model writes one arc per output from the longest path, which made output hold
+through the model up to 0.39 ns optimistic in runs 16 to 20. The min view holds the
+earliest arrival at each port.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 16 (release 1.0) | run 20 (f4dda28) | source |
+| target | limit | run 16 (release 1.0) | run 22 (9cde660) | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
 | stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.246 ns | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.049 ns) | sign-off slack |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.068 ns | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.046 ns) | sign-off slack |
 | removal, shift | 0 | no check | no check | sign-off slack |
 | port-register skew | 0.5 ns | met | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (146 ps) | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.252 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.798 / 0.671 / 0.021 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 126 / 3 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.92% (9.78 / 98.67 mW) | scripts/idle_power.sh |
+| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (144.7 ps) | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.225 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.791 / 1.000 / 0.021 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 109 / 1 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.95% (9.82 / 98.68 mW) | scripts/idle_power.sh |
 | power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | sign-off power |
 | static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |
 | DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
@@ -114,7 +121,8 @@ which writes the GDS, netlists, SPEF, timing models and mode SDCs under build/ha
 (doc/integration.rst lists them) and the sign-off report under build/signoff/dfe. Its
 hand-off check fails on three output hold slacks of the ss_100C_1v60 model. The model's SDC
 kept the derates then (changed after the release), and the model carries only the longest
-clock-to-output path of each output, which stays a cause after that change (run 20).
+clock-to-output path of each output, which stays a cause after that change (run 20). Builds
+after the release add a min view of each model for hold (run 22).
 
 ## Using the repository
 
@@ -133,10 +141,12 @@ through global placement, `signoff run --early` on the placed database, and the 
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, GDS and the post-route ECO in two rounds (`make flow`), then
+placement, clock tree, routing, GDS and the post-route ECO in one round (`make flow`), then
 the whole `signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views
-with their check. It took 3 h 42 min with 8 threads in run 20, with two other runs sharing
-the machine for its first two hours (1 h 48 min without the ECO in run 16). The project checks measure
+with their check. It took 2 h 21 min with 8 threads in run 22, with other runs sharing the
+machine for its first hour and a half. After a change that moves the sign-off figures,
+`signoff run signoff/dfe.toml --record` (or `--only CHECKS --record`) renews
+runs/signoff.csv, which the record check compares against. The project checks measure
 what the sign-off command does not: the four-state reset simulation (tests/xcheck), the
 scan shift of every chain on the final netlist (scripts/scan_flush.sh, tests/scan),
 mod_clk insertion delay and the skew of every clock (scripts/clock_tree.tcl), idle against

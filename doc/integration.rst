@@ -624,4 +624,4 @@ views. The 150 output slacks through the ss_100C_1v60 model lie within 0.226 ns 
 sign-off, and output hold reads 0.059 to 0.203 ns pessimistic. Read with the max tables as
 the min view, the same layout fails the check on bb_first, bb_valid and hreadyout hold
 (0.389, 0.222 and 0.315 ns optimistic). Run 22's ``make signoff`` wrote the min views from
-its own layout, and its hand-off check passed with the same spread.
+its own layout, and its hand-off check passed with the same largest difference (0.226 ns).

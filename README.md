@@ -62,7 +62,7 @@ outputs, splits slow hclk and bb_clk tree nets (a clkbuf_16 repeater for up to t
 loads, else a copy of the driver), repairs setup by sizing alone, repairs hold, and reroutes
 the touched nets. Its setup repair no longer swaps pins: a swapped pin falls outside its
 net's extracted network and reads no wire delay, which made the ECO's view about 0.25 ns
-better than the extracted result in runs 17 to 21. A second round gave -0.048 ns of setup
+better than the extracted result in runs 18 and 21. A second round gave -0.048 ns of setup
 on run 21's layout, but 135 slew and 3 capacitance pins, because its routing stopped on a
 pin without an access point and routed most nets again (run 21, variant e3), so it stays
 off.

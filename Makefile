@@ -60,7 +60,9 @@ finish:
 # 5_route_before_eco.odb, and running the stage again starts more rounds from 6_final.odb.
 # One round is the default: on run 21's layout the first round alone left fewer slew and
 # capacitance pins and better setup than two (107 and 1 pins, -0.214 ns against 126, 3 and
-# -0.246 ns in run 20), with hold and every clock item met after either.
+# -0.246 ns in run 20), with hold and every clock item met after either. The round copies
+# slow clock-net drivers in every tree; DFE_ECO_MOD_CLK_COPIES=0 in the environment leaves the
+# mod_clk trees alone, as before run 23.
 ECO_SPEF = build/signoff/eco_$(VARIANT)
 ECO_ROUNDS ?= 1
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)

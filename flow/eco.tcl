@@ -262,6 +262,7 @@ proc eco_name {prefix} {
   return ${prefix}_$::serial
 }
 
+set eco_new_nets {}
 proc eco_buffer {net loads x y master_name {sig_type SIGNAL}} {
   set block [ord::get_db_block]
   set name [eco_name eco_buffer]
@@ -274,6 +275,7 @@ proc eco_buffer {net loads x y master_name {sig_type SIGNAL}} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $load_net
+  lappend ::eco_new_nets $load_net
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts "  $name ($master_name) on [$net getName], [llength $loads] loads"
@@ -327,10 +329,14 @@ puts "eco: $buffered buffers added"
 # (a mux2_8 with 0.44 pF of wire, 1.51 ns at ss_100C_1v60) was such a net. With more far
 # loads the net gets a copy of its driver on the driver's own input net, which takes the
 # half of the loads farther from the driver, so that every sink keeps its number of tree
-# levels. The mod_clk trees are left alone: the copy loads the level above, and on run
-# 16's layout two copies in the clk_cmd tree slowed clkbuf_0_clk_cmd by 0.3 ns and made the
-# path from u_cmd/cfg_mu_g into u_lms/gacc_im the worst at -0.341 ns (run 18, first round).
-set clock_edit_roots {hclk bb_clk}
+# levels. In the mod_clk trees the copy stands beside its driver instead: placed at its
+# loads' centre, its input wire loaded the level above, and on run 16's layout two such
+# copies in the clk_cmd tree slowed clkbuf_0_clk_cmd by 0.3 ns and made the path from
+# u_cmd/cfg_mu_g into u_lms/gacc_im the worst at -0.341 ns (run 18, first round). Beside the
+# driver it adds one input pin and almost no wire to the level above, and no repeater adds a
+# level to a mod_clk sink.
+set clock_edit_roots [expr {[info exists ::env(DFE_ECO_MOD_CLK_COPIES)] && !$::env(DFE_ECO_MOD_CLK_COPIES) ? {hclk bb_clk} : {hclk bb_clk mod_clk}}]
+set near_copy_roots {mod_clk}
 proc eco_clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -395,12 +401,16 @@ proc eco_clone {driver loads x y} {
     $load connect $load_net
   }
   [$clone findITerm [[$driver getMTerm] getName]] connect $load_net
+  lappend ::eco_new_nets $load_net
   $clone setLocation [expr {int($x)}] [expr {int($y)}]
   $clone setPlacementStatus PLACED
   puts "  $name ([[$inst getMaster] getName]) copies [$inst getName], [llength $loads] loads"
   incr ::cloned
 }
+source [file join [file dirname [info script]] eco_skew.tcl]
+set leaves [eco_leaf_nets]
 set clock_buffers 0
+set sibling_moves 0
 foreach entry [dict values $unsizable] {
   set driver [sta::sta_to_db_pin [lindex $entry 0]]
   set net [$driver getNet]
@@ -426,7 +436,33 @@ foreach entry [dict values $unsizable] {
   # A copy splits loads by position and can leave a lone far load on the driver (on run 21's
   # layout, u_regs/fir_cfg[0] 450 um from its clkbuf_16, 154 ps at tt after the copy), so up
   # to three far loads get a repeater whatever the net's size.
-  if {[llength $far] <= 3} {
+  # A far register that has a leaf of the same gate within reach, at under half its present
+  # distance and with its clock within 0.15 ns of the register's own, joins that leaf; the rest
+  # take a repeater (hclk, bb_clk) or stay for the copy below (mod_clk).
+  set staying {}
+  foreach load $far {
+    set distance [eco_distance $origin [eco_centre [list $load]]]
+    set reach [expr {min(150000, $distance / 2.0)}]
+    set candidates {}
+    if {[string match *df* [[[$load getInst] getMaster] getName]]} {
+      set candidates [eco_leaf_candidates $leaves $load $reach 0.15]
+    }
+    if {[llength $far] <= 3 && [llength $candidates] > 0} {
+      set target [lindex $candidates 0]
+      puts "  [[$load getInst] getName] joins [$target getName] ([format %.0f [expr {$distance / 1000.0}]] um from [$net getName]'s driver)"
+      eco_move_pin $load $target
+      incr sibling_moves
+    } else {
+      lappend staying $load
+    }
+  }
+  if {[llength $far] <= 3 && [llength $staying] == 0} {
+    incr clock_buffers
+    continue
+  }
+  set far $staying
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {[llength $far] > 0 && [llength $far] <= 3 && $root ni $near_copy_roots} {
     lassign $origin x0 y0
     lassign [eco_centre $far] x1 y1
     set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
@@ -438,7 +474,7 @@ foreach entry [dict values $unsizable] {
     }
     eco_buffer $net $far {*}$point sky130_fd_sc_hd__clkbuf_16 CLOCK
     incr clock_buffers
-  } elseif {[string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+  } elseif {[llength $loads] >= 2 && [string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
     set spread {}
     foreach axis {0 1} {
       set values [lsort -real [lmap load $loads {lindex [eco_centre [list $load]] $axis}]]
@@ -451,13 +487,89 @@ foreach entry [dict values $unsizable] {
       [lmap entry [lrange $sorted $half end] {lindex $entry 1}]]
     set distances [lmap group $groups {eco_distance $origin [eco_centre $group]}]
     set group [lindex $groups [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]]
-    eco_clone $driver $group {*}[eco_centre $group]
+    if {$root in $near_copy_roots} {
+      set box [[$driver getInst] getBBox]
+      eco_clone $driver $group [$box xMax] [$box yMin]
+    } else {
+      eco_clone $driver $group {*}[eco_centre $group]
+    }
     incr clock_buffers
   } else {
     puts "  clock net [$net getName] left alone: [llength $loads] loads on [[[$driver getInst] getMaster] getName]"
   }
 }
-puts "eco: $clock_buffers clock nets split, $buffered buffers and $cloned driver copies in all"
+puts "eco: $clock_buffers clock nets split, $buffered buffers, $cloned driver copies and $sibling_moves loads moved to a nearer leaf in all"
+
+# The new nets have no extracted parasitics, and would read no wire at all: on run 21's
+# layout (run 23, variant f2) the copies' nets in the clk_fir_regs tree then made hold 0.09 ns
+# optimistic. Each gets a wire estimate from its pins' places until the sign-off extraction,
+# in each corner: a pi model on its driver and an Elmore delay to each load. The wire is
+# the shorter of a star from the driver and the pins' half perimeter grown by a tenth for
+# each load past two, on met3 for a clock net and met2 otherwise, with the values of the
+# flow's layer file (pF and kohm per um; its slow values serve the typical corner too).
+set eco_layer_rc [dict create]
+set reader [open $::env(LAYER_PARASITICS_FILE)]
+foreach line [split [read $reader] \n] {
+  if {[regexp {^set_layer_rc -corner (\S+) -layer (met2|met3) -capacitance (\S+) -resistance (\S+)} $line - corner layer c r]} {
+    dict set eco_layer_rc $corner [expr {$layer eq "met3" ? "CLOCK" : "SIGNAL"}] [list $c $r]
+  }
+}
+close $reader
+foreach corner {slow fast} {
+  foreach kind {CLOCK SIGNAL} {
+    if {![dict exists $eco_layer_rc $corner $kind]} {
+      error "eco: no $corner value for the [expr {$kind eq "CLOCK" ? "met3" : "met2"}] layer in $::env(LAYER_PARASITICS_FILE)"
+    }
+  }
+}
+proc eco_estimate_net {net} {
+  set driver [eco_net_driver $net]
+  if {$driver eq ""} {
+    return
+  }
+  set origin [eco_centre [list $driver]]
+  set star 0.0
+  set loads {}
+  lassign $origin x0 y0
+  lassign $origin x1 y1
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set point [eco_centre [list $iterm]]
+    set length [expr {[eco_distance $origin $point] / 1000.0}]
+    set star [expr {$star + $length}]
+    set x0 [expr {min($x0, [lindex $point 0])}]
+    set x1 [expr {max($x1, [lindex $point 0])}]
+    set y0 [expr {min($y0, [lindex $point 1])}]
+    set y1 [expr {max($y1, [lindex $point 1])}]
+    set pin_cap 0.0
+    set lib_pins [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+    if {[llength $lib_pins] > 0} {
+      set pin_cap [get_property [lindex $lib_pins 0] capacitance]
+    }
+    lappend loads [list [sta::find_pin [$iterm getName /]] $length $pin_cap]
+  }
+  set half_perimeter [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
+  set wire [expr {min($star, $half_perimeter * (1 + 0.1 * max(0, [llength $loads] - 2)))}]
+  set driver_pin [sta::find_pin [$driver getName /]]
+  set kind [expr {[$net getSigType] eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
+  foreach corner $::corners {
+    lassign [dict get $::eco_layer_rc [expr {$corner eq "ff_n40C_1v95" ? "fast" : "slow"}] $kind] c r
+    sta::set_cmd_scene [sta::find_scene $corner]
+    set longest [lindex [lsort -real -index 1 $loads] end 1]
+    sta::set_pi_model $driver_pin [expr {$c * $wire / 2}] [expr {$r * $longest / 2}] [expr {$c * $wire / 2}]
+    foreach entry $loads {
+      lassign $entry pin length pin_cap
+      sta::set_elmore $driver_pin $pin [expr {$r * $length * ($c * $length / 2 + $pin_cap)}]
+    }
+  }
+  sta::set_cmd_scene [sta::find_scene [lindex $::corners 0]]
+}
+foreach net $eco_new_nets {
+  eco_estimate_net $net
+}
+puts "eco: [llength $eco_new_nets] new nets with wire estimates"
+eco_report "after the new nets' estimates"
+
 
 # setup, by sizing alone
 # The resizer wants a wire value for its buffer checks, though it adds no buffer here. Pin
@@ -465,12 +577,21 @@ puts "eco: $clock_buffers clock nets split, $buffered buffers and $cloned driver
 # swapped pin reads no wire delay at all. In run 21's first round 58 swaps took the view to
 # +0.035 ns where the extracted result read -0.214 ns.
 set_wire_rc -layer met2
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 200 -verbose
+proc eco_setup_sizing {} {
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 200 -verbose
+}
+# Useful skew by leaf moves follows the sizing, for the paths that the sizing leaves. Moves
+# ahead of the sizing (run 23, variant f1, on run 21's layout) let the sizing resize more
+# cells in the loop model, whose rerouted nets then cost 0.22 ns against the ECO's view.
+eco_setup_sizing
 eco_report "after setup sizing"
+if {[llength [eco_skew_moves 40 [expr {$::env(HOLD_SLACK_MARGIN) * 1e-9}]]] > 0} {
+  eco_report "after leaf moves"
+}
 
 # hold, if sizing took any below its margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-eco_report "after hold repair, changed nets unestimated"
+eco_report "after hold repair, the hold buffers' nets unestimated"
 
 # legalize new and resized cells only
 remove_fillers

@@ -61,8 +61,8 @@ finish:
 # One round is the default: on run 21's layout the first round alone left fewer slew and
 # capacitance pins and better setup than two (107 and 1 pins, -0.214 ns against 126, 3 and
 # -0.246 ns in run 20), with hold and every clock item met after either. The round copies
-# slow clock-net drivers in every tree; DFE_ECO_MOD_CLK_COPIES=0 in the environment leaves the
-# mod_clk trees alone, as before run 23.
+# slow clock-net drivers in the hclk and bb_clk trees; DFE_ECO_MOD_CLK_COPIES=1 in the
+# environment copies those of the mod_clk trees too (run 23, variants f2 to f5).
 ECO_SPEF = build/signoff/eco_$(VARIANT)
 ECO_ROUNDS ?= 1
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)

@@ -329,13 +329,16 @@ puts "eco: $buffered buffers added"
 # (a mux2_8 with 0.44 pF of wire, 1.51 ns at ss_100C_1v60) was such a net. With more far
 # loads the net gets a copy of its driver on the driver's own input net, which takes the
 # half of the loads farther from the driver, so that every sink keeps its number of tree
-# levels. In the mod_clk trees the copy stands beside its driver instead: placed at its
-# loads' centre, its input wire loaded the level above, and on run 16's layout two such
-# copies in the clk_cmd tree slowed clkbuf_0_clk_cmd by 0.3 ns and made the path from
-# u_cmd/cfg_mu_g into u_lms/gacc_im the worst at -0.341 ns (run 18, first round). Beside the
-# driver it adds one input pin and almost no wire to the level above, and no repeater adds a
-# level to a mod_clk sink.
-set clock_edit_roots [expr {[info exists ::env(DFE_ECO_MOD_CLK_COPIES)] && !$::env(DFE_ECO_MOD_CLK_COPIES) ? {hclk bb_clk} : {hclk bb_clk mod_clk}}]
+# levels. The mod_clk trees are left alone unless DFE_ECO_MOD_CLK_COPIES is 1. There the
+# copy stands beside its driver: placed at its loads' centre, its input wire loaded the
+# level above, and on run 16's layout two such copies in the clk_cmd tree slowed
+# clkbuf_0_clk_cmd by 0.3 ns and made the path from u_cmd/cfg_mu_g into u_lms/gacc_im the
+# worst at -0.341 ns (run 18, first round). Beside the driver it adds one input pin and
+# almost no wire to the level above, and no repeater adds a level to a mod_clk sink. On run
+# 21's layout the copies left 22 slew pins at ss instead of 105 (run 23, variant f4), but
+# hold failed at ff (-0.045 ns): the copied driver's old net kept the extracted wire to the
+# loads that it had lost, so the registers that it still clocked read a late clock.
+set clock_edit_roots [expr {[info exists ::env(DFE_ECO_MOD_CLK_COPIES)] && $::env(DFE_ECO_MOD_CLK_COPIES) ? {hclk bb_clk mod_clk} : {hclk bb_clk}}]
 set near_copy_roots {mod_clk}
 proc eco_clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -402,6 +405,18 @@ proc eco_clone {driver loads x y} {
   }
   [$clone findITerm [[$driver getMTerm] getName]] connect $load_net
   lappend ::eco_new_nets $load_net
+  # The driver's own half moves to a new net as well: the old net's extracted wire still
+  # reaches every load that it had, which would make the driver read slow.
+  set old_net [$driver getNet]
+  set own_net [odb::dbNet_create $block [string map {eco_clock eco_clock_own_net} $name]]
+  $own_net setSigType CLOCK
+  foreach iterm [$old_net getITerms] {
+    $iterm disconnect
+    $iterm connect $own_net
+  }
+  odb::dbNet_destroy $old_net
+  lappend ::eco_new_nets $own_net
+  set ::leaves [eco_leaf_nets]
   $clone setLocation [expr {int($x)}] [expr {int($y)}]
   $clone setPlacementStatus PLACED
   puts "  $name ([[$inst getMaster] getName]) copies [$inst getName], [llength $loads] loads"

@@ -217,3 +217,24 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 23
+     - r23_eco_leaf_moves.rst
+     - ECO variants on run 21's layout: leaf moves before (f1) or after (f3a) the sizing,
+       mod_clk copies (f2, f3b), new-net wire estimates (f4), copied driver's half on a new
+       net (f5)
+     - -0.044 (f3a, sign-off subset)
+     - -0.25
+     - +0.045 (f3a, sign-off subset)
+     - 0
+     - 0 (router)
+     -
+   * - 24
+     - r24_r25_clean_builds.rst
+     - clean clone of a41507c to the finish, held before the ECO and checked out to 5f0d576
+       for the ECO and sign-off
+     - -0.050 (sign-off, func)
+     - -0.30
+     - +0.047 (sign-off)
+     - 0
+     - 0 (router and deck)
+     -

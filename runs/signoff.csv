@@ -10,11 +10,11 @@ dfe,core_area_um2,4.65397e+06
 dfe,die_area_um2,4.7517e+06
 dfe,excepted_endpoints,7654
 dfe,exceptions,16
-dfe,hold_slack_ns,0.046325
+dfe,hold_slack_ns,0.047165
 dfe,max_delays_ns,6
 dfe,period_ns,12.1212
 dfe,power_mw,77.474
-dfe,setup_slack_ns,-0.068004
+dfe,setup_slack_ns,-0.049655
 dfe,synth_cells,87009
 dfe,timed_endpoints,29517
 dfe,wire_length_um,3.47706e+06

@@ -9,22 +9,22 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 22: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r22.png)
+![Cells of the routed database of run 24: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r24.png)
 
 ## Status
 
-The block is not signed off. The current status is run 22 (runs/r22_clean_build_one_round.rst):
-one `make signoff` from a clean checkout with an empty build folder, begun at commit 7c80558
-and checked out to commit 9cde660 during global placement. The two commits differ only in
-flow/eco.tcl, which the flow first reads at the post-route ECO, so every file that the run
-read is that of 9cde660. Sign-off gave SIGNOFF FAIL: 27 checks passed, slack and electrical
-stayed open under their rows in signoff/pending, and the record check failed only because
-setup had moved from run 16's recorded figure by more than 2% of the period. On the same
-layout, `signoff run --only slack --record` then wrote run 22's slack figures to
-runs/signoff.csv, and with that file and the renewed pending rows, `signoff run --only
-slack,electrical,clocks,record` passes clocks and record and leaves slack and electrical
-open. The whole sign-off was not run again. Release 1.0 (commit 06bc78c, run 16) is
-unchanged; its figures stand in the table below and in doc/integration.rst.
+The block is not signed off. The current status is run 24 (runs/r24_r25_clean_builds.rst):
+`make signoff` from a clean clone of commit a41507c with an empty build folder, stopped
+during detailed routing while ECO variants were judged, and checked out to commit 5f0d576
+before the finish stage went on. The commits between change only the post-route ECO
+(flow/eco.tcl, flow/eco_skew.tcl), a Makefile comment and run records, so the ECO, the
+sign-off run, the project checks and the hand-off views are those of 5f0d576, and every
+stage before them gave the database of runs 16 to 22. Sign-off gave SIGNOFF OPEN: 28 checks
+passed, and slack and electrical stayed open under their rows in signoff/pending.
+Run 25, a `make signoff` from a clean clone of 5f0d576 without a stop, began at 06:30 and
+had not finished when this status was written.
+Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below and
+in doc/integration.rst.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
@@ -36,33 +36,40 @@ that the check's flat reading of the RTL folds away. At the floorplan the standa
 taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
 stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 22: hold in both modes at every corner (+0.046 ns), clock-pin slew at
+Closed in run 24: hold in both modes at every corner (+0.047 ns), clock-pin slew at
 tt_025C_1v80 (144.7 ps), setup in shift mode, DRC (0), LVS, grid and IR drop, antennas,
 routing (0 violations), the rtl and equivalence checks, gate-level simulation, crossings,
-port-register skew, power and placement. Of the project checks, the floorplan check, the
-four-state reset simulation, the scan shift of all eight chains on the final netlist, idle
-power (9.95%), utilization and the feed points pass, and the hand-off check passes with the
-new min timing views. Open, each with its row in signoff/pending and its attempts:
+port-register skew, power, placement and the record check. Of the project checks, the
+floorplan check, the four-state reset simulation, the scan shift of all eight chains on the
+final netlist, idle power (9.95%), utilization and the feed points pass, and the hand-off
+check passes with the min timing views. Open, each with its row in signoff/pending and its
+attempts:
 
-- setup: -0.068 ns at ss_100C_1v60 on 9 endpoints, all in the loop model's one-cycle
-  recursion; the ECO's sizing stops at -0.039 ns in its own view, which now agrees with the
-  extracted result (run 21);
-- slew and capacitance: 109 pins over 0.75 ns and 1 over capacitance at ss_100C_1v60, 1 slew
-  pin at tt_025C_1v80; the worst is the read clock of u_est1 (1.426 ns), a mod_clk net that
-  the ECO leaves alone, then 70 leaf buffer inputs in the mod_clk trees, whose drivers are
-  at their largest size;
-- the clock trees: mod_clk insertion 5.225 ns against 3.5 ns, mod_clk skew 0.791 ns and
-  hclk skew 1.000 ns against 0.6 ns (scripts/clock_tree.tcl); hclk skew rose from 0.671 ns
-  in run 20 because the ECO's repeater for u_regs/fir_cfg[0] made that register the latest
-  hclk register by 0.33 ns.
+- setup: -0.050 ns at ss_100C_1v60 on 10 endpoints, all in the loop model's one-cycle
+  recursion, which is short by up to 0.06 ns on many paths at once; the ECO's sizing stops
+  at -0.039 ns in its own view, and useful skew by leaf moves after it gains 0.018 ns at
+  sign-off (runs 23 and 24);
+- slew and capacitance: 107 pins over 0.75 ns and 1 over capacitance at ss_100C_1v60, 1 slew
+  pin at tt_025C_1v80; the worst is the read clock of u_est1 (1.425 ns), then 68 leaf buffer
+  inputs in the mod_clk trees, whose drivers are at their largest size. Copies of those
+  drivers beside them left 25 slew and 2 capacitance pins with hold met in run 23 (variant
+  f5), at 0.008 ns more setup; that variant came after run 25 had begun and is not yet the
+  flow's default (`DFE_ECO_MOD_CLK_COPIES=1` selects it);
+- the clock trees: mod_clk insertion 5.228 ns against 3.5 ns, mod_clk skew 0.796 ns and hclk
+  skew 0.677 ns against 0.6 ns (scripts/clock_tree.tcl); hclk skew fell from 1.000 ns in run
+  22 since the ECO now moves u_regs/fir_cfg[0] onto a nearer leaf of its clock gate.
 
 The post-route ECO (flow/eco.tcl, `make eco`) runs one round on sign-off's parasitics of
 the routed layout. It sizes drivers for slew, capacitance and clock-pin slew, buffers SRAM
-outputs, splits slow hclk and bb_clk tree nets (a clkbuf_16 repeater for up to three far
-loads, else a copy of the driver), repairs setup by sizing alone, repairs hold, and reroutes
-the touched nets. Its setup repair no longer swaps pins: a swapped pin falls outside its
-net's extracted network and reads no wire delay, which made the ECO's view about 0.25 ns
-better than the extracted result in runs 18 and 21. A second round gave -0.048 ns of setup
+outputs, splits slow hclk and bb_clk tree nets (a lone far register joins a nearer leaf of
+its clock gate; otherwise a clkbuf_16 repeater for up to three far loads, else a copy of the
+driver), gives each new net a wire estimate from its pins' places, repairs setup by sizing
+alone, moves register clock pins between leaves of the same clock gate where that raises
+the worst setup slack (flow/eco_skew.tcl), repairs hold, and reroutes the touched nets. It
+swaps no pins: a swapped pin falls outside its net's extracted network and reads no wire
+delay, which made the ECO's view about 0.25 ns better than the extracted result in runs 18
+and 21. For the same reason a moved clock pin reads no wire from its new leaf buffer until
+the sign-off extraction, and moves stay within 50 um. A second round gave -0.048 ns of setup
 on run 21's layout, but 135 slew and 3 capacitance pins, because its routing stopped on a
 pin without an access point and routed most nets again (run 21, variant e3), so it stays
 off.
@@ -77,18 +84,18 @@ plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it thro
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 16 (release 1.0) | run 22 (9cde660) | source |
+| target | limit | run 16 (release 1.0) | run 24 (5f0d576) | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
 | stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.068 ns | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.046 ns) | sign-off slack |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.050 ns | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.047 ns) | sign-off slack |
 | removal, shift | 0 | no check | no check | sign-off slack |
 | port-register skew | 0.5 ns | met | met | sign-off clocks |
 | clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (144.7 ps) | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.225 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.791 / 1.000 / 0.021 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 109 / 1 pins over | sign-off electrical |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.228 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.796 / 0.677 / 0.021 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 107 / 1 pins over | sign-off electrical |
 | idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.95% (9.82 / 98.68 mW) | scripts/idle_power.sh |
 | power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | sign-off power |
 | static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |

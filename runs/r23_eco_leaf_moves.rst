@@ -158,5 +158,6 @@ first bound compared the leaves with the far register's old driver, not with the
 
 The clock tree check (scripts/clock_tree.tcl) on f4: mod_clk insertion 4.891 ns (run 22:
 5.225 ns) and skew 0.992 ns (0.791 ns), hclk skew 0.652 ns (1.000 ns), bb_clk skew 0.021
-ns. On f3a, which still had the repeater, hclk skew stayed at 1.000 ns (u_regs/fir_cfg[0]
-at 3.285 ns).
+ns; on f5: 4.880 ns, 1.004 ns, 0.668 ns. The copies shorten the mod_clk trees but spread
+them, since only the slow branches get faster. On f3a, which still had the repeater, hclk
+skew stayed at 1.000 ns (u_regs/fir_cfg[0] at 3.285 ns).

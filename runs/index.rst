@@ -238,3 +238,23 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 25
+     - r24_r25_clean_builds.rst
+     - clean-checkout make signoff at commit 5f0d576; its session ended before it did and
+       its build folder was lost, so it left no figures
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 26
+     - r26_clean_build.rst
+     - clean-checkout make signoff at commit 5f04fc9 (the flow of 5f0d576), 9,204 s; ECO
+       variants f5 and f6 on its layout
+     - -0.050 (sign-off, func); f6 -0.050
+     - -0.30; f6 -0.29
+     - +0.047 (sign-off); f6 +0.027
+     - 0
+     - 0 (router and deck)
+     -

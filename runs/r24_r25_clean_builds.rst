@@ -12,7 +12,9 @@ project checks and hand-off read those of 5f0d576. It took 13,955 s from start t
 (5_2_route.odb sha1 7267a4854937234f8b7e, 5_route_before_eco.odb 5b69cc1a59ba34eddae2).
 
 Run 25: a clean clone of commit 5f0d576, with an empty build folder and an empty HOME, ran
-``make signoff NUM_CORES=8`` from 06:30 without a stop. It had not finished when this record was written.
+``make signoff NUM_CORES=8`` from 06:30 without a stop. Its session ended before the run
+did, and its build folder was lost with the machine, so it left no figures. Run 26
+(r26_clean_build.rst) repeats it.
 
 The ECO round (flow/eco.tcl) in both: drivers sized for slew and capacitance, SRAM outputs
 buffered, u_regs/fir_cfg[0] moved onto a nearer leaf of its clock gate

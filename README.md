@@ -9,20 +9,19 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 24: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r24.png)
+![Cells of the routed database of run 26: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r26.png)
 
 ## Status
 
-The block is not signed off. The current status is run 24 (runs/r24_r25_clean_builds.rst):
-`make signoff` from a clean clone of commit a41507c with an empty build folder, stopped
-during detailed routing while ECO variants were judged, and checked out to commit 5f0d576
-before the finish stage went on. The commits between change only the post-route ECO
-(flow/eco.tcl, flow/eco_skew.tcl), a Makefile comment and run records, so the ECO, the
-sign-off run, the project checks and the hand-off views are those of 5f0d576, and every
-stage before them gave the database of runs 16 to 22. Sign-off gave SIGNOFF OPEN: 28 checks
-passed, and slack and electrical stayed open under their rows in signoff/pending.
-Run 25, a `make signoff` from a clean clone of 5f0d576 without a stop, began at 06:30 and
-had not finished when this status was written.
+The block is not signed off. The current status is run 26 (runs/r26_clean_build.rst):
+`make signoff NUM_CORES=8` from a clean clone of commit 5f04fc9 with an empty build folder
+and an empty HOME, in 9,204 s without a stop. Its flow, ECO, constraints and checks are
+those of commit 5f0d576; the commits since then change only run records and this README.
+Sign-off gave SIGNOFF OPEN: 28 checks passed, and slack and electrical stayed open under
+their rows in signoff/pending. Every figure equals run 24's, whose run was stopped during
+routing and resumed at another commit (runs/r24_r25_clean_builds.rst); run 25 left no
+figures.
+
 Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below and
 in doc/integration.rst.
 
@@ -36,7 +35,7 @@ that the check's flat reading of the RTL folds away. At the floorplan the standa
 taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
 stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 24: hold in both modes at every corner (+0.047 ns), clock-pin slew at
+Closed in run 26: hold in both modes at every corner (+0.047 ns), clock-pin slew at
 tt_025C_1v80 (144.7 ps), setup in shift mode, DRC (0), LVS, grid and IR drop, antennas,
 routing (0 violations), the rtl and equivalence checks, gate-level simulation, crossings,
 port-register skew, power, placement and the record check. Of the project checks, the
@@ -53,8 +52,11 @@ attempts:
   pin at tt_025C_1v80; the worst is the read clock of u_est1 (1.425 ns), then 68 leaf buffer
   inputs in the mod_clk trees, whose drivers are at their largest size. Copies of those
   drivers beside them left 25 slew and 2 capacitance pins with hold met in run 23 (variant
-  f5), at 0.008 ns more setup; that variant came after run 25 had begun and is not yet the
-  flow's default (`DFE_ECO_MOD_CLK_COPIES=1` selects it);
+  f5), at 0.008 ns more setup. On run 26's layout the same copies with the ECO's hold repair
+  aimed at +0.08 ns (variant f6: `DFE_ECO_MOD_CLK_COPIES=1` and `HOLD_SLACK_MARGIN=0.08` on
+  `make eco-round`) left 35 slew pins and 2 capacitance pins at ss and 1 capacitance pin at
+  tt, with setup -0.050 ns and hold +0.027 ns; it came after run 26 and is not yet the
+  flow's default;
 - the clock trees: mod_clk insertion 5.228 ns against 3.5 ns, mod_clk skew 0.796 ns and hclk
   skew 0.677 ns against 0.6 ns (scripts/clock_tree.tcl); hclk skew fell from 1.000 ns in run
   22 since the ECO now moves u_regs/fir_cfg[0] onto a nearer leaf of its clock gate.
@@ -84,7 +86,7 @@ plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it thro
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 16 (release 1.0) | run 24 (5f0d576) | source |
+| target | limit | run 16 (release 1.0) | run 26 (5f04fc9) | source |
 |---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
 | stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |

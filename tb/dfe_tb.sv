@@ -554,6 +554,7 @@ module dfe_tb;
   endfunction
 
   // scoreboard
+  int first_words = 0;
   int next_word = 0;
   int words_taken = 0;
   int words_missing = 0;
@@ -609,6 +610,7 @@ module dfe_tb;
     end
 
     word_seen[j] = 1;
+    first_words += (word_block[j] == 0);
     chirp_taken[word_chirp[j]]++;
     words_missing += gap;
     words_taken++;
@@ -1146,6 +1148,386 @@ module dfe_tb;
     reg_write(REG_PROFILE_EN, profile_en_value);
   endtask
 
+  // clock-gate enables, seen as gated edges at the SRAM clock pins (clk_fir and clk_cal). The
+  // macro model counts the edges at its own pins, so the check runs unchanged on a netlist.
+  localparam int GATE_RING = 8192;
+  localparam int FIR_DRAIN = 17;
+  localparam int CAL_DRAIN = 6;
+  localparam int CMD_DRAIN = 4;
+  localparam int RESET_HOLD = 4;
+  localparam int RESET_SETTLE = 8;
+  localparam int MACROS = 8;
+  localparam int EST_MACROS = 2;
+
+  // room for the busy levels that the ports do not show: the FIR valid flags after a chirp,
+  // the store, load and word computation after a slot, and the work that follows a command
+  localparam int FIR_BUSY_EDGES = 3;
+  localparam int CAL_WORK_EDGES = 200;
+  localparam realtime CHANNEL_QUIET = 3us;
+
+  // edges, numbered from the first rising edge of mod_clk
+  int gate_edges = 0;
+  realtime gate_time [0:GATE_RING-1];
+  bit gate_reset [0:GATE_RING-1];
+  bit gate_chirp [0:GATE_RING-1];
+  bit gate_slot [0:GATE_RING-1];
+  bit gate_chirp_sure [0:GATE_RING-1];
+  bit gate_slot_sure [0:GATE_RING-1];
+  bit fir_pulse [0:GATE_RING-1];
+  bit cal_pulse [0:GATE_RING-1];
+
+  // reset synchronizer of the mod domain, as the ports drive it
+  int sync_count = 0;
+  bit mod_arst = 1;
+  realtime arst_change = -1s;
+  realtime arst_rise = -1s;
+  int last_reset_edge = -1;
+  int release_edge = -1;
+  int reset_edges = 0;
+  int release_after = 0;
+  int unsure_until = -1;
+
+  // a chirp or slot start is certain once the configuration is known applied since the reset
+  // and the level has then been seen low
+  bit cfg_known = 0;
+  bit chirp_armed = 0;
+  bit slot_armed = 0;
+
+  always @(por_n or srst_mod_n) begin
+    if ((por_n && srst_mod_n) !== mod_arst) begin
+      mod_arst = por_n && srst_mod_n;
+      arst_change = $realtime;
+      if (mod_arst) begin
+        arst_rise = $realtime;
+      end else begin
+        sync_count = 0;
+        cfg_known = 0;
+      end
+    end
+  end
+
+  always @(posedge mod_clk) begin
+    int e;
+    e = gate_edges % GATE_RING;
+    gate_time[e] = $realtime;
+
+    // a reset that changes at the edge itself may or may not be taken there
+    if (arst_change == $realtime) begin
+      unsure_until = gate_edges + RESET_HOLD + 4;
+    end
+    gate_reset[e] = (sync_count < 2);
+    if (gate_reset[e]) begin
+      last_reset_edge = gate_edges;
+      reset_edges++;
+      chirp_armed = 0;
+      slot_armed = 0;
+    end else if (gate_edges > 0 && gate_reset[(gate_edges - 1) % GATE_RING]) begin
+      release_edge = gate_edges - 1;
+      release_after = reset_edges;
+      reset_edges = 0;
+    end
+
+    gate_chirp[e] = mod_chirp;
+    gate_slot[e] = mod_cal && !mod_chirp;
+    gate_chirp_sure[e] = chirp_armed && mod_chirp;
+    gate_slot_sure[e] = slot_armed && mod_cal && !mod_chirp;
+    if (!gate_reset[e] && cfg_known && !mod_chirp) begin
+      chirp_armed = 1;
+    end
+    if (!gate_reset[e] && cfg_known && !mod_cal) begin
+      slot_armed = 1;
+    end
+    if (mod_arst && sync_count < 2) begin
+      sync_count++;
+    end
+    gate_edges++;
+  end
+
+  localparam int SEEN_RESET = 0;
+  localparam int SEEN_CHIRP = 1;
+  localparam int SEEN_SLOT = 2;
+  localparam int SEEN_CHIRP_SURE = 3;
+  localparam int SEEN_SLOT_SURE = 4;
+  localparam int SEEN_FIR_PULSE = 5;
+  localparam int SEEN_CAL_PULSE = 6;
+
+  function automatic bit any_in(input int kind, input int low, input int high);
+    if (low < 0) begin
+      low = 0;
+    end
+    if (low < gate_edges - GATE_RING + 8) begin
+      low = gate_edges - GATE_RING + 8;
+    end
+    for (int j = low; j <= high; j++) begin
+      bit seen;
+      case (kind)
+        SEEN_RESET: seen = gate_reset[j % GATE_RING];
+        SEEN_CHIRP: seen = gate_chirp[j % GATE_RING];
+        SEEN_SLOT: seen = gate_slot[j % GATE_RING];
+        SEEN_CHIRP_SURE: seen = gate_chirp_sure[j % GATE_RING];
+        SEEN_SLOT_SURE: seen = gate_slot_sure[j % GATE_RING];
+        SEEN_FIR_PULSE: seen = fir_pulse[j % GATE_RING];
+        default: seen = cal_pulse[j % GATE_RING];
+      endcase
+      if (seen) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // ends of mod-domain accesses, each at the hclk edge at which the channel request falls
+  localparam int COMMAND_MAX = 16;
+  realtime command_end [0:COMMAND_MAX-1];
+  int command_head = 0;
+  int command_tail = 0;
+  int command_windows = 0;
+
+  // the bus as the slave sees it, sampled between the edges
+  bit bus_active = 0;
+  bit bus_write = 0;
+  bit bus_waited = 0;
+  bit bus_channel = 0;
+  bit bus_idle = 0;
+  logic [15:0] bus_address = '0;
+  realtime bus_start = 0;
+  bit channel_busy = 0;
+  realtime channel_time = -1s;
+
+  // accesses made with the datapath idle and the FIR and calibration gates closed
+  int idle_coef_writes = 0;
+  int idle_coef_reads = 0;
+  int idle_est_writes = 0;
+  int idle_est_reads = 0;
+  int idle_index_writes = 0;
+
+  function automatic bit gates_idle();
+    int last;
+    last = gate_edges - 1;
+    return gate_edges > 64 && !any_in(SEEN_CHIRP, last - 64, last) && !any_in(SEEN_SLOT, last - 64, last) &&
+           !any_in(SEEN_FIR_PULSE, last - 8, last - 1) && !any_in(SEEN_CAL_PULSE, last - 8, last - 1);
+  endfunction
+
+  always @(negedge hclk) begin
+    #5;
+    if (!scan_mode) begin
+      if (bus_active && hreadyout) begin
+        if (bus_channel) begin
+          channel_time = $realtime;
+        end
+
+        // the request falls at the edge before the one that raises hreadyout
+        if (!hresp && bus_waited && (bus_address >= COEF0_BASE || (bus_address == REG_DROP_COUNT && !bus_write)) &&
+            $realtime - disturbed_time > CHANNEL_QUIET && hclk_edges >= 2 &&
+            command_tail - command_head < COMMAND_MAX) begin
+          command_end[command_tail % COMMAND_MAX] = hclk_edge[(hclk_edges - 2) % EDGE_RING];
+          command_tail++;
+        end
+        if (!hresp && !bus_write && bus_address == REG_STATUS && hrdata[STATUS_CFG_APPLIED] && mod_arst &&
+            bus_start > arst_rise) begin
+          cfg_known = 1;
+        end
+        if (!hresp && bus_idle) begin
+          if (bus_address >= COEF0_BASE && bus_address < EST0_BASE) begin
+            idle_coef_writes += bus_write;
+            idle_coef_reads += !bus_write;
+          end else if (bus_address >= EST0_BASE) begin
+            idle_est_writes += bus_write;
+            idle_est_reads += !bus_write;
+          end else if (bus_address == REG_CAL_INDEX && bus_write) begin
+            idle_index_writes++;
+          end
+        end
+        bus_active = 0;
+        channel_busy = 0;
+      end else if (bus_active) begin
+        bus_waited = 1;
+      end
+
+      if (hsel && htrans[1] && hreadyout) begin
+        bus_active = 1;
+        bus_waited = 0;
+        bus_write = hwrite;
+        bus_address = haddr;
+        bus_start = $realtime;
+        bus_channel = hwrite || haddr >= COEF0_BASE || haddr == REG_DROP_COUNT;
+        if (bus_channel) begin
+          channel_busy = 1;
+          channel_time = $realtime;
+        end
+        bus_idle = checks_on && gates_idle();
+      end
+    end
+  end
+
+  // macro index of each gated clock, from the instance names that the model logs
+  bit gate_log_ready = 0;
+  bit gate_log_bad = 0;
+  int gate_log_edge = 0;
+  bit macro_on_cal [0:MACROS-1];
+  int unsigned clk0_before [0:MACROS-1];
+  int unsigned clk1_before [0:MACROS-1];
+
+  task automatic gate_log_setup();
+    int est;
+    est = 0;
+    for (int m = 0; m < sram_clock_log::macros && m < MACROS; m++) begin
+      macro_on_cal[m] = 0;
+      for (int i = 0; i + 3 <= sram_clock_log::name[m].len(); i++) begin
+        if (sram_clock_log::name[m].substr(i, i + 2) == "est") begin
+          macro_on_cal[m] = 1;
+        end
+      end
+      est += macro_on_cal[m];
+      clk0_before[m] = sram_clock_log::clk0_edges[m];
+      clk1_before[m] = sram_clock_log::clk1_edges[m];
+    end
+    if (sram_clock_log::macros != MACROS || est != EST_MACROS) begin
+      fail($sformatf("the SRAM model logged %0d macros, %0d of them estimate macros, where %0d and %0d were expected, so the clock gates are not checked",
+                     sram_clock_log::macros, est, MACROS, EST_MACROS));
+      gate_log_bad = 1;
+    end
+    gate_log_ready = 1;
+    gate_log_edge = gate_edges - 1;
+  endtask
+
+  // figures of the gate checks
+  int gate_open_checks = 0;
+  int gate_closed_checks = 0;
+  int gate_hold_checks = 0;
+  int gate_release_checks = 0;
+  int chirp_starts = 0;
+  int chirp_starts_closed = 0;
+
+  function automatic void gate_expect(input string gate, input int edge_number, input bit pulse, input bit must,
+                                      input bit may, input string why);
+    if (must && !pulse) begin
+      fail($sformatf("%0s gate closed at mod_clk edge %0d although %0s asks for it", gate, edge_number, why));
+    end else if (!may && pulse) begin
+      fail($sformatf("%0s gate open at mod_clk edge %0d with no chirp, slot, reset, command or drain to ask for it",
+                     gate, edge_number));
+    end
+    gate_open_checks += must;
+    gate_closed_checks += !may;
+  endfunction
+
+  always @(negedge mod_clk) begin
+    int e;
+    int low;
+    bit fir_now;
+    bit cal_now;
+    bit fir_must;
+    bit cal_must;
+    bit fir_may;
+    bit cal_may;
+    bit disturbed;
+    string why_fir;
+    string why_cal;
+
+    e = gate_edges - 1;
+
+    // pulses at the last rising edge, equal on every macro of one gate
+    if (checks_on && !gate_log_ready) begin
+      gate_log_setup();
+    end
+    fir_now = 0;
+    cal_now = 0;
+    if (gate_log_ready && !gate_log_bad && e >= 0) begin
+      bit seen [0:1][0:1];
+      seen = '{'{0, 0}, '{0, 0}};
+      for (int m = 0; m < MACROS; m++) begin
+        bit edge0;
+        bit edge1;
+        edge0 = sram_clock_log::clk0_edges[m] != clk0_before[m];
+        edge1 = sram_clock_log::clk1_edges[m] != clk1_before[m];
+        clk0_before[m] = sram_clock_log::clk0_edges[m];
+        clk1_before[m] = sram_clock_log::clk1_edges[m];
+        seen[macro_on_cal[m]][edge0] = 1;
+        seen[macro_on_cal[m]][edge1] = 1;
+      end
+      if (!scan_mode && checks_on && ((seen[0][0] && seen[0][1]) || (seen[1][0] && seen[1][1]))) begin
+        fail($sformatf("the macros of one gated clock disagree at mod_clk edge %0d", e));
+      end
+      fir_now = seen[0][1];
+      cal_now = seen[1][1];
+    end
+    if (e >= 0) begin
+      fir_pulse[e % GATE_RING] = fir_now;
+      cal_pulse[e % GATE_RING] = cal_now;
+    end
+
+    if (gate_log_ready && !gate_log_bad && checks_on && !scan_mode && e > gate_log_edge && e > unsure_until) begin
+      // a pulse at edge e carries the enable loaded at edge e - 1, which sees the levels of the
+      // cycle before it, the drain after them and the hold after the reset
+      low = (last_reset_edge + 1 > e - FIR_DRAIN - 2) ? last_reset_edge + 1 : e - FIR_DRAIN - 2;
+      why_fir = "";
+      why_cal = "";
+      if (any_in(SEEN_RESET, e - RESET_HOLD - 1, e - 1)) begin
+        why_fir = "the reset or the hold after it";
+        gate_hold_checks++;
+      end else if (any_in(SEEN_CHIRP_SURE, low, e - 2)) begin
+        why_fir = "a chirp or its drain";
+      end
+      low = (last_reset_edge + 1 > e - CAL_DRAIN - 2) ? last_reset_edge + 1 : e - CAL_DRAIN - 2;
+      if (any_in(SEEN_RESET, e - RESET_HOLD - 1, e - 1)) begin
+        why_cal = "the reset or the hold after it";
+      end else if (any_in(SEEN_SLOT_SURE, low, e - 2)) begin
+        why_cal = "a slot or its drain";
+      end
+      fir_must = why_fir != "";
+      cal_must = why_cal != "";
+
+      disturbed = channel_busy || gate_time[e % GATE_RING] - channel_time < CHANNEL_QUIET ||
+                  gate_time[e % GATE_RING] - disturbed_time < CHANNEL_QUIET;
+      fir_may = fir_must || disturbed || any_in(SEEN_CHIRP, e - FIR_DRAIN - 2 - FIR_BUSY_EDGES, e - 2);
+      cal_may = cal_must || disturbed || any_in(SEEN_SLOT, e - CAL_DRAIN - 2 - CAL_WORK_EDGES, e - 2);
+
+      // nothing can open the FIR gate in the two edges after the hold: no chirp is armed yet,
+      // and the hclk side needs two of its edges to see the domain alive before a command. A
+      // reset of fewer edges, as when mod_clk starts late, leaves the command stages' power-on
+      // contents and their drain, so it is not judged here.
+      if (release_edge >= 0 && release_after >= RESET_SETTLE && e > release_edge + RESET_HOLD + 1 &&
+          e <= release_edge + RESET_HOLD + 3 && !any_in(SEEN_CHIRP_SURE, release_edge + 1, e - 2)) begin
+        fir_may = 0;
+        gate_release_checks++;
+      end
+      gate_expect("FIR", e, fir_now, fir_must, fir_may, why_fir);
+      gate_expect("calibration", e, cal_now, cal_must, cal_may, why_cal);
+
+      // a chirp whose first sample was captured at edge e - 2 with the FIR gate closed
+      if (e >= 3 && gate_chirp_sure[(e - 2) % GATE_RING] && !gate_chirp[(e - 3) % GATE_RING]) begin
+        chirp_starts++;
+        chirp_starts_closed += !fir_pulse[(e - 1) % GATE_RING];
+      end
+    end
+
+    // each command holds both gates open up to the fourth edge after its level falls, which is
+    // the cycle of the second mod_clk edge after the request falls
+    while (gate_log_ready && command_head < command_tail) begin
+      realtime ended;
+      int first;
+      int level_end;
+      ended = command_end[command_head % COMMAND_MAX];
+      first = e + 1;
+      while (first > 0 && first > gate_edges - GATE_RING + 8 && gate_time[(first - 1) % GATE_RING] >= ended) begin
+        first--;
+      end
+      level_end = first + 1;
+      if (level_end + CMD_DRAIN + 2 > e) begin
+        break;
+      end
+      if (!gate_log_bad && checks_on && !scan_mode && level_end > unsure_until &&
+          !any_in(SEEN_RESET, first - 1, level_end + CMD_DRAIN + 2)) begin
+        for (int j = level_end + 1; j <= level_end + CMD_DRAIN + 2; j++) begin
+          gate_expect("FIR", j, fir_pulse[j % GATE_RING], 1, 1, "a command or its drain");
+          gate_expect("calibration", j, cal_pulse[j % GATE_RING], 1, 1, "a command or its drain");
+        end
+        command_windows++;
+      end
+      command_head++;
+    end
+  end
+
   // reset and start
   function automatic real min_reset_ns(input bit mod_domain, input bit bb_domain);
     real length;
@@ -1181,6 +1563,14 @@ module dfe_tb;
     srst_mod_n = 1'b1;
     srst_bb_n = 1'b1;
     checks_on = 1;
+
+    // with mod_clk not yet running, the mod domain ends its reset on the first edges after
+    // the clock starts, from whatever its flops held at power-on
+    if (!mod_run) begin
+      wait_hclk($urandom_range(2, 6));
+      #(1.0 * $urandom_range(1, 9));
+      mod_run = 1;
+    end
     wait_hclk(4);
   endtask
 
@@ -2259,6 +2649,43 @@ module dfe_tb;
     reg_write(REG_IRQ_EN, 32'h0);
   endtask
 
+  // memory accesses with the datapath idle, each started once both gates have closed, so that
+  // only the busy levels of the command logic can clock the macros
+  task automatic wait_gates_closed();
+    int count;
+    count = 0;
+    while (!gates_idle() && count < 4000) begin
+      @(negedge mod_clk);
+      count++;
+    end
+    if (!gates_idle()) begin
+      fail("the FIR and calibration gates did not close for the idle accesses");
+    end
+  endtask
+
+  task automatic idle_accesses();
+    logic [15:0] address [0:3];
+    logic [31:0] value [0:3];
+    int counts [0:3];
+
+    // profile 3 is disabled after reset and the workload case uses no estimate
+    address = '{COEF0_BASE + 16'h3F4, COEF1_BASE + 16'h3F8, EST0_BASE + 16'h320, EST1_BASE + 16'h324};
+    counts = '{idle_coef_writes, idle_coef_reads, idle_est_writes, idle_est_reads};
+    for (int i = 0; i < 4; i++) begin
+      value[i] = $urandom;
+      wait_gates_closed();
+      reg_write(address[i], value[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_gates_closed();
+      expect_read(address[i], '1, value[i], "memory word written and read with the datapath idle");
+    end
+    if (idle_coef_writes - counts[0] != 2 || idle_coef_reads - counts[1] != 2 ||
+        idle_est_writes - counts[2] != 2 || idle_est_reads - counts[3] != 2) begin
+      fail("an idle access started while a gate was still open");
+    end
+  endtask
+
   task automatic ahb_run();
     logic [31:0] earlier;
     logic [31:0] later;
@@ -2270,6 +2697,7 @@ module dfe_tb;
     load_case("workload");
     power_on();
     register_checks();
+    idle_accesses();
 
     run_regs(1);
     wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before the stim");
@@ -2532,6 +2960,9 @@ module dfe_tb;
       fail("no calibrating slot drove the DAC bits");
     end
     check_estimates("estimate store after the slots", disturbed);
+    if (idle_index_writes == 0 || idle_est_reads == 0) begin
+      fail("no CAL_INDEX write or estimate read was made with the datapath idle and both gates closed");
+    end
 
     store_sweep();
   endtask
@@ -2717,6 +3148,10 @@ module dfe_tb;
     if (!$value$plusargs("test=%0s", test_name)) begin
       test_name = "workload";
     end
+    // the resets test starts with mod_clk stopped
+    if (test_name == "resets") begin
+      mod_run = 0;
+    end
     #1;
     note($sformatf("test %0s, mod_clk period %0.3f ns", test_name, mod_period));
 
@@ -2737,6 +3172,15 @@ module dfe_tb;
 
     note($sformatf("%0d acknowledge edges checked against the far side's latency, %0d link-ups edge by edge",
                    ack_latency_checks, link_checks));
+    note($sformatf("gated clocks: %0d edges checked open (%0d in a reset hold), %0d checked closed (%0d just after a hold), %0d command drains",
+                   gate_open_checks, gate_hold_checks, gate_closed_checks, gate_release_checks, command_windows));
+    note($sformatf("with both gates closed: %0d coefficient writes, %0d coefficient reads, %0d estimate writes, %0d estimate reads, %0d CAL_INDEX writes",
+                   idle_coef_writes, idle_coef_reads, idle_est_writes, idle_est_reads, idle_index_writes));
+    note($sformatf("%0d of %0d chirps started on a closed FIR gate, %0d first words of a chirp taken and equal to the model's",
+                   chirp_starts_closed, chirp_starts, first_words));
+    if (checks_on && !scan_mode && gate_open_checks + gate_closed_checks == 0) begin
+      fail("no clock-gate edge was checked");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,5 +1,37 @@
 `timescale 1ns/1ps
 
+// clock pin edges of every macro, read by the testbench
+package sram_clock_log;
+  localparam int MACROS = 16;
+
+  int macros = 0;
+  string name [MACROS];
+  int unsigned clk0_edges [MACROS];
+  int unsigned clk1_edges [MACROS];
+
+  function automatic int enrol(input string path);
+    int index;
+    index = macros;
+    if (index < MACROS) begin
+      name[index] = path;
+      clk0_edges[index] = 0;
+      clk1_edges[index] = 0;
+    end
+    macros++;
+    return index;
+  endfunction
+
+  function automatic void count_edge(input int index, input bit port);
+    if (index >= 0 && index < MACROS) begin
+      if (port) begin
+        clk1_edges[index]++;
+      end else begin
+        clk0_edges[index]++;
+      end
+    end
+  endfunction
+endpackage
+
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
   input  logic        csb0,
@@ -14,6 +46,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   output logic [31:0] dout1
 );
 
+  import sram_clock_log::*;
+
   logic [31:0] mem [0:255];
 
   logic        csb0_q;
@@ -21,6 +55,7 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   logic [7:0]  addr0_q;
   logic        csb1_q;
   logic [7:0]  addr1_q;
+  int          log_index = -1;
 
   // random content at start, as a powered-up macro holds
   initial begin
@@ -34,6 +69,15 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     addr0_q = '0;
     csb1_q = 1'b1;
     addr1_q = '0;
+    log_index = enrol($sformatf("%m"));
+  end
+
+  always @(posedge clk0) begin
+    count_edge(log_index, 1'b0);
+  end
+
+  always @(posedge clk1) begin
+    count_edge(log_index, 1'b1);
   end
 
   // port 0, read and write

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run under OpenROAD's Python: openroad -exit -no_init -python scripts/check_floorplan.py --floorplan F --placed P --config C
+# Run under OpenROAD's Python: openroad -exit -no_init -python scripts/check_floorplan.py --floorplan F --placed P --config C [--clock-tree D]
 
 import argparse
 import os
@@ -22,6 +22,7 @@ DRIVER_DISTANCE_UM = 30.0
 CHAINS = 8
 CANCEL_DISTANCE_UM = 20.0
 CHAIN_MOST = 1600
+GATE_SPAN_MOST_UM = 700.0
 FIRST_STAGE = re.compile(r"(^|[./])stage1(\$.*)?$")
 
 failures = []
@@ -403,6 +404,66 @@ def check_scan(block):
         passed(f"{len(flops)} scan flops in {CHAINS} chains")
 
 
+def clock_sinks(net, depth=24):
+    """Register and SRAM clock pins below a clock net through buffers and inverters, and any other load."""
+    sinks, others = [], []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if master.getType() == "CORE_ANTENNACELL":
+            continue
+        if master.isBlock() and re.fullmatch(r"clk\d", iterm.getMTerm().getName()):
+            sinks.append(iterm)
+        elif depth and re.search(r"__(clk)?(buf|inv|dly)", master.getName()):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    more_sinks, more_others = clock_sinks(output.getNet(), depth - 1)
+                    sinks += more_sinks
+                    others += more_others
+        elif master.isSequential() and not re.search(r"__s?dlclkp_", master.getName()):
+            sinks.append(iterm)
+        else:
+            others.append(iterm)
+    return sinks, others
+
+
+def check_gate_spans(block, label):
+    gates = [inst for inst in block.getInsts()
+             if re.search(r"__s?dlclkp_", inst.getMaster().getName()) and clock_root(inst.findITerm("CLK")) == "mod_clk"]
+    if not gates:
+        fail(f"{label}: no mod_clk clock gate found, although the clock tree is said to be built")
+        return
+    before = len(failures)
+    spans = []
+    for gate in sorted(gates, key=lambda inst: inst.getName()):
+        output = gate.findITerm("GCLK").getNet()
+        sinks, others = clock_sinks(output) if output is not None else ([], [])
+        x, y = (microns(block, value) for value in gate.getLocation())
+        for iterm in others[:3]:
+            fail(f"{label}: {gate.getName()} drives {iterm.getInst().getName()}/{iterm.getMTerm().getName()} "
+                 f"({iterm.getInst().getMaster().getName()}), neither a register, an SRAM clock pin nor a buffer")
+        if not sinks:
+            print(f"     {gate.getName()} at ({x:.0f}, {y:.0f}) um: no sinks")
+            continue
+        boxes = [iterm.getBBox() for iterm in sinks]
+        centers_x = [(box.xMin() + box.xMax()) / 2 for box in boxes]
+        centers_y = [(box.yMin() + box.yMax()) / 2 for box in boxes]
+        span_x = microns(block, max(centers_x) - min(centers_x))
+        span_y = microns(block, max(centers_y) - min(centers_y))
+        srams = sum(1 for iterm in sinks if iterm.getInst().getMaster().isBlock())
+        print(f"     {gate.getName()} at ({x:.0f}, {y:.0f}) um: {len(sinks) - srams} registers, {srams} SRAM clock pins, "
+              f"span {span_x:.0f} x {span_y:.0f} um")
+        spans.append(max(span_x, span_y))
+        if span_x > GATE_SPAN_MOST_UM or span_y > GATE_SPAN_MOST_UM:
+            fail(f"{label}: {gate.getName()} sinks span {span_x:.0f} x {span_y:.0f} um, more than {GATE_SPAN_MOST_UM:.0f} um")
+    if not spans:
+        fail(f"{label}: none of the {len(gates)} mod_clk clock gates has a sink")
+    elif len(failures) == before:
+        passed(f"{label}: {len(spans)} mod_clk clock gates with sinks, widest span {max(spans):.0f} um (at most {GATE_SPAN_MOST_UM:.0f})")
+
+
 def check_cancel_sync(block):
     for domain in ("mod", "bb"):
         anchors = [i for i in block.getInsts() if i.getName().startswith(f"u_rst_{domain}/stage2")]
@@ -453,6 +514,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--legal", action="store_true", help="the placed design is legalized")
     parser.add_argument("--also", action="append", default=[], help="a later database, checked for dont-use masters only")
+    parser.add_argument("--clock-tree", help="a database with its clock tree built, checked for the sink span of every mod_clk gate")
     args = parser.parse_args([arg for arg in sys.argv[1:] if arg != "--"])
 
     config = settings(args.config)
@@ -472,14 +534,26 @@ def main():
     dont_use = dont_use_cells(config)
     check_dont_use(block, dont_use, "placed")
 
+    loaded = {}
     for path in args.also:
-        db, block = load(path)
-        check_dont_use(block, dont_use, os.path.basename(path))
+        loaded[path] = load(path)
+        check_dont_use(loaded[path][1], dont_use, os.path.basename(path))
+
+    # gate copies exist only once the tree is built
+    if args.clock_tree:
+        db, block = loaded[args.clock_tree] if args.clock_tree in loaded else load(args.clock_tree)
+        check_gate_spans(block, os.path.basename(args.clock_tree))
+    else:
+        print(f"n/a  mod_clk gate sink span: not checked on {os.path.basename(args.placed)}, which is from before clock tree "
+              "synthesis, where the four gates still stand at the root (give --clock-tree with a database after CTS)")
 
     if failures:
         print(f"FLOORPLAN CHECK FAILED: {len(failures)} problems")
         sys.exit(1)
-    print("FLOORPLAN CHECK PASSED")
+    if args.clock_tree:
+        print("FLOORPLAN CHECK PASSED")
+    else:
+        print("FLOORPLAN CHECK PASSED, without the gate sink span, which needs a database after clock tree synthesis")
 
 
 if __name__ == "__main__":

@@ -115,12 +115,12 @@ proc late_arrivals {pin} {
   return $found
 }
 
-# port and buffer stages above a net, through gates and muxes by their clock input
-proc tree_above {net} {
-  global tree_cache
+# stages above a net as {port buffer_count {{input output} ...}} from the port down, through gates and muxes by their clock input
+proc clock_path {net} {
+  global path_cache
   set key [get_full_name $net]
-  if {[info exists tree_cache($key)]} {
-    return $tree_cache($key)
+  if {[info exists path_cache($key)]} {
+    return $path_cache($key)
   }
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   if {$driver eq ""} {
@@ -130,18 +130,172 @@ proc tree_above {net} {
     set cell [get_cells -of_objects $driver]
     set lib_cell [get_lib_cells -of_objects $cell]
     set buffer [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
-    set result [list "" 0 [list $driver]]
+    set result [list "" 0 [list [list "" $driver]]]
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
       if {!$buffer && [llength [get_property $input clocks]] == 0} continue
       set input_net [get_nets -quiet -of_objects $input]
       if {$input_net eq ""} continue
-      lassign [tree_above $input_net] port stages drivers
-      set result [list $port [expr {$stages + $buffer}] [concat $drivers [list $driver]]]
+      lassign [clock_path $input_net] port stages pairs
+      set result [list $port [expr {$stages + $buffer}] [concat $pairs [list [list $input $driver]]]]
       break
     }
   }
-  set tree_cache($key) $result
+  set path_cache($key) $result
   return $result
+}
+
+# stage role by master and instance name, as {kind inverting}
+proc stage_kind {cell} {
+  global kind_cache
+  set name [get_full_name $cell]
+  if {![info exists kind_cache($name)]} {
+    set ref [get_property $cell ref_name]
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set inverting [expr {[get_property $lib_cell is_inverter] || [regexp {__mux2i_} $ref]}]
+    if {[regexp {__s?dlclkp_} $ref]} {
+      set kind gate
+    } elseif {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      set kind mux
+    } elseif {[string match *_root_buffer* $name]} {
+      set kind root
+    } elseif {[regexp {^mod_clk_(spine|region)_} $name]} {
+      set kind spine
+    } elseif {[string match mod_clk_balance_* $name]} {
+      set kind balance
+    } elseif {[string match mod_clk_group_* $name]} {
+      set kind group
+    } else {
+      set kind buffer
+    }
+    set kind_cache($name) [list $kind $inverting]
+  }
+  return $kind_cache($name)
+}
+
+# branch of a path as {name first_branch_stage}: the gate, else the ungated group buffer, else the
+# stages below the last trunk cell
+proc branch_of {pairs} {
+  set kinds [lmap pair $pairs {lindex [stage_kind [get_cells -of_objects [lindex $pair 1]]] 0}]
+  foreach head {gate group} {
+    set index [lsearch -exact $kinds $head]
+    if {$index >= 0} {
+      return [list [get_full_name [get_cells -of_objects [lindex $pairs $index 1]]] $index]
+    }
+  }
+  set last -1
+  foreach index [lsearch -all -regexp $kinds {^(mux|root|spine|balance)$}] {
+    set last $index
+  }
+  return [list ungated [expr {$last + 1}]]
+}
+
+# late arrival of one edge at a pin or port, from the clock edge at the port
+proc pin_arrival {pin clock pin_edge source_edge} {
+  global edge_time
+  foreach arrival [late_arrivals $pin] {
+    lassign $arrival arrival_clock arrival_edge arrival_source late
+    if {$arrival_clock eq $clock && $arrival_edge eq $pin_edge && $arrival_source eq $source_edge} {
+      return [expr {$late - [lindex $edge_time($clock) [expr {$source_edge eq "rise" ? 0 : 1}]]}]
+    }
+  }
+  stop "no $pin_edge arrival of $clock from its $source_edge edge at [get_full_name $pin]"
+}
+
+# worst slew over the pins of a net at the slow corner
+proc net_slew {net} {
+  global slew_cache
+  set key [get_full_name $net]
+  if {[info exists slew_cache($key)]} {
+    return $slew_cache($key)
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    sta::redirect_string_begin
+    set failed [catch {report_slews -scene slow -digits 4 $pin} message]
+    set text [string trim [sta::redirect_string_end]]
+    if {$failed} {
+      stop "report_slews [get_full_name $pin]: $message"
+    }
+    if {![regexp {\^ (\S+):(\S+) v (\S+):(\S+)$} $text -> rise_early rise_late fall_early fall_late]} {
+      stop "unparsed report_slews line at [get_full_name $pin]: $text"
+    }
+    foreach slew [list $rise_late $fall_late] {
+      if {$slew ne "---" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  set slew_cache($key) $worst
+  return $worst
+}
+
+# stages of one sink's path, as cell delay+wire delay to the next stage's input
+proc stage_list {sink} {
+  lassign $sink figure name clock pin_edge source_edge pin
+  lassign [clock_path [get_nets -of_objects $pin]] port stages pairs
+  lassign [branch_of $pairs] branch first
+
+  # edges from the sink up, since inverters flip them
+  set edge $pin_edge
+  set edges {}
+  foreach pair [lreverse $pairs] {
+    set output_edge $edge
+    if {[lindex [stage_kind [get_cells -of_objects [lindex $pair 1]]] 1]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set edges [linsert $edges 0 [list $edge $output_edge]]
+  }
+
+  set start [pin_arrival [get_ports $port] $clock $edge $source_edge]
+  set previous $start
+  set labels [list port]
+  set cells [list ""]
+  set wires {}
+  set level 0
+  set index -1
+  foreach pair $pairs edge_pair $edges {
+    incr index
+    lassign $pair input output
+    lassign $edge_pair input_edge output_edge
+    set input_arrival [pin_arrival $input $clock $input_edge $source_edge]
+    set output_arrival [pin_arrival $output $clock $output_edge $source_edge]
+    lappend wires [expr {$input_arrival - $previous}]
+    lappend cells [expr {$output_arrival - $input_arrival}]
+    set previous $output_arrival
+    set kind [lindex [stage_kind [get_cells -of_objects $output]] 0]
+    if {$kind eq "spine"} {
+      set kind [string range [get_full_name [get_cells -of_objects $output]] 8 end]
+    } elseif {$kind eq "buffer" && $index >= $first} {
+      set kind tree[incr level]
+    }
+    lappend labels $kind
+  }
+  lappend wires [expr {[pin_arrival $pin $clock $pin_edge $source_edge] - $previous}]
+
+  set words {}
+  foreach label $labels cell $cells wire $wires {
+    if {$cell eq ""} {
+      lappend words [format "%s +%.3f" $label $wire]
+    } else {
+      lappend words [format "%s %.3f+%.3f" $label $cell $wire]
+    }
+  }
+  set total [tcl::mathop::+ $start {*}[lrange $cells 1 end] {*}$wires]
+  if {abs($total - $figure) > 0.001} {
+    stop [format "stages of %s add up to %.4f ns, not its arrival %.4f ns" $name $total $figure]
+  }
+  lappend words [format "= %.3f" $figure]
+  set lines {}
+  set line "   "
+  foreach word $words {
+    if {[string length $line] + [string length $word] > 110} {
+      lappend lines $line
+      set line "   "
+    }
+    append line "  $word"
+  }
+  lappend lines $line
+  return [join $lines "\n"]
 }
 
 # sinks
@@ -164,9 +318,9 @@ foreach pin [all_registers -clock_pins] {
   if {$net eq ""} {
     stop "[get_full_name $pin] has no net"
   }
-  lassign [tree_above $net] port stages drivers
-  foreach driver $drivers {
-    set clock_driver([get_full_name $driver]) 1
+  lassign [clock_path $net] port stages pairs
+  foreach pair $pairs {
+    set clock_driver([get_full_name [lindex $pair 1]]) 1
   }
   foreach clock [lsort -unique [lmap arrival $arrivals {lindex $arrival 0}]] {
     if {$clock ni $clocks} continue
@@ -180,6 +334,7 @@ foreach pin [all_registers -clock_pins] {
     } else {
       set measured $edges
     }
+    set sink ""
     foreach edge $measured {
       set worst ""
       foreach arrival $arrivals {
@@ -189,12 +344,31 @@ foreach pin [all_registers -clock_pins] {
         set insertion [expr {$late - $offset}]
         if {$worst eq "" || $insertion > $worst} {
           set worst $insertion
+          set worst_source $source_edge
         }
       }
       if {$worst eq ""} {
         stop "no $edge arrival of $clock at [get_full_name $pin]"
       }
       lappend sinks($clock,$kind,$edge) [list $worst [get_full_name $pin]]
+      if {$sink eq "" || $worst > [lindex $sink 0]} {
+        set sink [list $worst [get_full_name $pin] $clock $edge $worst_source $pin]
+      }
+    }
+
+    # branch and its nets
+    lassign [branch_of $pairs] branch first
+    lappend branch_sinks($clock,$branch,$kind) $sink
+    set branches($clock,$branch) 1
+    foreach pair [lrange $pairs $first end] {
+      set net [get_nets -of_objects [lindex $pair 1]]
+      dict set branch_nets($clock,$branch) [get_full_name $net] $net
+      set clock_nets($clock,[get_full_name $net]) $net
+    }
+    foreach pair [lrange $pairs 0 [expr {$first - 1}]] {
+      set net [get_nets -of_objects [lindex $pair 1]]
+      set trunk_nets($clock,[get_full_name $net]) $net
+      set clock_nets($clock,[get_full_name $net]) $net
     }
   }
 }
@@ -300,6 +474,91 @@ foreach clock $clocks {
       incr failures
     }
     puts [format "%s skew %.3f ns at the registers (%s edge), limit %.1f ns %s" $clock $skew $edge $skew_limit $result]
+  }
+}
+
+# tree net slew at ss
+set slew_limit 0.5
+set over {}
+set worst_slew 0.0
+foreach key [array names clock_nets mod_clk,*] {
+  set slew [net_slew $clock_nets($key)]
+  if {$slew > $slew_limit} {
+    lappend over [list $slew [get_full_name $clock_nets($key)]]
+  }
+  set worst_slew [expr {max($worst_slew, $slew)}]
+}
+set result [expr {$over eq "" ? "PASS" : "FAIL"}]
+if {$result eq "FAIL"} {
+  incr failures
+}
+puts [format "mod_clk tree nets over %.1f ns slew: %d of %d, worst %.3f ns %s" $slew_limit [llength $over] [llength [array names clock_nets mod_clk,*]] $worst_slew $result]
+foreach net [lrange [lsort -real -decreasing -index 0 $over] 0 2] {
+  puts [format "  %7.3f  %s" {*}$net]
+}
+
+# branches
+foreach clock {mod_clk hclk} {
+  puts ""
+  puts [format "%-38s %5s %7s %7s %6s  %4s %7s %7s  %4s %6s %4s" "$clock branch" regs early late spread sram early late nets slew over]
+  set names [lmap key [array names branches $clock,*] {lindex [split $key ,] 1}]
+  set names [lsort [lsearch -all -inline -not -exact $names ungated]]
+  if {[info exists branches($clock,ungated)]} {
+    lappend names ungated
+  }
+  set branch_order($clock) $names
+  foreach branch $names {
+    set row [list $branch]
+    foreach kind {register sram} {
+      if {![info exists branch_sinks($clock,$branch,$kind)]} {
+        lappend row 0 - - -
+        continue
+      }
+      set sorted [lsort -real -index 0 $branch_sinks($clock,$branch,$kind)]
+      set branch_sorted($clock,$branch,$kind) $sorted
+      set early [lindex $sorted 0 0]
+      set late [lindex $sorted end 0]
+      lappend row [llength $sorted] [format %.3f $early] [format %.3f $late] [format %.3f [expr {$late - $early}]]
+    }
+    set slews {}
+    if {[info exists branch_nets($clock,$branch)]} {
+      set slews [lmap net [dict values $branch_nets($clock,$branch)] {net_slew $net}]
+    }
+    set high [llength [lmap slew $slews {if {$slew > $slew_limit} {set slew} else continue}]]
+    set worst [expr {$slews eq "" ? "-" : [format %.3f [tcl::mathfunc::max {*}$slews]]}]
+    lassign $row name registers register_early register_late spread srams sram_early sram_late
+    puts [format "%-38s %5s %7s %7s %6s  %4s %7s %7s  %4d %6s %4d" $name $registers $register_early $register_late $spread $srams $sram_early $sram_late [llength $slews] $worst $high]
+  }
+  set slews [lmap key [array names trunk_nets $clock,*] {net_slew $trunk_nets($key)}]
+  if {$slews ne ""} {
+    set high [llength [lmap slew $slews {if {$slew > $slew_limit} {set slew} else continue}]]
+    puts [format "%-38s %5s %7s %7s %6s  %4s %7s %7s  %4d %6.3f %4d" "trunk, above the branches" "" "" "" "" "" "" "" [llength $slews] [tcl::mathfunc::max {*}$slews] $high]
+  }
+}
+puts ""
+puts "a branch is the clock gate, or the ungated group buffer, that a sink hangs below; arrivals as in the first table, SRAM pins at their later edge"
+puts "nets, slew and over: clock nets from the branch head down, their worst pin slew at ss_100C_1v60 and the count over $slew_limit ns"
+
+# mod_clk latency by stage
+puts ""
+puts "mod_clk latency by stage, earliest and latest sink of each branch"
+puts "each stage: cell delay+wire delay to the next input (load pin arrival minus driver pin arrival); tree levels count from the branch head"
+foreach branch $branch_order(mod_clk) {
+  foreach kind {register sram} {
+    if {![info exists branch_sorted(mod_clk,$branch,$kind)]} continue
+    set sorted $branch_sorted(mod_clk,$branch,$kind)
+    set shown [list [list earliest [lindex $sorted 0]]]
+    if {[llength $sorted] > 1} {
+      lappend shown [list latest [lindex $sorted end]]
+    }
+    puts ""
+    puts "$branch, [llength $sorted] [expr {$kind eq "sram" ? "SRAM clock pins" : "registers"}]"
+    foreach item $shown {
+      lassign $item which sink
+      set edge [expr {[lindex $sink 3] eq "fall" ? " (falling edge)" : ""}]
+      puts [format "  %-8s %7.3f  %s%s" $which [lindex $sink 0] [lindex $sink 1] $edge]
+      puts [stage_list $sink]
+    }
   }
 }
 

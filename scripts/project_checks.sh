@@ -32,7 +32,7 @@ check() {
 
 check floorplan timeout 900 openroad -exit -no_init -python scripts/check_floorplan.py \
   --floorplan "$results/2_floorplan.odb" --placed "$results/3_place.odb" --legal \
-  --config flow/config.mk --also "$results/6_final.odb"
+  --config flow/config.mk --also "$results/6_final.odb" --clock-tree "$results/6_final.odb"
 check xcheck tests/xcheck/run.sh
 check scan_flush scripts/scan_flush.sh "$results/6_final.v"
 check clock_tree env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" \

@@ -67,8 +67,18 @@ export MAX_ROUTING_LAYER = met4
 # The roots stand at their pins (cts_pre.tcl). clkbuf_16 drives the root, and the tree is
 # rebuilt with the SDC sourced again after it (cts_post.tcl), so repair sees the port budgets
 # that follow the tree.
+# DFE_CLOCK_TREE = branches builds the revision-2 mod_clk tree instead: gate copies by sink
+# group, script-built leaves and an inverter spine (flow/mod_clk_tree.tcl). It has been judged
+# at the clock tree stage only (runs 28 to 34) and is not the default until it meets the
+# insertion delay there.
+DFE_CLOCK_TREE ?= gates_at_root
+ifeq ($(DFE_CLOCK_TREE),branches)
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre_branches.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post_branches.tcl
+else
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+endif
 export DFE_FLOW_SDC = $(PROJECT_DIR)/constraints/dfe_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \

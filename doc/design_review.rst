@@ -3,9 +3,13 @@ Design review
 
 The architecture plan was reviewed before any design work by reviewers who had no part in
 it, with the requirements and the plan as their only input. A second reading of the plan
-against the requirements added the cases S1 to S6. Every row below was fixed in the plan or
-in this specification, and names the bench run or flow run that covers it. Bench runs are
-named by their ``+test`` argument.
+against the requirements added the cases S1 to S6. Revision 2 of the mod_clk clock
+structure, one ungated spine with the clock gates beside their sinks, was reviewed in the
+same way and added the cases C1 to C5. Every row below was fixed in the plan or in this
+specification, and names the bench run or flow run that covers it. Bench runs are named by
+their ``+test`` argument. Each bench run is made on the RTL by the sign-off bench check and
+on the synthesized and final netlists by the gatesim check. No layout of revision 2 has
+been built yet, so the runs named for C1 to C5 have not yet been made on it.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +169,64 @@ named by their ``+test`` argument.
      - CAL_INDEX is latched at slot start. A new entry is loaded only after the write of
        the running slot has finished.
      - ``cal_events``: CAL_INDEX change in mid-slot
+   * - C1
+     - The first budget of the spine used stage delays below the measured ones (root and
+       mux 0.75 ns against 0.43 + 0.38 ns, three spine repeaters 1.00 ns against
+       3 x 0.38 ns), so the farthest sink came to 3.4 to 3.6 ns against 3.5 ns.
+     - high
+     - Two spine repeaters about 1,000 um apart, and each gate copy drives its local root
+       directly. The budget is restated from the stage figures of run 11, 2.97 ns, and
+       replaces that of R11.
+     - scripts/clock_tree.tcl at clock tree synthesis and on every routed run, latency by
+       stage of the earliest and latest sink of each branch
+   * - C2
+     - u_cg_fir also clocks the six history and coefficient SRAMs, so its sinks span about
+       2,300 x 1,500 um. With two copies, one for each half of the unit, one copy stands
+       about 2.1 mm from the clock pin of u_hist_i0, and the FIR branch, which sets the
+       latency of every other branch, returns to about 4.5 ns. The command and front-end
+       gates fail alike.
+     - high
+     - Gate copies are counted by where the sinks sit. The clock pins of an SRAM pair on one
+       macro face form a group of their own, and no copy's sinks span more than 700 um.
+     - scripts/check_floorplan.py, sink span of each gate copy on the final database;
+       scripts/clock_tree.tcl by branch
+   * - C3
+     - Enables made from the registered chirp or slot level alone, held for the drain,
+       would stop the coefficient and estimate SRAM clocks while the datapath is idle, so
+       AHB profile writes, estimate reads and estimate loads would never complete.
+     - high
+     - Each enable includes the busy levels of the command unit and of the estimate-load
+       sequencer one cycle ahead of the edge that needs them, as the signal path section
+       already required. Every gate copy is on the same GATE net as its original, so it
+       carries the whole enable.
+     - ``ahb``: coefficient and estimate words written and read back through AHB with the
+       FIR and calibration gates both closed; ``cal_events``: a CAL_INDEX write and an
+       estimate read made with the gates closed, and the entry of slot 4 loaded from it read
+       back as est.hex; ``profiles``: profile 1 rewritten between chirps, and the words of
+       chirp 7 on the new taps equal to the model's; ``calib``: the words of chirp 0 on the
+       profile that the loaded tau selects equal to the model's. In every run the bench
+       checks, edge by edge on the SRAM clock pins, that the FIR and calibration gates
+       pulse where the gate rule asks and stay closed otherwise
+   * - C4
+     - A 0.3 ns branch window plus the derates on paths that part at the root
+       (0.05 x (2.05 + 2.35) = 0.22 ns) leaves almost nothing of the 0.6 ns skew limit for
+       the spread inside a local tree, and about 0.3 ns of hold must be repaired on direct
+       paths between branches at ff.
+     - medium
+     - Branches are balanced into a 0.2 ns window, for a skew budget of 0.2 + 0.2 ns against
+       0.6 ns. Hold repair at ff_n40C_1v95 covers the derates, and the scan chains are
+       ordered by clock branch.
+     - scripts/clock_tree.tcl, skew with the derates on every routed run; sign-off slack,
+       hold in both modes at ff_n40C_1v95
+   * - C5
+     - With the gate enable flop on the registered mod_chirp, the first gated edge comes one
+       cycle after dfe_input captures the first sample, and the CIC would load the second
+       sample first.
+     - medium
+     - dfe_input has a second register stage, as the signal path section already gave, so
+       the first sample reaches the CIC at the first gated edge.
+     - ``workload`` (two chirps at D = 4, bb_ready always high), ``fir`` (13 chirps at
+       D = 64 to 5), ``profiles`` (the nine chirps that have a profile), ``calib`` (three chirps):
+       every word taken equal to the model's in data and bb_ovld, and every listed word
+       taken, so the first word of each chirp is checked with the others. mod_data is random
+       between chirps, so a lost or extra sample changes the word.

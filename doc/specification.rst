@@ -183,12 +183,18 @@ The functional clocks are asynchronous to each other. The modes are ``func``
 (scan_mode = 0, scan_en = 0) and ``shift`` (scan_mode = 1, scan_en = 1). A dfe_clk_mux
 at each functional root selects scan_clk in shift mode.
 
-mod_clk has four clock gates near its root. The front-end gate clocks the CIC and IRC,
-the FIR gate the FIR with the history and coefficient SRAMs, the calibration gate dfe_lms
-and dfe_est with the estimate SRAMs, and the command gate dfe_cmd. dfe_input, the gate
-enable flops, the DAC flops, the FIFO write side and the synchronizers stay on the ungated
-root. A gate opens one cycle after the registered chirp or slot level rises, which is why
-dfe_input has a second register stage, and stays open for the pipeline's drain.
+The RTL has one dfe_icg for each gated part of the mod_clk domain. u_cg_front gives
+clk_front to the CIC and IRC, u_cg_fir gives clk_fir to the FIR with the history and
+coefficient SRAMs, u_cg_cal gives clk_cal to dfe_lms and dfe_est with the estimate SRAMs,
+and u_cg_cmd gives clk_cmd to dfe_cmd. dfe_input, the gate enable flops, the DAC flops,
+the FIFO write side and the synchronizers stay on the ungated clock (mod_clk_root). A gate
+opens one cycle after the registered chirp or slot level rises, which is why dfe_input has
+a second register stage, and stays open for the pipeline's drain. The enables also include
+the busy levels of the command unit and of the estimate-load sequencer one cycle ahead of
+the edge that needs them, so coefficient and estimate accesses and estimate loads are
+clocked while the datapath is idle. The signal path section gives the enables and their
+drain counts. In the layout each gate is copied and placed beside its sinks, as the clock
+tree section below describes.
 
 Crossings use Gray pointers through dfe_sync (the FIFO), four-phase request and
 acknowledge with the payload held from request to acknowledge (configuration apply, memory
@@ -315,24 +321,133 @@ edge, with mod_clk at the middle of the west edge. Signals route on met1 to met4
 has met1 rails and met4 stripes, and met5 carries the chip's straps, joined by via4 to
 the SRAM rings. These straps are the block's supply pins.
 
-Insertion delay budget
-~~~~~~~~~~~~~~~~~~~~~~
+hclk enters on the north edge. The AHB slave, the register file and the hclk side of
+dfe_pmc stand in the north strip within about 800 um of the pin. A register whose field is
+read in the MAC channel stays in the strip as well, and its output crosses to the reader as
+a wire. That wire is a crossing, bounded by the 6 ns maximum delay, whereas a register
+moved into the channel would lengthen the hclk tree. The bb_clk registers stand in the
+east strip beside the FIFO.
+
+Clock tree
+~~~~~~~~~~
+
+mod_clk is distributed by one ungated spine, and the clock gates stand beside their sinks.
+With the gates at the root, every gated branch crossed the die and the routed insertion
+delay reached 5.228 ns (run 26).
+
+The root is u_mod_clk_mux, placed within 10 um of the mod_clk pin at the middle of the west
+edge. The spine runs east along the middle of the MAC channel on met3, at the mux's height.
+A clkinv_16 beside the mux drives its first stretch, and clkinv_16 repeaters at 850 and
+1,650 um drive the next two. At ss_100C_1v60 a clkinv_16 takes 0.03 to 0.07 ns unloaded,
+against 0.16 to 0.23 ns for a clkbuf_16, which makes the spine about 0.15 ns a stage faster
+(run 33).
+
+A branch is a gate copy or a group of ungated sinks. Gate copies are counted by where the
+sinks sit, not by the size of the unit. The clock pins of a pair of SRAMs on one macro face
+form a group of their own, and a copy's registers stay within 400 um and 200 sinks, so a
+gate whose sinks spread over the die, such as u_cg_fir with its six SRAMs and the MACs, has
+many copies. Each copy is placed at the centre of its sinks. The ungated sinks (dfe_input,
+the DAC flops, the gate enable flops, the synchronizers and the FIFO write side) form
+groups alike, each behind a clkbuf_16 at its centre.
+
+Nearby branches share a region driver on the spine, at most four within 400 um. The region
+driver alone carries the wire out to its branches, so each spine stretch carries only short
+taps. A stop that fed its branches directly carried five to six millimetres of wire and
+slewed 1.9 ns (run 28). A region driver behind an odd number of spine inverters is a
+clkinv_8, and the others are clkbuf_16.
+
+Each gate copy drives one clkbuf_16 beside it, the local root, and the local root or the
+group buffer drives a clkbuf_16 leaf at the centre of each cluster of up to 32 sinks within
+120 um. Each SRAM clock pin is driven by a clkbuf_8 on the same side of the macro as the pin.
+The registers of the loop model's recursion in u_lms/u_model (the state, the Booth digits of
+the pole and the input term) have one gate copy and one local root, so that launch and
+capture share every stage of the tree but the leaf. The tree builder built a root buffer and
+two levels below every gate, which took 1.3 to 1.7 ns with the gate (run 29), so the local
+trees are built by the flow script.
+
+The copies are made in the flow, and the RTL keeps its four dfe_icg instances.
+flow/mod_clk_tree.tcl clones each u_cg_<unit>/u_gate (sky130_fd_sc_hd__sdlclkp_4) so that
+each of its sink groups is driven by one gate cell. A copy is connected to the same CLK,
+GATE and SCE nets as the original, so it carries the whole enable, including scan_en. The
+sign-off equivalence and rtl checks compare the final netlist, which holds the copies, with
+the synthesized netlist and with the RTL. The layout flow builds this tree when
+DFE_CLOCK_TREE is branches. Until it meets the limits below at clock tree synthesis, the
+default flow keeps the revision-1 tree, with the four gates at the root.
+
+Skew is balanced at the branch inputs only. Delay cells are added between the region driver
+and a branch until the branch's latency, taken at its latest sink, lies in a window that
+ends at the latency of the farthest branch, which gets no added delay. Within each mod_clk
+scan chain the flops are to be ordered by clock branch, so that few shift paths cross from
+one branch to another. The scan stitch still orders them by domain and place.
+
+The insertion delay is counted from the mod_clk pin to the latest register or SRAM clock
+pin, late at ss_100C_1v60 with the 5% derate. The SRAM pins count at both edges, because
+the macro samples on the rising edge and its read data follows the falling one. The stage
+figures below are those of the latest register that carries no balance cell in run 35 (run
+26's placement, placement parasitics).
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - delay (ns)
-   * - port buffer and dfe_clk_mux (mux2_8)
-     - 0.55
-   * - clock gate
-     - 0.40
-   * - trunk, four clkbuf_16 about 600 um apart
-     - 1.55
-   * - two leaf levels
-     - 0.70
-   * - total with 5% derate
-     - 3.36, against 3.5
+   * - pin and dfe_clk_mux
+     - 0.43
+   * - spine root and two repeaters, wire included
+     - 1.22
+   * - region driver
+     - 0.37
+   * - gate copy, local root and leaf
+     - 1.39
+   * - total
+     - 3.41
+
+The SRAM pair branches are later. Each of their gate copies drives two leaves 540 um apart,
+and the falling edge at the latest SRAM clock pin comes at 3.58 ns, against 3.5 ns. The
+plan's budget of 2.97 ns took 0.38 to 0.40 ns for each buffer stage with its loads. With the
+loads that the structure gives them, the stages take 0.37 to 0.76 ns, and no structure tried
+so far (runs 28 to 38) meets 3.3 ns at clock tree synthesis.
+
+The skew at the registers is the 0.2 ns branch window plus the spread within one local
+tree, about 0.2 ns, which gives 0.4 ns against 0.6 ns. Between branches that part at the
+root, the derates add 0.05 ns for each nanosecond of clock path that the two do not share.
+Setup absorbs this, and hold repair at ff_n40C_1v95 covers it.
+
+Verification holds the clock tree to these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+     - checked by
+   * - sink span of each gate copy, in x and in y
+     - 700 um
+     - scripts/check_floorplan.py, on the final database
+   * - slew of each clock tree net at ss_100C_1v60
+     - below 0.5 ns
+     - scripts/clock_tree.tcl
+   * - latest sink of each mod_clk branch, earlier than that of the farthest branch
+     - 0.2 ns
+     - scripts/clock_tree.tcl
+   * - mod_clk insertion delay at clock tree synthesis, placement parasitics
+     - 3.3 ns
+     - scripts/clock_tree.tcl
+   * - mod_clk skew at the registers at clock tree synthesis, placement parasitics
+     - 0.5 ns
+     - scripts/clock_tree.tcl
+   * - mod_clk insertion delay, routed
+     - 3.5 ns
+     - scripts/clock_tree.tcl
+   * - skew at the registers of each clock, routed
+     - 0.6 ns
+     - scripts/clock_tree.tcl
+
+A run goes on to routing only when the clock tree meets the two limits at clock tree
+synthesis, which leave room for the routed wires. scripts/clock_tree.tcl reports, at clock
+tree synthesis and on every routed run, the latency of the earliest and latest sink of
+each branch stage by stage, the skew with the derates on, and the slew of the tree nets at
+ss_100C_1v60.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -6,8 +6,8 @@
 # is branches (flow/cts_pre_branches.tcl, flow/cts_post_branches.tcl).
 set ::dfe_block [ord::get_db_block]
 set ::dfe_dbu [$::dfe_block getDbUnitsPerMicron]
-set ::dfe_span_limit 300.0
-set ::dfe_group_most 64
+set ::dfe_span_limit 400.0
+set ::dfe_group_most 200
 set ::dfe_count 0
 set ::dfe_gate_masters {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__dlclkp_4}
 
@@ -303,12 +303,20 @@ proc dfe_macro_leaves {prefix branch} {
 }
 
 # leaves below a gate or group buffer
-# The branch driver feeds a clkbuf_16 at the centre of each cluster of up to 32 sinks within
-# 120 um. The tree builder put a root buffer and one or two levels more below every gate,
-# about 0.8 ns at ss_100C_1v60 (run 29), so the local trees are built here.
+# A gate copy drives one clkbuf_16 beside it, the local root, and the local root or the
+# group buffer drives a clkbuf_16 at the centre of each cluster of up to 32 sinks within
+# 120 um. The tree builder put a root buffer and two levels below every gate, about 1.3 ns
+# at ss_100C_1v60 with the gate (run 29), and a sdlclkp_4 driving five leaves took 0.94 ns
+# (run 33), so the local trees are built here.
 proc dfe_build_leaves {prefix branch} {
   lassign $branch kind name driver net
   set sinks [dfe_sink_list [dfe_loads $net]]
+  if {$kind ne "group"} {
+    lassign [$driver getLocation] x y
+    dfe_insert sky130_fd_sc_hd__clkbuf_16 ${prefix}_local_root_${::dfe_count} [lmap sink $sinks {lindex $sink 0}] \
+      [expr {$x / double($::dfe_dbu) + 4}] [expr {$y / double($::dfe_dbu)}]
+    incr ::dfe_count
+  }
   set leaves [dfe_merge [dfe_split $sinks 120.0 32] 120.0 32]
   foreach group $leaves {
     lassign [dfe_centre $group] x y

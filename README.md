@@ -123,7 +123,7 @@ testbenches (tb/, tests/), the constraints of both modes (constraints/), the flo
 the specification and integration notes (doc/), and the run records (runs/). No layout,
 netlist or parasitics file is committed. To rebuild it:
 
-    git checkout v1.0
+    git checkout 06bc78c
     make signoff
 
 which writes the GDS, netlists, SPEF, timing models and mode SDCs under build/handoff/base

@@ -16,11 +16,36 @@ one flat level, `dfe`.
 The block is not signed off. The current status is run 26 (runs/r26_clean_build.rst):
 `make signoff NUM_CORES=8` from a clean clone of commit 5f04fc9 with an empty build folder
 and an empty HOME, in 9,204 s without a stop. Its flow, ECO, constraints and checks are
-those of commit 5f0d576; the commits since then change only run records and this README.
-Sign-off gave SIGNOFF OPEN: 28 checks passed, and slack and electrical stayed open under
-their rows in signoff/pending. Every figure equals run 24's, whose run was stopped during
-routing and resumed at another commit (runs/r24_r25_clean_builds.rst); run 25 left no
-figures.
+those of commit 5f0d576. Sign-off gave SIGNOFF OPEN: 28 checks passed, and slack and
+electrical stayed open under their rows in signoff/pending. Every figure equals run 24's,
+whose run was stopped during routing and resumed at another commit
+(runs/r24_r25_clean_builds.rst); run 25 left no figures.
+
+Since run 26 the default flow is unchanged: its clock tree stage gives run 26's database
+again (4_1_cts.odb sha1 ebd29aabfdd3, checked at commit 86cd3c4), and no make signoff has run
+since. What changed:
+
+- The revision-2 mod_clk tree (doc/specification.rst, Clock tree) is built by
+  flow/mod_clk_tree.tcl when `DFE_CLOCK_TREE=branches` is given to make. On run 26's
+  placement at the clock tree stage, with placement parasitics, it gives mod_clk insertion
+  3.581 ns, mod_clk skew 0.374 ns, hclk skew 0.097 ns and 9 tree nets over 0.5 ns, against
+  4.936, 0.550 and 0.367 ns and 18 nets for run 26's tree there (run 35,
+  runs/r28_branch_trees_at_cts.rst). The insertion is above the 3.3 ns that the
+  specification asks at that stage before routing, so it has not been routed or signed
+  off, and it is not the default.
+- Run 27 (runs/r27_script_nets.rst) found why run 14's script-built clock nets extracted
+  partly: a net named like an instance loses its resistors when the timer reads the SPEF.
+  New nets now never take an instance's name.
+- scripts/clock_tree.tcl reports every mod_clk and hclk branch and the latency by stage of
+  each branch's earliest and latest sink, and fails on a mod_clk tree net over 0.5 ns of
+  slew. scripts/check_floorplan.py fails on a mod_clk gate whose sinks span more than
+  700 um, so the project's floorplan check now fails on the default flow's final database
+  (its four gates at the root), as signoff/pending says.
+- The bench checks the FIR and calibration gates edge by edge on the SRAM clock pins. With
+  it, `signoff run signoff/dfe.toml --only bench,mutants` catches 29 of 30 drawn mutants and
+  19 of 20 in control logic (run 26's bench: 28 and 17); the cmd_count reset mutant of
+  dfe_gate_ctl still survives, and the front-end and command gates are not checked, since
+  their clocks reach no SRAM and no port.
 
 Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below and
 in doc/integration.rst.
@@ -163,13 +188,14 @@ full-load power (scripts/idle_power.sh, tests/power), utilization as the plan de
 (scripts/utilization.py), the IR feed points at the met5 straps' ends
 (scripts/feed_points.py, tests/physcheck), and the floorplan check on the placed and final
 databases (scripts/check_floorplan.py: no dont-use cell, the cancel synchronizers beside
-the reset synchronizers). Each fails when it cannot run, and each was seen to fail once on
+the reset synchronizers, and on the final database each mod_clk gate's sink span). Each fails when it cannot run, and each was seen to fail once on
 a bad input.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
 | `make signoff` | the whole flow, the sign-off run, the project checks and the hand-off views |
+| `make cts VARIANT=NAME DFE_CLOCK_TREE=branches` | the clock tree stage with the revision-2 mod_clk tree (flow/mod_clk_tree.tcl), from NAME's 3_place.odb |
 | `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |
 | `tests/netlist/stop_restart.sh NETLIST SEEDS` | the stop and restart runs on a routed netlist |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |

@@ -258,3 +258,24 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 27
+     - r27_script_nets.rst
+     - run 26's routed layout with nets built as run 14's trunk script built them (variants
+       h3a, h3b); sign-off parasitics only
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+   * - 28 to 40
+     - r28_branch_trees_at_cts.rst
+     - clock tree stage on run 26's placement, revision-2 mod_clk trees; run 35 best
+       (insertion 3.581 ns, skew 0.374 ns; run 26's tree there 4.936 and 0.550 ns); none
+       routed
+     - run 35 +0.177, run 26's tree +0.183 (after the stage's repair, placement parasitics)
+     -
+     - run 35 +0.052, run 26's tree +0.053
+     -
+     -
+     -

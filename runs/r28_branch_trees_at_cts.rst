@@ -1,8 +1,8 @@
-Runs 28 to 38: revision-2 mod_clk trees judged at the clock tree stage
+Runs 28 to 40: revision-2 mod_clk trees judged at the clock tree stage
 =========================================================================
 
 Each run took run 26's placement (3_place.odb, the database of runs 16 to 26) through the
-clock tree stage alone (variants t1 to t8, 4 or 8 threads), and was judged with placement
+clock tree stage alone (variants t1 to t10, 4 or 8 threads), and was judged with placement
 parasitics at ss_100C_1v60 with the SDC's derates. None reached the specification's gate for
 routing (insertion under 3.3 ns, skew under 0.5 ns), so none was routed. The flow keeps the
 revision-1 tree, and the revision-2 tree is built with DFE_CLOCK_TREE = branches (run 35's
@@ -98,7 +98,20 @@ The runs differ in how the spine reaches the branches and in what stands below a
      -
      - 3.23 .. 3.92
 
-The balanced columns of runs 35 to 38 are scripts/clock_tree.tcl's earliest register and its
+   * - 39
+     - as 35
+     - as 35, with the SRAM pair's local root driving both clock pins, no leaves
+     - 71
+     -
+     - 3.12 .. 3.68
+   * - 40
+     - as 39 with a clkbuf_16 root, so the region drivers behind one repeater invert
+     - as 39
+     - 71
+     -
+     - .. 3.69 (registers)
+
+The balanced columns of runs 35 to 40 are scripts/clock_tree.tcl's earliest register and its
 insertion delay, which counts the SRAM pins at both edges.
 
 Run 28 is the plan's structure. Each stop fed its branches at once, 21 and 24 of them, over
@@ -123,7 +136,14 @@ gate's load, and let the groups grow to 400 um and 200 sinks. The branches fell 
 71 and the region drivers from 39 to 23, and every figure improved. Leaving the local root
 out where a gate feeds only two leaves (run 36) slowed those gates again, and a gate copy at
 each SRAM pin (runs 36 and 38) made the pin's falling edge, which the insertion delay counts,
-0.3 ns later. One repeater in place of two (run 37) gave longer, slower stretches.
+0.3 ns later. One repeater in place of two (run 37) gave longer, slower stretches. A
+local root driving the two pins of an SRAM pair (run 39) brought the latest register to
+3.466 ns, the SRAM rising edges to 3.405 ns and the tree nets over 0.5 ns to one, but the
+falling edge at the SRAM pins then came 0.28 ns after the rising one and set the insertion
+at 3.681 ns. Most of that is dfe_clk_mux's falling edge (0.672 ns against 0.378 ns rising)
+into the clkinv_16 root, and a clkbuf_16 root (run 40) made the rising edges later instead.
+Run 35 stays the option's structure, since its insertion, counted at both edges, is the
+lowest.
 
 Run 35, scripts/clock_tree.tcl on its clock tree database:
 

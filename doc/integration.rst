@@ -10,8 +10,8 @@ holds only the block's supply straps, which the chip continues. The block is not
 Its open items are listed at the end of this section with their figures.
 
 Every figure below names the run that made it. The hand-off views and figures of this
-release come from |run|, one ``make signoff`` from a clean checkout of commit 06bc78c (tag
-v1.0), with the routed database of flow variant base and the sign-off run on it.
+release come from |run|, one ``make signoff`` from a clean checkout of commit 06bc78c, with
+the routed database of flow variant base and the sign-off run on it.
 
 Hand-off views
 --------------

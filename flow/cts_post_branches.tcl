@@ -175,4 +175,7 @@ dict for {clock branches} $::dfe_clock_branches {
   dfe_report_branches $clock "balanced"
 }
 
+# the balance cells join the supply nets
+source [file join [file dirname [info script]] supplies.tcl]
+
 source [file join [file dirname [info script]] cts_finish.tcl]

@@ -138,7 +138,7 @@ timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
 ## Release 1.0
 
-Release 1.0 is commit 06bc78c, tagged v1.0. It is not signed off: its one clean-checkout
+Release 1.0 is commit 06bc78c. It is not signed off: its one clean-checkout
 `make signoff` (run 16) gave SIGNOFF FAIL, with the open items listed under Status and in
 signoff/pending.
 

@@ -9,7 +9,8 @@ same way and added the cases C1 to C5. Every row below was fixed in the plan or 
 specification, and names the bench run or flow run that covers it. Bench runs are named by
 their ``+test`` argument. Each bench run is made on the RTL by the sign-off bench check and
 on the synthesized and final netlists by the gatesim check. No layout of revision 2 has
-been built yet, so the runs named for C1 to C5 have not yet been made on it.
+been routed yet, so the runs named for C1 to C5 have been made on it at clock tree
+synthesis only, and the bench runs not at all.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +179,8 @@ been built yet, so the runs named for C1 to C5 have not yet been made on it.
        directly. The budget is restated from the stage figures of run 11, 2.97 ns, and
        replaces that of R11.
      - scripts/clock_tree.tcl at clock tree synthesis and on every routed run, latency by
-       stage of the earliest and latest sink of each branch
+       stage of the earliest and latest sink of each branch; runs 28 to 40 at clock tree
+       synthesis, where no structure met the budget (best 3.581 ns, run 35)
    * - C2
      - u_cg_fir also clocks the six history and coefficient SRAMs, so its sinks span about
        2,300 x 1,500 um. With two copies, one for each half of the unit, one copy stands
@@ -189,7 +191,8 @@ been built yet, so the runs named for C1 to C5 have not yet been made on it.
      - Gate copies are counted by where the sinks sit. The clock pins of an SRAM pair on one
        macro face form a group of their own, and no copy's sinks span more than 700 um.
      - scripts/check_floorplan.py, sink span of each gate copy on the final database;
-       scripts/clock_tree.tcl by branch
+       scripts/clock_tree.tcl by branch; run 35: every copy within 400 um but the loop
+       model's (776 x 615 um)
    * - C3
      - Enables made from the registered chirp or slot level alone, held for the drain,
        would stop the coefficient and estimate SRAM clocks while the datapath is idle, so

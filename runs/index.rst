@@ -279,3 +279,12 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      -
      -
      -
+   * - 41
+     - r28_branch_trees_at_cts.rst
+     - global routing and its repair on run 35's clock tree database
+     - -0.199 (global-route parasitics; run 26 there -0.579)
+     - -1.4 endpoint TNS (run 26 -10.1)
+     - +0.052
+     - 0
+     -
+     -

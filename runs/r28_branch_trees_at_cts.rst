@@ -1,4 +1,4 @@
-Runs 28 to 40: revision-2 mod_clk trees judged at the clock tree stage
+Runs 28 to 41: revision-2 mod_clk trees judged at the clock tree stage
 =========================================================================
 
 Each run took run 26's placement (3_place.odb, the database of runs 16 to 26) through the
@@ -208,7 +208,49 @@ model's registers sit 776 x 615 um apart after placement, so their one gate copy
 than the 700 um that the floorplan check allows. hclk met its 0.4 ns goal with its branches on
 one root buffer beside the pin.
 
-Not done: no run was routed, so none was extracted or signed off; the balance window of run
+Equivalence: run 35's clock tree database, 76 mod_clk gate cells where the RTL has four,
+was given to sign-off as the layout of a variant of its own (eq35) and compared with run 26's
+synthesized netlist:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 48 s
+           note: compared only with scan_en = 0
+
+Run 41 took run 35's clock tree database (variant t4) through global routing and its timing
+repair, the flow's 5_1_grt step, to judge the tree's effect on the logic before any
+detailed routing. The last lines of the repair, against those of run 26's own global
+routing (setup margin 0.2 ns, hold margin 0.05 ns, global-route parasitics):
+
+.. code-block:: text
+
+   run 26:
+       final |       1 |     727 |       69 |      1 |   158 |    +0.1% |   -0.579 |     -151.3 |      -10.1 |     31 | u_lms/u_model/state\[25\]$_DFFE_PN0P_/D
+   run 41:
+       final |       0 |    2015 |      170 |      4 |   379 |    +0.4% |   -0.199 |     -119.1 |       -1.4 |     50 | u_lms/u_model/state\[25\]$_DFFE_PN0P_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing, after repair
+     - run 26
+     - run 41
+   * - setup WNS, endpoint TNS
+     - -0.579 ns, -10.1 ns
+     - -0.199 ns, -1.4 ns
+   * - hold WNS
+     - +0.050 ns
+     - +0.052 ns
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 4.742 m
+     - 4.679 m
+
+The worst path is still the loop model's recursion into u_lms/u_model/state.
+
+Not done: no run was routed in detail, so none was extracted or signed off; the balance window of run
 35 is 0.37 ns, not 0.2; scan chains are still ordered by domain and place, not by branch; the
 recursion's registers were not placed together, and no timing beyond the clock figures was
 read.

@@ -31,8 +31,11 @@ since. What changed:
   3.581 ns, mod_clk skew 0.374 ns, hclk skew 0.097 ns and 9 tree nets over 0.5 ns, against
   4.936, 0.550 and 0.367 ns and 18 nets for run 26's tree there (run 35,
   runs/r28_branch_trees_at_cts.rst). The insertion is above the 3.3 ns that the
-  specification asks at that stage before routing, so it has not been routed or signed
-  off, and it is not the default.
+  specification asks at that stage before routing, so it has not been routed in detail or
+  signed off, and it is not the default. Through global routing and its repair (run 41)
+  the worst setup slack is -0.199 ns against run 26's -0.579 ns there, with hold met and no
+  overflow. Sign-off's equivalence check passes on its clock tree database, with 76 gate
+  cells where the RTL has four.
 - Run 27 (runs/r27_script_nets.rst) found why run 14's script-built clock nets extracted
   partly: a net named like an instance loses its resistors when the timer reads the SPEF.
   New nets now never take an instance's name.

@@ -1,8 +1,8 @@
-Runs 28 to 41: revision-2 mod_clk trees judged at the clock tree stage
+Runs 28 to 42: revision-2 mod_clk trees judged at the clock tree stage
 =========================================================================
 
 Each run took run 26's placement (3_place.odb, the database of runs 16 to 26) through the
-clock tree stage alone (variants t1 to t10, 4 or 8 threads), and was judged with placement
+clock tree stage alone (variants t1 to t11, 4 or 8 threads), and was judged with placement
 parasitics at ss_100C_1v60 with the SDC's derates. None reached the specification's gate for
 routing (insertion under 3.3 ns, skew under 0.5 ns), so none was routed. The flow keeps the
 revision-1 tree, and the revision-2 tree is built with DFE_CLOCK_TREE = branches (run 35's
@@ -111,6 +111,13 @@ The runs differ in how the spine reaches the branches and in what stands below a
      -
      - .. 3.69 (registers)
 
+   * - 42
+     - as 35, 63 region drivers
+     - no leaves: the local root drives the registers, groups within 150 um and 64 sinks
+     - 205
+     -
+     - .. 4.26 (balance target), stopped afterwards (EST-0104)
+
 The balanced columns of runs 35 to 40 are scripts/clock_tree.tcl's earliest register and its
 insertion delay, which counts the SRAM pins at both edges.
 
@@ -143,7 +150,8 @@ falling edge at the SRAM pins then came 0.28 ns after the rising one and set the
 at 3.681 ns. Most of that is dfe_clk_mux's falling edge (0.672 ns against 0.378 ns rising)
 into the clkinv_16 root, and a clkbuf_16 root (run 40) made the rising edges later instead.
 Run 35 stays the option's structure, since its insertion, counted at both edges, is the
-lowest.
+lowest. Taking the leaf level out (run 42) saved a stage below each gate but tripled the
+branches, and the spine with 63 region drivers lost more than that.
 
 Run 35, scripts/clock_tree.tcl on its clock tree database:
 
@@ -210,12 +218,14 @@ one root buffer beside the pin.
 
 Equivalence: run 35's clock tree database, 76 mod_clk gate cells where the RTL has four,
 was given to sign-off as the layout of a variant of its own (eq35) and compared with run 26's
-synthesized netlist:
+synthesized netlist (equiv) and with the RTL (rtl):
 
 .. code-block:: text
 
    PASS  equiv        6 of 6 items passed, 48 s
            note: compared only with scan_en = 0
+   PASS  rtl          7 of 7 items passed, 277 s
+           note: not a full proof: 15 of 18425 compare points rest on 20000 random cycles
 
 Run 41 took run 35's clock tree database (variant t4) through global routing and its timing
 repair, the flow's 5_1_grt step, to judge the tree's effect on the logic before any

@@ -179,7 +179,7 @@ synthesis only, and the bench runs not at all.
        directly. The budget is restated from the stage figures of run 11, 2.97 ns, and
        replaces that of R11.
      - scripts/clock_tree.tcl at clock tree synthesis and on every routed run, latency by
-       stage of the earliest and latest sink of each branch; runs 28 to 40 at clock tree
+       stage of the earliest and latest sink of each branch; runs 28 to 43 at clock tree
        synthesis, where no structure met the budget (best 3.581 ns, run 35)
    * - C2
      - u_cg_fir also clocks the six history and coefficient SRAMs, so its sinks span about

@@ -406,7 +406,7 @@ The SRAM pair branches are later. Each of their gate copies drives two leaves 54
 and the falling edge at the latest SRAM clock pin comes at 3.58 ns, against 3.5 ns. The
 plan's budget of 2.97 ns took 0.38 to 0.40 ns for each buffer stage with its loads. With the
 loads that the structure gives them, the stages take 0.37 to 0.76 ns, and no structure tried
-so far (runs 28 to 40) meets 3.3 ns at clock tree synthesis.
+so far (runs 28 to 43) meets 3.3 ns at clock tree synthesis.
 
 The skew at the registers is the 0.2 ns branch window plus the spread within one local
 tree, about 0.2 ns, which gives 0.4 ns against 0.6 ns. Between branches that part at the

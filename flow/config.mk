@@ -69,7 +69,7 @@ export MAX_ROUTING_LAYER = met4
 # that follow the tree.
 # DFE_CLOCK_TREE = branches builds the revision-2 mod_clk tree instead: gate copies by sink
 # group, script-built leaves and an inverter spine (flow/mod_clk_tree.tcl). It has been judged
-# at the clock tree stage only (runs 28 to 40) and is not the default until it meets the
+# at the clock tree stage only (runs 28 to 43) and is not the default until it meets the
 # insertion delay there.
 DFE_CLOCK_TREE ?= gates_at_root
 ifeq ($(DFE_CLOCK_TREE),branches)

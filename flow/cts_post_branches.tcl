@@ -175,7 +175,9 @@ dict for {clock branches} $::dfe_clock_branches {
   dfe_report_branches $clock "balanced"
 }
 
-# the balance cells join the supply nets
-source [file join [file dirname [info script]] supplies.tcl]
-
 source [file join [file dirname [info script]] cts_finish.tcl]
+
+# the balance cells join the supply nets
+# Done last, since a global_connect ahead of the resizer's next buffer insertion leaves its
+# parasitics inconsistent (EST-0104, runs 42 and 43).
+source [file join [file dirname [info script]] supplies.tcl]

@@ -268,7 +268,7 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      -
      - 0 (router)
      -
-   * - 28 to 40
+   * - 28 to 40, 42, 43
      - r28_branch_trees_at_cts.rst
      - clock tree stage on run 26's placement, revision-2 mod_clk trees; run 35 best
        (insertion 3.581 ns, skew 0.374 ns; run 26's tree there 4.936 and 0.550 ns); none

@@ -1,8 +1,8 @@
-Runs 28 to 42: revision-2 mod_clk trees judged at the clock tree stage
+Runs 28 to 43: revision-2 mod_clk trees judged at the clock tree stage
 =========================================================================
 
 Each run took run 26's placement (3_place.odb, the database of runs 16 to 26) through the
-clock tree stage alone (variants t1 to t11, 4 or 8 threads), and was judged with placement
+clock tree stage alone (variants t1 to t12, 4 or 8 threads), and was judged with placement
 parasitics at ss_100C_1v60 with the SDC's derates. None reached the specification's gate for
 routing (insertion under 3.3 ns, skew under 0.5 ns), so none was routed. The flow keeps the
 revision-1 tree, and the revision-2 tree is built with DFE_CLOCK_TREE = branches (run 35's
@@ -117,6 +117,13 @@ The runs differ in how the spine reaches the branches and in what stands below a
      - 205
      -
      - .. 4.26 (balance target), stopped afterwards (EST-0104)
+   * - 43
+     - as 35
+     - as 35, two local roots for a gate with more than four leaves; the balance counts the
+       SRAM pins' falling edges
+     - 71
+     -
+     - .. 3.58 (balance target, an SRAM pin's falling edge), stopped afterwards (EST-0104)
 
 The balanced columns of runs 35 to 40 are scripts/clock_tree.tcl's earliest register and its
 insertion delay, which counts the SRAM pins at both edges.
@@ -151,7 +158,13 @@ at 3.681 ns. Most of that is dfe_clk_mux's falling edge (0.672 ns against 0.378 
 into the clkinv_16 root, and a clkbuf_16 root (run 40) made the rising edges later instead.
 Run 35 stays the option's structure, since its insertion, counted at both edges, is the
 lowest. Taking the leaf level out (run 42) saved a stage below each gate but tripled the
-branches, and the spine with 63 region drivers lost more than that.
+branches, and the spine with 63 region drivers lost more than that. Counting the SRAM
+pins' falling edges in the balance (run 43) only made the SRAM pair branches, at 3.58 ns,
+the target for every other branch. Runs 42 and 43 stopped after the balance with EST-0104:
+they had the global_connect that joins the balance cells to the supplies ahead of the
+stage's later buffer insertions, which then found the parasitics inconsistent. With that
+step moved to the end of the stage, run 35's structure was built again from the committed
+files (variant t13): the same balance target (3.501 ns) and no supply pin left open.
 
 Run 35, scripts/clock_tree.tcl on its clock tree database:
 

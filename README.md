@@ -34,7 +34,7 @@ since. What changed:
   specification asks at that stage before routing, so it has not been routed in detail or
   signed off, and it is not the default. Through global routing and its repair (run 41)
   the worst setup slack is -0.199 ns against run 26's -0.579 ns there, with hold met and no
-  overflow. Sign-off's equivalence check passes on its clock tree database, with 76 gate
+  overflow. Sign-off's equiv and rtl checks pass on its clock tree database, with 76 gate
   cells where the RTL has four.
 - Run 27 (runs/r27_script_nets.rst) found why run 14's script-built clock nets extracted
   partly: a net named like an instance loses its resistors when the timer reads the SPEF.

@@ -10,7 +10,7 @@ REPORTS = $(FLOW_WORK)/reports/sky130hd/dfe/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 SIGNOFF_CONFIG := signoff/dfe.toml
 
-.PHONY: views synth floorplan place cts route finish eco eco-round flow signoff ci ci-flow ci-signoff ci-early ci-check clean-flow
+.PHONY: views synth floorplan place cts route finish eco eco-round flow signoff ci ci-flow ci-signoff ci-bench ci-early ci-check clean-flow
 
 # run-time macro views and corner parasitics
 views: $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/layer_rc.tcl
@@ -111,6 +111,11 @@ ci-flow: views
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
+# the bench's own build, whose clock gate model logs the gated edges that sign-off's build,
+# with cells from Liberty, cannot
+ci-bench:
+	tb/run.sh
+
 ci-early: VARIANT = ci
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb
@@ -122,12 +127,12 @@ ci-check:
 
 ci:
 	@mkdir -p $(FLOW_WORK)
-	@for step in ci-signoff ci-flow ci-early ci-check; do \
+	@for step in ci-signoff ci-bench ci-flow ci-early ci-check; do \
 	  start=$$(date +%s); \
 	  $(MAKE) $$step; \
 	  echo "$$step took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_WORK)/ci_times.txt; \
 	done
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

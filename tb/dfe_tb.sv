@@ -1,5 +1,31 @@
 `timescale 1ns/1ps
 
+// gated edges of every clock-gate cell, counted by the kit cell model that tb/run.sh writes
+package gate_clock_log;
+  localparam int CELLS = 32;
+
+  int cells = 0;
+  string name [CELLS];
+  int unsigned edges [CELLS];
+
+  function automatic int enrol(input string path);
+    int index;
+    index = cells;
+    if (index < CELLS) begin
+      name[index] = path;
+      edges[index] = 0;
+    end
+    cells++;
+    return index;
+  endfunction
+
+  function automatic void count_edge(input int index);
+    if (index >= 0 && index < CELLS) begin
+      edges[index]++;
+    end
+  endfunction
+endpackage
+
 module dfe_tb;
 
   localparam int STIM_MAX = 262144;
@@ -1150,7 +1176,10 @@ module dfe_tb;
 
   // clock-gate enables, seen as gated edges at the SRAM clock pins (clk_fir and clk_cal). The
   // macro model counts the edges at its own pins, so the check runs unchanged on a netlist.
+  // clk_front and clk_cmd reach no macro, and are seen only where the kit cell model of the
+  // build counts the edges of each clock-gate cell.
   localparam int GATE_RING = 8192;
+  localparam int FRONT_DRAIN = 6;
   localparam int FIR_DRAIN = 17;
   localparam int CAL_DRAIN = 6;
   localparam int CMD_DRAIN = 4;
@@ -1175,6 +1204,8 @@ module dfe_tb;
   bit gate_slot_sure [0:GATE_RING-1];
   bit fir_pulse [0:GATE_RING-1];
   bit cal_pulse [0:GATE_RING-1];
+  bit front_pulse [0:GATE_RING-1];
+  bit cmd_pulse [0:GATE_RING-1];
 
   // reset synchronizer of the mod domain, as the ports drive it
   int sync_count = 0;
@@ -1368,6 +1399,31 @@ module dfe_tb;
   int unsigned clk0_before [0:MACROS-1];
   int unsigned clk1_before [0:MACROS-1];
 
+  // clock-gate cells of the four mod_clk gates, from the instance names that the cell model logs
+  bit cell_log_on = 0;
+  int front_cell = -1;
+  int fir_cell = -1;
+  int cal_cell = -1;
+  int cmd_cell = -1;
+  int unsigned cell_before [0:gate_clock_log::CELLS-1];
+
+  function automatic int find_cell(input string part);
+    int found;
+    int count;
+    found = -1;
+    count = 0;
+    for (int g = 0; g < gate_clock_log::cells && g < gate_clock_log::CELLS; g++) begin
+      for (int i = 0; i + part.len() <= gate_clock_log::name[g].len(); i++) begin
+        if (gate_clock_log::name[g].substr(i, i + part.len() - 1) == part) begin
+          found = g;
+          count++;
+          break;
+        end
+      end
+    end
+    return (count == 1) ? found : -1;
+  endfunction
+
   task automatic gate_log_setup();
     int est;
     est = 0;
@@ -1387,6 +1443,25 @@ module dfe_tb;
                      sram_clock_log::macros, est, MACROS, EST_MACROS));
       gate_log_bad = 1;
     end
+
+    // +clock_gate_log asks for the cell log, which tb/run.sh builds in. The sign-off tool's
+    // own kit cell models log nothing, so its runs say so and check clk_fir and clk_cal alone.
+    front_cell = find_cell("u_cg_front.");
+    fir_cell = find_cell("u_cg_fir.");
+    cal_cell = find_cell("u_cg_cal.");
+    cmd_cell = find_cell("u_cg_cmd.");
+    if (front_cell >= 0 && fir_cell >= 0 && cal_cell >= 0 && cmd_cell >= 0 &&
+        gate_clock_log::cells <= gate_clock_log::CELLS) begin
+      cell_log_on = 1;
+      for (int g = 0; g < gate_clock_log::cells; g++) begin
+        cell_before[g] = gate_clock_log::edges[g];
+      end
+    end else if ($test$plusargs("clock_gate_log") || gate_clock_log::cells != 0) begin
+      fail($sformatf("the clock-gate model logged %0d cells, without exactly one of each of u_cg_front, u_cg_fir, u_cg_cal and u_cg_cmd, so clk_front and clk_cmd are not checked",
+                     gate_clock_log::cells));
+    end else begin
+      note("clk_front and clk_cmd are not checked, because the kit cell models of this build log no gated edge");
+    end
     gate_log_ready = 1;
     gate_log_edge = gate_edges - 1;
   endtask
@@ -1398,6 +1473,13 @@ module dfe_tb;
   int gate_release_checks = 0;
   int chirp_starts = 0;
   int chirp_starts_closed = 0;
+  int front_open_checks = 0;
+  int front_closed_checks = 0;
+  int cmd_open_checks = 0;
+  int cmd_closed_checks = 0;
+  int cmd_release_checks = 0;
+  int cmd_quiet_checks = 0;
+  int cmd_quiet_windows = 0;
 
   function automatic void gate_expect(input string gate, input int edge_number, input bit pulse, input bit must,
                                       input bit may, input string why);
@@ -1407,9 +1489,27 @@ module dfe_tb;
       fail($sformatf("%0s gate open at mod_clk edge %0d with no chirp, slot, reset, command or drain to ask for it",
                      gate, edge_number));
     end
-    gate_open_checks += must;
-    gate_closed_checks += !may;
+    case (gate)
+      "front": begin
+        front_open_checks += must;
+        front_closed_checks += !may;
+      end
+      "command": begin
+        cmd_open_checks += must;
+        cmd_closed_checks += !may;
+      end
+      default: begin
+        gate_open_checks += must;
+        gate_closed_checks += !may;
+      end
+    endcase
   endfunction
+
+  // ends of commands whose quiet edges are still to come
+  realtime quiet_end [0:COMMAND_MAX-1];
+  int quiet_level [0:COMMAND_MAX-1];
+  int quiet_head = 0;
+  int quiet_tail = 0;
 
   always @(negedge mod_clk) begin
     int e;
@@ -1420,9 +1520,16 @@ module dfe_tb;
     bit cal_must;
     bit fir_may;
     bit cal_may;
+    bit front_now;
+    bit cmd_now;
+    bit front_must;
+    bit cmd_must;
+    bit front_may;
+    bit cmd_may;
     bit disturbed;
     string why_fir;
     string why_cal;
+    string why_front;
 
     e = gate_edges - 1;
 
@@ -1454,6 +1561,27 @@ module dfe_tb;
     if (e >= 0) begin
       fir_pulse[e % GATE_RING] = fir_now;
       cal_pulse[e % GATE_RING] = cal_now;
+    end
+
+    // pulses of the four gate cells, where the cell model logs them
+    front_now = 0;
+    cmd_now = 0;
+    if (cell_log_on && e >= 0) begin
+      bit fir_cell_now;
+      bit cal_cell_now;
+      front_now = gate_clock_log::edges[front_cell] != cell_before[front_cell];
+      fir_cell_now = gate_clock_log::edges[fir_cell] != cell_before[fir_cell];
+      cal_cell_now = gate_clock_log::edges[cal_cell] != cell_before[cal_cell];
+      cmd_now = gate_clock_log::edges[cmd_cell] != cell_before[cmd_cell];
+      for (int g = 0; g < gate_clock_log::cells; g++) begin
+        cell_before[g] = gate_clock_log::edges[g];
+      end
+      if (checks_on && !scan_mode && !gate_log_bad && (fir_cell_now != fir_now || cal_cell_now != cal_now)) begin
+        fail($sformatf("at mod_clk edge %0d u_cg_fir and u_cg_cal pulsed %0d and %0d, and their macros' clock pins %0d and %0d",
+                       e, fir_cell_now, cal_cell_now, fir_now, cal_now));
+      end
+      front_pulse[e % GATE_RING] = front_now;
+      cmd_pulse[e % GATE_RING] = cmd_now;
     end
 
     if (gate_log_ready && !gate_log_bad && checks_on && !scan_mode && e > gate_log_edge && e > unsure_until) begin
@@ -1494,6 +1622,33 @@ module dfe_tb;
       gate_expect("FIR", e, fir_now, fir_must, fir_may, why_fir);
       gate_expect("calibration", e, cal_now, cal_must, cal_may, why_cal);
 
+      // front_busy covers the IRC stages of edges P + 4 to P + 6, inside the drain, so the front
+      // gate gets no room after it. Bus traffic, stops and estimate loads do not reach en_front.
+      if (cell_log_on) begin
+        low = (last_reset_edge + 1 > e - FRONT_DRAIN - 2) ? last_reset_edge + 1 : e - FRONT_DRAIN - 2;
+        why_front = "";
+        if (any_in(SEEN_RESET, e - RESET_HOLD - 1, e - 1)) begin
+          why_front = "the reset or the hold after it";
+        end else if (any_in(SEEN_CHIRP_SURE, low, e - 2) || any_in(SEEN_SLOT_SURE, low, e - 2)) begin
+          why_front = "a chirp or slot sample or its drain";
+        end
+        front_must = why_front != "";
+        front_may = front_must || any_in(SEEN_CHIRP, e - FRONT_DRAIN - 2, e - 2) ||
+                    any_in(SEEN_SLOT, e - FRONT_DRAIN - 2, e - 2);
+        gate_expect("front", e, front_now, front_must, front_may, why_front);
+
+        // the command gate opens for commands alone, so it gets the room of the bus traffic
+        // but none for chirps and slots
+        cmd_must = any_in(SEEN_RESET, e - RESET_HOLD - 1, e - 1);
+        cmd_may = cmd_must || disturbed;
+        if (release_edge >= 0 && release_after >= RESET_SETTLE && e > release_edge + RESET_HOLD + 1 &&
+            e <= release_edge + RESET_HOLD + 3) begin
+          cmd_may = 0;
+          cmd_release_checks++;
+        end
+        gate_expect("command", e, cmd_now, cmd_must, cmd_may, "the reset or the hold after it");
+      end
+
       // a chirp whose first sample was captured at edge e - 2 with the FIR gate closed
       if (e >= 3 && gate_chirp_sure[(e - 2) % GATE_RING] && !gate_chirp[(e - 3) % GATE_RING]) begin
         chirp_starts++;
@@ -1521,10 +1676,55 @@ module dfe_tb;
         for (int j = level_end + 1; j <= level_end + CMD_DRAIN + 2; j++) begin
           gate_expect("FIR", j, fir_pulse[j % GATE_RING], 1, 1, "a command or its drain");
           gate_expect("calibration", j, cal_pulse[j % GATE_RING], 1, 1, "a command or its drain");
+          if (cell_log_on) begin
+            gate_expect("command", j, cmd_pulse[j % GATE_RING], 1, 1, "a command or its drain");
+          end
         end
         command_windows++;
+        if (cell_log_on && quiet_tail - quiet_head < COMMAND_MAX) begin
+          quiet_end[quiet_tail % COMMAND_MAX] = ended;
+          quiet_level[quiet_tail % COMMAND_MAX] = level_end;
+          quiet_tail++;
+        end
       end
       command_head++;
+    end
+
+    // After the drain the command gate stays closed until a new request can have reached its
+    // enable. The acknowledge falls at edge M + 1, dfe_regs raises the next request three hclk
+    // edges after the first that can see that, and the enable loads it at the second mod_clk
+    // edge after the first that can take it. M is taken late for the first closed edge and
+    // early for the last.
+    while (quiet_head < quiet_tail) begin
+      realtime ended;
+      int level_end;
+      int level_late;
+      int next_request;
+      int next_seen;
+      ended = quiet_end[quiet_head % COMMAND_MAX];
+      level_end = quiet_level[quiet_head % COMMAND_MAX];
+      next_request = edge_from(0, edge_time(1, level_end + 1)) + 3;
+      if (next_request >= hclk_edges) begin
+        break;
+      end
+      next_seen = edge_from(1, edge_time(0, next_request));
+      if (next_seen + 2 > e) begin
+        break;
+      end
+      level_late = edge_from(1, ended, 0) + 1;
+      if (checks_on && !scan_mode && disturbed_time < ended && level_late + CMD_DRAIN + 3 > unsure_until &&
+          !any_in(SEEN_RESET, level_end, next_seen + 2)) begin
+        for (int j = level_late + CMD_DRAIN + 3; j <= next_seen + 2; j++) begin
+          if (cmd_pulse[j % GATE_RING]) begin
+            fail($sformatf("command gate open at mod_clk edge %0d, M + %0d after the access whose request fell at %0.1f ns, before a new request can reach it",
+                           j, j - level_end, ended));
+          end
+          cmd_closed_checks++;
+          cmd_quiet_checks++;
+        end
+        cmd_quiet_windows++;
+      end
+      quiet_head++;
     end
   end
 
@@ -3178,8 +3378,15 @@ module dfe_tb;
                    idle_coef_writes, idle_coef_reads, idle_est_writes, idle_est_reads, idle_index_writes));
     note($sformatf("%0d of %0d chirps started on a closed FIR gate, %0d first words of a chirp taken and equal to the model's",
                    chirp_starts_closed, chirp_starts, first_words));
+    note($sformatf("front gate: %0d edges checked open, %0d checked closed; command gate: %0d edges checked open, %0d checked closed (%0d just after a hold, %0d in %0d quiet windows after a command)",
+                   front_open_checks, front_closed_checks, cmd_open_checks, cmd_closed_checks, cmd_release_checks,
+                   cmd_quiet_checks, cmd_quiet_windows));
     if (checks_on && !scan_mode && gate_open_checks + gate_closed_checks == 0) begin
       fail("no clock-gate edge was checked");
+    end
+    if (checks_on && !scan_mode && $test$plusargs("clock_gate_log") &&
+        (!cell_log_on || front_open_checks == 0 || front_closed_checks == 0 || cmd_closed_checks == 0)) begin
+      fail("the front and command gates were not checked");
     end
     if (errors == 0) begin
       $display("BENCH PASS");

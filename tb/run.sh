@@ -19,12 +19,23 @@ endmodule
 
 module sky130_fd_sc_hd__sdlclkp_4 (input logic CLK, input logic GATE, input logic SCE, output logic GCLK);
   logic enable;
+  int log_index = -1;
+
   always_latch begin
     if (!CLK) begin
       enable = GATE | SCE;
     end
   end
   assign GCLK = CLK & enable;
+
+  // gated edges of each instance, read by the testbench
+  initial begin
+    log_index = gate_clock_log::enrol($sformatf("%m"));
+  end
+
+  always @(posedge GCLK) begin
+    gate_clock_log::count_edge(log_index);
+  end
 endmodule
 CELLS
 
@@ -47,7 +58,7 @@ fi
 status=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
-  "$build/obj/dfe_tb" +test="$test" +period_ns=12.1212 > "$build/$test.log" 2>&1 || true
+  "$build/obj/dfe_tb" +test="$test" +period_ns=12.1212 +clock_gate_log > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
   # verilator's own closing lines and the figures are not the verdict
   last=$(grep -v -e '^- ' -e '^FIGURE ' "$build/$test.log" | grep -v '^ *$' | tail -n 1)

@@ -1,8 +1,8 @@
-Runs 28 to 43: revision-2 mod_clk trees judged at the clock tree stage
-=========================================================================
+Runs 28 to 44: revision-2 mod_clk trees judged at the clock tree stage
+==========================================================================
 
 Each run took run 26's placement (3_place.odb, the database of runs 16 to 26) through the
-clock tree stage alone (variants t1 to t12, 4 or 8 threads), and was judged with placement
+clock tree stage alone (variants t1 to t14, 4 or 8 threads), and was judged with placement
 parasitics at ss_100C_1v60 with the SDC's derates. None reached the specification's gate for
 routing (insertion under 3.3 ns, skew under 0.5 ns), so none was routed. The flow keeps the
 revision-1 tree, and the revision-2 tree is built with DFE_CLOCK_TREE = branches (run 35's
@@ -124,6 +124,13 @@ The runs differ in how the spine reaches the branches and in what stands below a
      - 71
      -
      - .. 3.58 (balance target, an SRAM pin's falling edge), stopped afterwards (EST-0104)
+   * - 44
+     - as 35, with dfe_clk_mux's mux2_8 replaced by a mux2i_4 and the region drivers' parity
+       turned round
+     - as 35
+     - 71
+     -
+     - 3.16 .. 3.74
 
 The balanced columns of runs 35 to 40 are scripts/clock_tree.tcl's earliest register and its
 insertion delay, which counts the SRAM pins at both edges.
@@ -165,6 +172,13 @@ they had the global_connect that joins the balance cells to the supplies ahead o
 stage's later buffer insertions, which then found the parasitics inconsistent. With that
 step moved to the end of the stage, run 35's structure was built again from the committed
 files (variant t13): the same balance target (3.501 ns) and no supply pin left open.
+
+A mux2_8 takes 0.62 ns to fall at ss_100C_1v60 with almost no load, against 0.33 ns to
+rise, and that falling edge reaches every SRAM pin's falling edge. Run 44 (variant t14) put
+an inverting mux2i_4 in its place and gave the region drivers behind an even number of
+inversions to clkbuf_16. The registers came 0.05 ns earlier (3.495 ns), but the mux2i_4's
+rising edge took 0.57 ns and left the root inverter a slow input, which then took 0.51 ns
+against 0.31, so the SRAM pins' falling edges came at 3.74 ns. The option keeps the mux2_8.
 
 Run 35, scripts/clock_tree.tcl on its clock tree database:
 

@@ -370,9 +370,9 @@ flow/mod_clk_tree.tcl clones each u_cg_<unit>/u_gate (sky130_fd_sc_hd__sdlclkp_4
 each of its sink groups is driven by one gate cell. A copy is connected to the same CLK,
 GATE and SCE nets as the original, so it carries the whole enable, including scan_en. The
 sign-off equivalence and rtl checks compare the final netlist, which holds the copies, with
-the synthesized netlist and with the RTL. The layout flow builds this tree when
-DFE_CLOCK_TREE is branches. Until it meets the limits below at clock tree synthesis, the
-default flow keeps the revision-1 tree, with the four gates at the root.
+the synthesized netlist and with the RTL. The layout flow builds this tree by default
+(DFE_CLOCK_TREE is branches). DFE_CLOCK_TREE = gates_at_root builds the revision-1 tree,
+with the four gates at the root.
 
 Skew is balanced at the branch inputs only. Delay cells are added between the region driver
 and a branch until the branch's latency, taken at its latest sink, lies in a window that

@@ -64,14 +64,14 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # clock tree
-# The roots stand at their pins (cts_pre.tcl). clkbuf_16 drives the root, and the tree is
-# rebuilt with the SDC sourced again after it (cts_post.tcl), so repair sees the port budgets
-# that follow the tree.
-# DFE_CLOCK_TREE = branches builds the revision-2 mod_clk tree instead: gate copies by sink
-# group, script-built leaves and an inverter spine (flow/mod_clk_tree.tcl). It has been judged
-# at the clock tree stage only (runs 28 to 43) and is not the default until it meets the
-# insertion delay there.
-DFE_CLOCK_TREE ?= gates_at_root
+# The roots stand at their pins. mod_clk gets the revision-2 tree (flow/mod_clk_tree.tcl):
+# gate copies by sink group, script-built leaves, an inverter spine and branch balance. Its
+# insertion delay at the clock tree stage (3.58 ns, run 35) is over the 3.3 ns that the
+# specification asks there, but routed from run 26's placement it left better setup and
+# fewer slew pins than the revision-1 tree (run 45). DFE_CLOCK_TREE = gates_at_root builds
+# the revision-1 tree of release 1.0 (cts_pre.tcl, cts_post.tcl). Either hook sources the SDC
+# again after the tree, so repair sees the port budgets that follow it.
+DFE_CLOCK_TREE ?= branches
 ifeq ($(DFE_CLOCK_TREE),branches)
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre_branches.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post_branches.tcl

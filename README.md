@@ -21,9 +21,11 @@ electrical stayed open under their rows in signoff/pending. Every figure equals 
 whose run was stopped during routing and resumed at another commit
 (runs/r24_r25_clean_builds.rst); run 25 left no figures.
 
-Since run 26 the default flow is unchanged: its clock tree stage gives run 26's database
-again (4_1_cts.odb sha1 ebd29aabfdd3, checked at commit 86cd3c4), and no make signoff has run
-since. What changed:
+The flow now builds the revision-2 mod_clk tree by default. Run 45 routed it from run 26's
+placement, and release 1.1 is the clean-checkout `make signoff` with it. Until that run's
+figures are entered here, the figures above are run 26's, with the revision-1 tree, which
+`DFE_CLOCK_TREE=gates_at_root` still builds (its clock tree stage gives run 26's database
+again, 4_1_cts.odb sha1 ebd29aabfdd3, checked at commit 86cd3c4). What changed since run 26:
 
 - The revision-2 mod_clk tree (doc/specification.rst, Clock tree) is built by
   flow/mod_clk_tree.tcl when `DFE_CLOCK_TREE=branches` is given to make. On run 26's
@@ -31,8 +33,7 @@ since. What changed:
   3.581 ns, mod_clk skew 0.374 ns, hclk skew 0.097 ns and 9 tree nets over 0.5 ns, against
   4.936, 0.550 and 0.367 ns and 18 nets for run 26's tree there (run 35,
   runs/r28_branch_trees_at_cts.rst). The insertion is above the 3.3 ns that the
-  specification asks at that stage before routing, so it has not been routed in detail or
-  signed off, and it is not the default. Through global routing and its repair (run 41)
+  specification asks at that stage before routing. Through global routing and its repair (run 41)
   the worst setup slack is -0.199 ns against run 26's -0.579 ns there, with hold met and no
   overflow. Sign-off's equiv and rtl checks pass on its clock tree database, with 76 gate
   cells where the RTL has four.
@@ -173,8 +174,9 @@ The test command, run by CI, is
 
     make ci
 
-It runs `signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement, `signoff run --early` on the placed database, and the floorplan
+It runs `signoff run signoff/dfe.toml --only lock,design,bench,coverage,mutants`, the
+testbench's own build (`tb/run.sh`, whose clock gate model checks the gated edges of all four
+mod_clk gates), the flow through global placement, `signoff run --early` on the placed database, and the floorplan
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
@@ -198,7 +200,7 @@ a bad input.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
 | `make signoff` | the whole flow, the sign-off run, the project checks and the hand-off views |
-| `make cts VARIANT=NAME DFE_CLOCK_TREE=branches` | the clock tree stage with the revision-2 mod_clk tree (flow/mod_clk_tree.tcl), from NAME's 3_place.odb |
+| `make cts VARIANT=NAME DFE_CLOCK_TREE=gates_at_root` | the clock tree stage with release 1.0's revision-1 tree, from NAME's 3_place.odb (the default builds the revision-2 tree, flow/mod_clk_tree.tcl) |
 | `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |
 | `tests/netlist/stop_restart.sh NETLIST SEEDS` | the stop and restart runs on a routed netlist |
 | `python3 model/gen_cases.py` | regenerates the test cases in tests/cases from the reference model |

@@ -304,10 +304,11 @@ proc dfe_macro_leaves {prefix branch} {
 
 # leaves below a gate or group buffer
 # A gate copy drives one clkbuf_16 beside it, the local root, and the local root or the
-# group buffer drives a clkbuf_16 at the centre of each cluster of up to 32 sinks within
-# 120 um. The tree builder put a root buffer and two levels below every gate, about 1.3 ns
+# group buffer drives a clkbuf_16 at the centre of each cluster of up to 20 sinks within
+# 100 um. The tree builder put a root buffer and two levels below every gate, about 1.3 ns
 # at ss_100C_1v60 with the gate (run 29), and a sdlclkp_4 driving five leaves took 0.94 ns
-# (run 33), so the local trees are built here.
+# (run 33), so the local trees are built here. Routed leaves of 31 sinks over 120 um reached
+# 184 ps of slew at tt_025C_1v80 against sign-off's 150 ps (run 45).
 proc dfe_build_leaves {prefix branch} {
   lassign $branch kind name driver net
   set sinks [dfe_sink_list [dfe_loads $net]]
@@ -317,7 +318,7 @@ proc dfe_build_leaves {prefix branch} {
       [expr {$x / double($::dfe_dbu) + 4}] [expr {$y / double($::dfe_dbu)}]
     incr ::dfe_count
   }
-  set leaves [dfe_merge [dfe_split $sinks 120.0 32] 120.0 32]
+  set leaves [dfe_merge [dfe_split $sinks 100.0 20] 100.0 20]
   foreach group $leaves {
     lassign [dfe_centre $group] x y
     dfe_insert sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_${::dfe_count} [lmap sink $group {lindex $sink 0}] $x $y

@@ -58,13 +58,15 @@ finish:
 # database, then the finish again, in ECO_ROUNDS rounds: each round reads the parasitics of
 # the layout that the round before left. The routed database before the first round stays as
 # 5_route_before_eco.odb, and running the stage again starts more rounds from 6_final.odb.
-# One round is the default: on run 21's layout the first round alone left fewer slew and
-# capacitance pins and better setup than two (107 and 1 pins, -0.214 ns against 126, 3 and
-# -0.246 ns in run 20), with hold and every clock item met after either. The round copies
-# slow clock-net drivers in the hclk and bb_clk trees; DFE_ECO_MOD_CLK_COPIES=1 in the
-# environment copies those of the mod_clk trees too (run 23, variants f2 to f5).
+# Two rounds are the default. With the revision-1 tree a second round left more slew pins
+# than it cleared (run 20), but on run 45's layout, with the revision-2 tree, the first round
+# left 83 slew pins, most of them antenna diodes that its own reroute had added, and setup at
+# -0.054 ns, and a second round cleared every slew pin and met setup (+0.033 ns). The rounds
+# copy slow clock-net drivers in the hclk and bb_clk trees; DFE_ECO_MOD_CLK_COPIES=1 in the
+# environment copies those of the mod_clk trees too (run 23, variants f2 to f5), and
+# DFE_ECO_BALANCE=1 balances the mod_clk branches again (flow/eco_balance.tcl, run 47).
 ECO_SPEF = build/signoff/eco_$(VARIANT)
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 2
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)
 
 eco:

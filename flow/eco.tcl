@@ -207,6 +207,29 @@ dict for {name entry} $unsizable {
   puts "  largest already: $name ($master)"
 }
 
+# SRAM outputs near their capacitance limit
+# The violator report left out outputs that the net's own check shows over: on run 45's layout
+# after a second round, u_coef1/u_macro/dout0[3] carried 28.14 fF against 27.56 and stayed
+# unbuffered. Every SRAM output above 95% of its limit at the slow corner gets its buffer too.
+set near_limit 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin [$iterm getName /]]
+    set text [sta::redirect_string_begin; report_check_types -scenes ss_100C_1v60 -max_capacitance -verbose -digits 5 -net [get_nets -of_objects $pin]; sta::redirect_string_end]
+    if {![string match *capacitance* $text]} continue
+    if {![regexp {max capacitance\s+([-0-9.e]+)\s*\n\s*capacitance\s+([-0-9.e]+)} $text - limit value]} {
+      error "eco: cannot read the capacitance of [$iterm getName /] from '$text'"
+    }
+    if {$value > 0.95 * $limit && ![dict exists $sram_outputs [get_full_name $pin]]} {
+      dict set sram_outputs [get_full_name $pin] $pin
+      incr near_limit
+    }
+  }
+}
+puts "eco: $near_limit more SRAM outputs above 95% of their capacitance limit"
+
 # clock pins over sign-off's clock-pin slew limit of 150 ps at the typical corner, with 10 ps
 # of margin: their drivers are sized up, or split below if at their largest size
 proc eco_clock_pins {} {
@@ -584,6 +607,12 @@ foreach net $eco_new_nets {
 }
 puts "eco: [llength $eco_new_nets] new nets with wire estimates"
 eco_report "after the new nets' estimates"
+
+# mod_clk branch balance, with DFE_ECO_BALANCE=1 in the environment (run 47)
+if {[info exists ::env(DFE_ECO_BALANCE)] && $::env(DFE_ECO_BALANCE)} {
+  source [file join [file dirname [info script]] eco_balance.tcl]
+  eco_report "after the branch balance"
+}
 
 
 # setup, by sizing alone

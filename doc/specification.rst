@@ -357,8 +357,9 @@ slewed 1.9 ns (run 28). A region driver behind an odd number of spine inverters 
 clkinv_8, and the others are clkbuf_16.
 
 Each gate copy drives one clkbuf_16 beside it, the local root, and the local root or the
-group buffer drives a clkbuf_16 leaf at the centre of each cluster of up to 32 sinks within
-120 um. Each SRAM clock pin is driven by a clkbuf_8 on the same side of the macro as the pin.
+group buffer drives a clkbuf_16 leaf at the centre of each cluster of up to 20 sinks within
+100 um. Routed leaves of 31 sinks over 120 um reached 184 ps of slew at tt_025C_1v80
+against the 150 ps that sign-off allows at a clock pin (run 45). Each SRAM clock pin is driven by a clkbuf_8 on the same side of the macro as the pin.
 The registers of the loop model's recursion in u_lms/u_model (the state, the Booth digits of
 the pole and the input term) have one gate copy and one local root, so that launch and
 capture share every stage of the tree but the leaf. The tree builder built a root buffer and
@@ -406,7 +407,12 @@ The SRAM pair branches are later. Each of their gate copies drives two leaves 54
 and the falling edge at the latest SRAM clock pin comes at 3.58 ns, against 3.5 ns. The
 plan's budget of 2.97 ns took 0.38 to 0.40 ns for each buffer stage with its loads. With the
 loads that the structure gives them, the stages take 0.37 to 0.76 ns, and no structure tried
-so far (runs 28 to 43) meets 3.3 ns at clock tree synthesis.
+so far (runs 28 to 44) meets 3.3 ns at clock tree synthesis.
+
+Routed, the branches lose part of their balance. The extracted wires make most stages faster
+than their placement estimates, while a region driver with a long wire and the balance cells
+behind it come out slower. On run 45's layout the branches' latest sinks spread from 2.98 to
+3.66 ns, and the skew at the registers rose from 0.37 ns at clock tree synthesis to 0.69 ns.
 
 The skew at the registers is the 0.2 ns branch window plus the spread within one local
 tree, about 0.2 ns, which gives 0.4 ns against 0.6 ns. Between branches that part at the

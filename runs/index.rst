@@ -268,7 +268,7 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      -
      - 0 (router)
      -
-   * - 28 to 40, 42, 43
+   * - 28 to 40, 42 to 44
      - r28_branch_trees_at_cts.rst
      - clock tree stage on run 26's placement, revision-2 mod_clk trees; run 35 best
        (insertion 3.581 ns, skew 0.374 ns; run 26's tree there 4.936 and 0.550 ns); none
@@ -285,6 +285,28 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - -0.199 (global-route parasitics; run 26 there -0.579)
      - -1.4 endpoint TNS (run 26 -10.1)
      - +0.052
+     - 0
+     -
+     -
+   * - 45
+     - r45_revision2_routed.rst
+     - run 35's tree routed from run 26's placement, one ECO round, whole sign-off: SIGNOFF
+       FAIL (clocks: 202 clock pins over 150 ps at tt on seven leaf nets; record), open slack
+       and electrical (83 slew pins, 1 capacitance pin, none on a clock net)
+     - -0.054 (sign-off, func)
+     - -0.15
+     - +0.012 (sign-off)
+     - 0
+     - 0 (router and deck)
+     -
+   * - 46, 47, 49
+     - r45_revision2_routed.rst
+     - a second ECO round on run 45 (46), the first round again with the branch balance
+       (47), a third round with mod_clk leaf copies on run 46 (49: clocks pass, 27 slew and 1
+       capacitance pins); slack, electrical and clocks only
+     - 46 +0.033, 47 +0.012, 49 +0.019 (sign-off, func)
+     - 0
+     - +0.012 (sign-off)
      - 0
      -
      -

@@ -9,9 +9,16 @@ receive channel, all from the same GDS. Signals use met1 to met4 inside the bloc
 holds only the block's supply straps, which the chip continues. The block is not signed off.
 Its open items are listed at the end of this section with their figures.
 
-Every figure below names the run that made it. The hand-off views and figures of this
-release come from |run|, one ``make signoff`` from a clean checkout of commit 06bc78c, with
-the routed database of flow variant base and the sign-off run on it.
+Every figure below names the run that made it. The hand-off views and figures in this
+section come from |run| (release 1.0), one ``make signoff`` from a clean checkout of commit
+06bc78c, with the routed database of flow variant base and the sign-off run on it.
+
+Release 1.1 (commit e35c0f1, run 48) keeps the block's outline, pins, supply straps, ports
+and modes, and changes its mod_clk tree (revision 2, doc/specification.rst) and the
+post-route ECO. Its views are written by the same ``make signoff``. The clock arrivals,
+port budgets and model figures below have not been measured again on run 48, and the chip
+must take them from run 48's own hand-off SDCs and models, not from the tables here. Run
+48's sign-off figures and open items are in the README.
 
 Hand-off views
 --------------

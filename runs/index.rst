@@ -310,3 +310,14 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      -
      -
+   * - 48
+     - r48_release_1_1.rst
+     - release 1.1: make signoff from a clean clone of e35c0f1 (leaves of 20 sinks, two ECO
+       rounds): SIGNOFF OPEN (slack: shift-mode hold; electrical: 52 slew and 1 capacitance
+       pins), clocks pass; clock_tree, floorplan and idle power project checks fail
+     - +0.019 (sign-off, func)
+     - 0
+     - -0.057 (sign-off, shift, ff)
+     - 0
+     - 0 (router and deck)
+     -

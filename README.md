@@ -9,50 +9,84 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 26: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r26.png)
+![Cells of the routed database of run 48 (release 1.1): macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r48.png)
 
 ## Status
 
-The block is not signed off. The current status is run 26 (runs/r26_clean_build.rst):
-`make signoff NUM_CORES=8` from a clean clone of commit 5f04fc9 with an empty build folder
-and an empty HOME, in 9,204 s without a stop. Its flow, ECO, constraints and checks are
-those of commit 5f0d576. Sign-off gave SIGNOFF OPEN: 28 checks passed, and slack and
-electrical stayed open under their rows in signoff/pending. Every figure equals run 24's,
-whose run was stopped during routing and resumed at another commit
-(runs/r24_r25_clean_builds.rst); run 25 left no figures.
+The block is not signed off. Release 1.1 is commit e35c0f1, and its figures come from run 48
+(runs/r48_release_1_1.rst): `make signoff NUM_CORES=8` from a clean clone, moved from commit
+f8daf4b to 64e9112 before the clock tree stage and to e35c0f1 before the ECO, with no change
+to the inputs of synthesis, floorplan or placement between them. Sign-off gave
+SIGNOFF OPEN: 27 checks passed, slack and electrical stayed open under their rows in
+signoff/pending, and the record check renewed runs/signoff.csv from this run
+(`--record`). Setup is met in both modes (+0.019 ns at ss_100C_1v60), the loop model's
+recursion included, and the clocks check passes (clock-pin slew 121.3 ps at tt); DRC, LVS,
+antennas, routing, grid, IR drop, equivalence, the rtl check and gate-level simulation pass.
+Of the project checks, the four-state reset simulation, the scan shift of all eight chains,
+utilization and the feed points pass; clock_tree, floorplan and idle power fail, each under
+its row in signoff/pending.
 
-The flow now builds the revision-2 mod_clk tree by default. Run 45 routed it from run 26's
-placement, and release 1.1 is the clean-checkout `make signoff` with it. Until that run's
-figures are entered here, the figures above are run 26's, with the revision-1 tree, which
-`DFE_CLOCK_TREE=gates_at_root` still builds (its clock tree stage gives run 26's database
-again, 4_1_cts.odb sha1 ebd29aabfdd3, checked at commit 86cd3c4). What changed since run 26:
+What changed since run 26 (release 1.0's flow with its ECO):
 
-- The revision-2 mod_clk tree (doc/specification.rst, Clock tree) is built by
-  flow/mod_clk_tree.tcl when `DFE_CLOCK_TREE=branches` is given to make. On run 26's
-  placement at the clock tree stage, with placement parasitics, it gives mod_clk insertion
-  3.581 ns, mod_clk skew 0.374 ns, hclk skew 0.097 ns and 9 tree nets over 0.5 ns, against
-  4.936, 0.550 and 0.367 ns and 18 nets for run 26's tree there (run 35,
-  runs/r28_branch_trees_at_cts.rst). The insertion is above the 3.3 ns that the
-  specification asks at that stage before routing. Through global routing and its repair (run 41)
-  the worst setup slack is -0.199 ns against run 26's -0.579 ns there, with hold met and no
-  overflow. Sign-off's equiv and rtl checks pass on its clock tree database, with 76 gate
-  cells where the RTL has four.
+- The flow builds the revision-2 mod_clk tree (doc/specification.rst, Clock tree;
+  flow/mod_clk_tree.tcl): gate copies by sink group at their groups' centres, an inverter
+  spine with region drivers, script-built local roots and leaves, and branch balance. At
+  the clock tree stage on run 26's placement it gives mod_clk insertion 3.581 ns and skew
+  0.374 ns against run 26's 4.936 and 0.550 ns there (run 35), above the specification's
+  3.3 ns gate for routing, which no structure of runs 28 to 44 met. It was routed anyway,
+  because run 41 showed the gain for the logic at global routing. `DFE_CLOCK_TREE=gates_at_root`
+  still builds release 1.0's tree.
+- Run 45 routed it from run 26's placement (runs/r45_revision2_routed.rst): no slew pin on a
+  clock net, 83 on two long signal nets full of antenna diodes, setup -0.054 ns, but 202 clock
+  pins over 150 ps at tt on seven leaf nets of 31 sinks. A second ECO round on that layout
+  (run 46) met setup (+0.033 ns) and cleared every slew pin, leaving one SRAM output over its
+  capacitance limit and the leaves' clock-pin slew. The leaves now take at most 20 sinks
+  within 100 um, the ECO runs two rounds, and it buffers every SRAM output above 95% of its
+  capacitance limit.
+- The routed tree loses part of its balance: the branches' latest sinks spread from 2.98 to
+  3.66 ns on run 45's layout, against 0.37 ns of skew at the clock tree stage. A branch
+  balance on sign-off's parasitics in the ECO (`DFE_ECO_BALANCE=1`, run 47) narrowed the
+  spread to 3.08 to 3.54 ns but left more slew pins, and is not the default.
 - Run 27 (runs/r27_script_nets.rst) found why run 14's script-built clock nets extracted
   partly: a net named like an instance loses its resistors when the timer reads the SPEF.
   New nets now never take an instance's name.
 - scripts/clock_tree.tcl reports every mod_clk and hclk branch and the latency by stage of
   each branch's earliest and latest sink, and fails on a mod_clk tree net over 0.5 ns of
   slew. scripts/check_floorplan.py fails on a mod_clk gate whose sinks span more than
-  700 um, so the project's floorplan check now fails on the default flow's final database
-  (its four gates at the root), as signoff/pending says.
-- The bench checks the FIR and calibration gates edge by edge on the SRAM clock pins. With
-  it, `signoff run signoff/dfe.toml --only bench,mutants` catches 29 of 30 drawn mutants and
-  19 of 20 in control logic (run 26's bench: 28 and 17); the cmd_count reset mutant of
-  dfe_gate_ctl still survives, and the front-end and command gates are not checked, since
-  their clocks reach no SRAM and no port.
+  700 um.
+- The bench checks all four mod_clk gates edge by edge: the FIR and calibration gates on the
+  SRAM clock pins, and the front-end and command gates through the clock gate model that
+  tb/run.sh writes, which `make ci` now runs. `signoff run signoff/dfe.toml --only
+  bench,mutants` catches 29 of 30 drawn mutants and 19 of 20 in control logic; its own build
+  uses Liberty cell models, so the front-end and command gate checks do not run there. The
+  cmd_count reset mutant of dfe_gate_ctl survives, argued undetectable in tb/README.rst.
 
-Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below and
-in doc/integration.rst.
+Open in run 48, each with its row in signoff/pending:
+
+- hold in shift mode at ff_n40C_1v95: 21 endpoints from the AHB inputs miss by up to
+  0.025 ns, and output hold at bb_data[20] by 0.057 ns (0.030 ns at tt); runs 45 and 46 met
+  shift hold (+0.012 ns), and the cause in run 48 is not yet traced. Setup is met in both
+  modes, the loop model's recursion included;
+- slew and capacitance: 52 pins over 0.75 ns at ss_100C_1v60 and 3 at tt, 20 of them on the
+  mod_clk tree (leaf inputs below local roots that drive more, smaller leaves, and one region
+  net at 1.084 ns), and u_hist_i0/u_macro/dout1[20] at 27.84 fF against 27.56;
+- the clock trees (scripts/clock_tree.tcl): mod_clk insertion 4.144 ns against 3.5 ns and
+  skew 0.928 ns against 0.6 ns, because the branch balance made on placement parasitics
+  spreads once routed and one region net took 0.555 ns of wire; hclk skew 0.267 ns and
+  bb_clk 0.029 ns are met;
+- the floorplan check's gate-copy span: the loop model's copy spans 776 x 615 um against
+  700 um.
+- idle power (scripts/idle_power.sh) fails to run on run 48's layout: it annotates gate
+  activity from the RTL simulation by gate instance and finds 16 of 76 clock gates, because
+  the flow's 60 gate copies have no instance in the RTL. Each copy must take the activity of
+  the gate that it copies.
+
+Run 46, a second ECO round on run 45's layout with leaves of up to 32 sinks, met setup and
+hold and left one SRAM output over its capacitance limit, but failed the clock-pin slew at
+tt on seven leaves; no run has yet met all of these at once.
+
+Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below, and
+doc/integration.rst gives its port and model figures beside run 48's sign-off figures.
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
@@ -64,46 +98,21 @@ that the check's flat reading of the RTL folds away. At the floorplan the standa
 taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
 stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Closed in run 26: hold in both modes at every corner (+0.047 ns), clock-pin slew at
-tt_025C_1v80 (144.7 ps), setup in shift mode, DRC (0), LVS, grid and IR drop, antennas,
-routing (0 violations), the rtl and equivalence checks, gate-level simulation, crossings,
-port-register skew, power, placement and the record check. Of the project checks, the
-floorplan check, the four-state reset simulation, the scan shift of all eight chains on the
-final netlist, idle power (9.95%), utilization and the feed points pass, and the hand-off
-check passes with the min timing views. Open, each with its row in signoff/pending and its
-attempts:
-
-- setup: -0.050 ns at ss_100C_1v60 on 10 endpoints, all in the loop model's one-cycle
-  recursion, which is short by up to 0.06 ns on many paths at once; the ECO's sizing stops
-  at -0.039 ns in its own view, and useful skew by leaf moves after it gains 0.018 ns at
-  sign-off (runs 23 and 24);
-- slew and capacitance: 107 pins over 0.75 ns and 1 over capacitance at ss_100C_1v60, 1 slew
-  pin at tt_025C_1v80; the worst is the read clock of u_est1 (1.425 ns), then 68 leaf buffer
-  inputs in the mod_clk trees, whose drivers are at their largest size. Copies of those
-  drivers beside them left 25 slew and 2 capacitance pins with hold met in run 23 (variant
-  f5), at 0.008 ns more setup. On run 26's layout the same copies with the ECO's hold repair
-  aimed at +0.08 ns (variant f6: `DFE_ECO_MOD_CLK_COPIES=1` and `HOLD_SLACK_MARGIN=0.08` on
-  `make eco-round`) left 35 slew pins and 2 capacitance pins at ss and 1 capacitance pin at
-  tt, with setup -0.050 ns and hold +0.027 ns; it came after run 26 and is not yet the
-  flow's default;
-- the clock trees: mod_clk insertion 5.228 ns against 3.5 ns, mod_clk skew 0.796 ns and hclk
-  skew 0.677 ns against 0.6 ns (scripts/clock_tree.tcl); hclk skew fell from 1.000 ns in run
-  22 since the ECO now moves u_regs/fir_cfg[0] onto a nearer leaf of its clock gate.
-
-The post-route ECO (flow/eco.tcl, `make eco`) runs one round on sign-off's parasitics of
-the routed layout. It sizes drivers for slew, capacitance and clock-pin slew, buffers SRAM
-outputs, splits slow hclk and bb_clk tree nets (a lone far register joins a nearer leaf of
-its clock gate; otherwise a clkbuf_16 repeater for up to three far loads, else a copy of the
-driver), gives each new net a wire estimate from its pins' places, repairs setup by sizing
-alone, moves register clock pins between leaves of the same clock gate where that raises
-the worst setup slack (flow/eco_skew.tcl), repairs hold, and reroutes the touched nets. It
-swaps no pins: a swapped pin falls outside its net's extracted network and reads no wire
-delay, which made the ECO's view about 0.25 ns better than the extracted result in runs 18
-and 21. For the same reason a moved clock pin reads no wire from its new leaf buffer until
-the sign-off extraction, and moves stay within 50 um. A second round gave -0.048 ns of setup
-on run 21's layout, but 135 slew and 3 capacitance pins, because its routing stopped on a
-pin without an access point and routed most nets again (run 21, variant e3), so it stays
-off.
+The post-route ECO (flow/eco.tcl, `make eco`) runs two rounds, each on sign-off's
+parasitics of the layout that the round before left. A round sizes drivers for slew,
+capacitance and clock-pin slew, buffers SRAM outputs that are over or above 95% of their
+capacitance limit, splits slow hclk and bb_clk tree nets (a lone far register joins a nearer
+leaf of its clock gate; otherwise a clkbuf_16 repeater for up to three far loads, else a copy
+of the driver), gives each new net a wire estimate from its pins' places, repairs setup by
+sizing alone, moves register clock pins between leaves of the same clock gate where that
+raises the worst setup slack (flow/eco_skew.tcl), repairs hold, and reroutes the touched
+nets. It swaps no pins: a swapped pin falls outside its net's extracted network and reads no
+wire delay, which made the ECO's view about 0.25 ns better than the extracted result in runs
+18 and 21. With the revision-1 tree a second round left more slew pins than it cleared (run
+21), and with the revision-2 tree it cleared them (run 46). Of the ECO's clock edits, the
+revision-2 tree still needs the copy of the hclk root buffer (in the first round of runs 45
+and 48); no mod_clk net is split unless `DFE_ECO_MOD_CLK_COPIES=1`, and no register moved to
+another leaf in those runs.
 
 The hand-off timing models now have a min view for each corner (doc/integration.rst).
 write_timing_model writes one arc per output from the longest path, which made output hold
@@ -115,30 +124,41 @@ plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it thro
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 16 (release 1.0) | run 26 (5f04fc9) | source |
-|---|---|---|---|---|
-| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | sign-off bench |
-| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.050 ns | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.047 ns) | sign-off slack |
-| removal, shift | 0 | no check | no check | sign-off slack |
-| port-register skew | 0.5 ns | met | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (144.7 ps) | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.228 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.796 / 0.677 / 0.021 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 107 / 1 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.95% (9.82 / 98.68 mW) | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | sign-off power |
-| static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | sign-off ir |
-| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
-| rtl check | pass | pass | pass | sign-off rtl |
-| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
-| utilization at the floorplan | 46% | 45.94% | 45.94% | scripts/utilization.py |
-| die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
-| synthesized cells (size check bar) | 114,000 | 87,009 | 87,009 | sign-off size |
-| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | | |
-| coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | 93% / 85% | 93% / 85% | sign-off mutants |
+| target | limit | run 16 (release 1.0) | run 26 (5f04fc9) | run 48 (release 1.1, e35c0f1) | source |
+|---|---|---|---|---|---|
+| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | 4.0 | sign-off bench |
+| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | pass | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.050 ns | met (+0.019 ns) | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.047 ns) | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | sign-off slack |
+| removal, shift | 0 | no check | no check | no check | sign-off slack |
+| port-register skew | 0.5 ns | met | met | met | sign-off clocks |
+| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (144.7 ps) | met (121.3 ps) | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.228 ns | 4.144 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.796 / 0.677 / 0.021 ns | 0.928 / 0.267 / 0.029 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 107 / 1 pins over | 52 / 1 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.95% (9.82 / 98.68 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | sign-off power |
+| static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | 0.49% (8.81 mV) | sign-off ir |
+| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
+| rtl check | pass | pass | pass | pass | sign-off rtl |
+| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
+| utilization at the floorplan | 46% | 45.94% | 45.94% | 45.94% | scripts/utilization.py |
+| die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
+| synthesized cells (size check bar) | 114,000 | 87,009 | 87,009 | 87,009 | sign-off size |
+| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | |  | |
+| coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 93% / 85% | 93% / 85% | 97% / 95% | sign-off mutants |
+
+## Release 1.1
+
+Release 1.1 is commit e35c0f1. It is not signed off: run 48 gave SIGNOFF OPEN, with the
+open items listed under Status and in signoff/pending. It differs from release 1.0 in the
+mod_clk tree (revision 2), the ECO (two rounds, SRAM outputs near their capacitance limit
+buffered), the bench's checks of all four mod_clk gates and the project's clock tree and
+floorplan checks. To rebuild it:
+
+    git checkout e35c0f1
+    make signoff
 
 ## Release 1.0
 

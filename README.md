@@ -160,6 +160,11 @@ floorplan checks. To rebuild it:
     git checkout e35c0f1
     make signoff
 
+gives run 48's layout. The commit that records run 48 (`git log --grep "Release 1.1 (run
+48)"`) changes no flow file, and renews signoff/pending and runs/signoff.csv from that run,
+so a sign-off of the rebuilt layout compares its figures with run 48's only with those two
+files from that commit.
+
 ## Release 1.0
 
 Release 1.0 is commit 06bc78c. It is not signed off: its one clean-checkout

@@ -92,10 +92,10 @@ Project checks (scripts/project_checks.sh): xcheck, scan_flush (8 of 8 chains), 
 and the feed points pass. floorplan fails on the loop model's gate copy (776 x 615 um),
 clock_tree on insertion, skew and 10 tree nets over 0.5 ns, and idle power cannot run: it
 finds the simulated activity of 16 of the 76 clock gates, because the 60 gate copies have no
-RTL instance.
+RTL instance. The hand-off views were written one corner a session and their check passes:
+150 output slacks compared, the largest difference 0.176 ns (mod_dac_test_en setup, model
+3.881 ns against sign-off's 4.057 ns).
 
 Not done: the shift-mode hold misses were not traced. The leaves of 20 sinks met the clock-pin
 slew but loaded the local roots and cost the recursion 0.5 ns before the ECO, and leaves
-sized by their routed load rather than a fixed count were not tried. The hand-off views were
-written after this record's figures; their check is in build/handoff/base/check.log of the
-run, not quoted here.
+sized by their routed load rather than a fixed count were not tried.

@@ -24,7 +24,7 @@ recursion included, and the clocks check passes (clock-pin slew 121.3 ps at tt);
 antennas, routing, grid, IR drop, equivalence, the rtl check and gate-level simulation pass.
 Of the project checks, the four-state reset simulation, the scan shift of all eight chains,
 utilization and the feed points pass; clock_tree, floorplan and idle power fail, each under
-its row in signoff/pending.
+its row in signoff/pending. The hand-off views were written and their check passes.
 
 What changed since run 26 (release 1.0's flow with its ECO):
 

@@ -77,7 +77,10 @@ mod_clk_gate_cal_19.
 Run 46 ran a second ECO round on run 45's final layout (variant r2b), and run 47 ran the
 first round again from run 45's routed layout with the branch balance of
 flow/eco_balance.tcl (DFE_ECO_BALANCE=1, variant r2c). Both were judged by
-``signoff run signoff/dfe.toml --only parasitics,slack,electrical,clocks``.
+``signoff run signoff/dfe.toml --only parasitics,slack,electrical,clocks``. Their ECO sessions
+stopped with a Tcl error after writing 5_4_eco.odb, because flow/eco.tcl was edited while
+they ran and OpenROAD reads its script as it runs it; the finish was then run by hand on
+that database.
 
 .. list-table::
    :header-rows: 1

@@ -89,6 +89,8 @@
       "+test=ahb",
       "+test=calib",
       "+test=cal_events",
+      "+test=cal_gap",
+      "+test=cal_hreset",
       "+test=scan"
     ]
   },

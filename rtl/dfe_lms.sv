@@ -50,13 +50,20 @@ module dfe_lms (
   logic       run_now;
   logic       slot_begin;
   logic       advance;
+  logic [1:0] advanced;
   logic       step;
   logic       store_now;
+  logic [3:0] slot_loop_delay;
+  logic [3:0] slot_mu_p;
+  logic [3:0] slot_mu_g;
+  logic [3:0] slot_mu_t;
 
   assign run_now = cfg_cal_en & work_ready & ~blocked & ~mod_stop & (phase == IDLE);
   assign slot_begin = cal_valid & cal_start & (phase == IDLE);
   assign advance = (slot_begin & run_now) | ((phase == SLOT) & slot_run & cal_valid & ~cal_start);
-  assign step = y_valid & slot_run;
+  // only the slot's own samples step the model, each two edges after its advance, because
+  // y of an ignored slot that starts during the drain is still valid
+  assign step = y_valid & advanced[1] & slot_run;
   assign store_now = slot_run & ~mod_stop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -68,9 +75,15 @@ module dfe_lms (
       blocked <= 1'b1;
       store_req <= 1'b0;
       work_dirty <= 1'b0;
+      advanced <= '0;
+      slot_loop_delay <= '0;
+      slot_mu_p <= '0;
+      slot_mu_g <= '0;
+      slot_mu_t <= '0;
     end else begin
       store_req <= 1'b0;
       work_dirty <= 1'b0;
+      advanced <= {advanced[0], advance};
       if (!cal_valid) begin
         blocked <= 1'b0;
       end
@@ -80,6 +93,12 @@ module dfe_lms (
             phase <= SLOT;
             slot_run <= run_now;
             slot_ran <= run_now;
+
+            // held for the whole slot, because an apply can change the copy in mid-slot
+            slot_loop_delay <= cfg_loop_delay;
+            slot_mu_p <= cfg_mu_p;
+            slot_mu_g <= cfg_mu_g;
+            slot_mu_t <= cfg_mu_t;
           end
         end
         SLOT: begin
@@ -193,7 +212,7 @@ module dfe_lms (
   endfunction
 
   assign read_history = (phase == SLOT) & slot_run & cal_valid;
-  assign newer = 5'd1 + 5'(cfg_loop_delay);
+  assign newer = 5'd1 + 5'(slot_loop_delay);
   assign first_i = level(history_valid[newer], history_i[newer]);
   assign first_q = level(history_valid[newer], history_q[newer]);
   assign second_i = level(history_valid[newer+5'd1], history_i[newer+5'd1]);
@@ -564,9 +583,9 @@ module dfe_lms (
   assign next_pacc_im = accumulate(pacc_im, 34'(grad_p_im) <<< 9, shift_p);
   assign pole_moves = adapt & ~load_word0 & ((round_pole(next_pacc_re) != round_pole(pacc_re))
                                            | (round_pole(next_pacc_im) != round_pole(pacc_im)));
-  assign shift_p = 5'(cfg_mu_p);
-  assign shift_g = 5'(cfg_mu_g) + 5'd2;
-  assign shift_t = 5'(cfg_mu_t);
+  assign shift_p = 5'(slot_mu_p);
+  assign shift_g = 5'(slot_mu_g) + 5'd2;
+  assign shift_t = 5'(slot_mu_t);
   assign tau_total = 39'(signed'({1'b0, tacc})) + 39'((38'(tau_sum) <<< 11) >>> shift_t);
 
   always_ff @(posedge clk or negedge rst_n) begin

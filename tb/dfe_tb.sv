@@ -3282,6 +3282,368 @@ module dfe_tb;
     finish_case();
   endtask
 
+  // tests that build their own stim from the slot data of a case, with no chirp and no word
+  localparam int SOURCE_MAX = 4096;
+  localparam int OWN_LEAD = 1000;
+  localparam int OWN_MIDDLE = 600;
+  logic [31:0] source_data [0:SOURCE_MAX-1];
+  int source_len = 0;
+
+  task automatic own_stim(input string name);
+    load_case(name);
+    if (slot_count == 0) begin
+      abort({"case ", name, " has no slot"});
+    end
+    source_len = 0;
+    for (int n = slot_start[0]; n <= slot_last[0] && source_len < SOURCE_MAX; n++) begin
+      source_data[source_len] = stim_mem[n][31:0];
+      source_len++;
+    end
+    stim_len = 0;
+    regs_len = 0;
+    est_len = 0;
+    word_count = 0;
+    chirp_count = 0;
+    slot_count = 0;
+    skipped_blocks = 0;
+  endtask
+
+  task automatic add_idle(input int count);
+    if (stim_len + count > STIM_MAX) begin
+      abort("own stim longer than the stim memory");
+    end
+    for (int i = 0; i < count; i++) begin
+      stim_mem[stim_len] = {4'b0000, 32'($urandom)};
+      stim_len++;
+    end
+  endtask
+
+  // source lines first to first + count - 1 as the samples of one slot
+  task automatic add_slot(input int first, input int count);
+    if (stim_len + count > STIM_MAX || slot_count >= CHIRP_MAX) begin
+      abort("own stim longer than the stim memory");
+    end
+    slot_start[slot_count] = stim_len;
+    for (int i = 0; i < count; i++) begin
+      stim_mem[stim_len] = {4'b0001, source_data[(first + i) % source_len]};
+      stim_len++;
+    end
+    slot_last[slot_count] = stim_len - 1;
+    slot_count++;
+  endtask
+
+  function automatic logic [31:0] cal_cfg_value(input int loop_delay);
+    return {16'h0, 4'd9, 4'd8, 4'd8, 4'(loop_delay)};
+  endfunction
+
+  function automatic string entry_word(input int i);
+    case (i)
+      0: return "G";
+      1: return "GC";
+      2: return "P and tau";
+      default: return "s";
+    endcase
+  endfunction
+
+  // estimates of a loop close to calibration, in the order of read_entry
+  task automatic plausible_entry(output logic [3:0][31:0] words);
+    words[0] = {16'(int'($urandom_range(0, 6000)) - 3000), 16'(int'($urandom_range(0, 6000)) - 3000)};
+    words[1] = {16'(int'($urandom_range(0, 400)) - 200), 16'(int'($urandom_range(0, 400)) - 200)};
+    words[2] = {10'(int'($urandom_range(0, 120)) - 60), 10'($urandom_range(300, 500)), 12'($urandom_range(200, 3000))};
+    words[3] = {16'(int'($urandom_range(0, 4000)) - 2000), 16'(int'($urandom_range(0, 4000)) - 2000)};
+  endtask
+
+  task automatic write_words(input int entry, input logic [3:0][31:0] words);
+    reg_write(EST0_BASE + 16'(entry * 8), words[0]);
+    reg_write(EST0_BASE + 16'(entry * 8 + 4), words[1]);
+    reg_write(EST1_BASE + 16'(entry * 8), words[2]);
+    reg_write(EST1_BASE + 16'(entry * 8 + 4), words[3]);
+  endtask
+
+  task automatic read_words(input int entry, output logic [3:0][31:0] words);
+    logic [31:0] read [0:3];
+    read_entry(entry, read);
+    for (int i = 0; i < 4; i++) begin
+      words[i] = read[i];
+    end
+  endtask
+
+  function automatic string words_text(input logic [3:0][31:0] words);
+    return $sformatf("%08x %08x %08x %08x", words[0], words[1], words[2], words[3]);
+  endfunction
+
+  task automatic calibration_start(input int entry, input int loop_delay);
+    reg_write(REG_CAL_CFG, cal_cfg_value(loop_delay));
+    reg_write(REG_CAL_INDEX, entry);
+    reg_write(REG_CTRL, 32'h1);
+    wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before the stim");
+    wait_status(STATUS_LINK_UP, 1, 200, "link after power-on");
+    stim_on = 1;
+  endtask
+
+  // mod_clk cycles with the DAC bits driven
+  int dac_cycles = 0;
+
+  always @(negedge mod_clk) begin
+    if (mod_dac_test_en === 1'b1) begin
+      dac_cycles++;
+    end
+  end
+
+  // a slot that starts 1 to 5 cycles after a calibrating slot falls into its drain and is
+  // ignored. The same first slot runs alone on another entry with the same words, and both
+  // entries must read the same after it and after a next slot of their own.
+  localparam int GAP_MAX = 5;
+  localparam int GAP_RUNS = 2 * (GAP_MAX + 1);
+  localparam int GAP_ENTRY = 8;
+
+  task automatic cal_gap_run();
+    int loop_delay [0:1];
+    int length_first [0:1];
+    int length_next [0:1];
+    logic [3:0][31:0] start [0:1];
+    int run_begin [0:GAP_RUNS-1];
+    int run_first [0:GAP_RUNS-1];
+    int run_read [0:GAP_RUNS-1];
+    int run_next [0:GAP_RUNS-1];
+    int length_second [0:GAP_RUNS-1];
+    logic [3:0][31:0] after_first [0:GAP_RUNS-1];
+    logic [3:0][31:0] after_next [0:GAP_RUNS-1];
+    int differing;
+
+    own_stim("cal_events");
+    for (int d = 0; d < 2; d++) begin
+      loop_delay[d] = (d == 0) ? $urandom_range(0, 7) : $urandom_range(8, 15);
+      length_first[d] = $urandom_range(60, 200);
+      length_next[d] = $urandom_range(60, 200);
+      plausible_entry(start[d]);
+      for (int g = 0; g <= GAP_MAX; g++) begin
+        int k;
+        k = d * (GAP_MAX + 1) + g;
+        run_begin[k] = stim_len;
+        add_idle(OWN_LEAD);
+        run_first[k] = slot_count;
+        add_slot(0, length_first[d]);
+        length_second[k] = 0;
+        if (g > 0) begin
+          add_idle(g);
+          length_second[k] = $urandom_range(20, 100);
+          add_slot(1024, length_second[k]);
+        end
+        run_read[k] = stim_len - 1 + 80;
+        add_idle(OWN_MIDDLE);
+        run_next[k] = slot_count;
+        add_slot(2048, length_next[d]);
+      end
+    end
+    add_idle(OWN_LEAD);
+    note($sformatf("own stim: %0d lines, %0d slots", stim_len, slot_count));
+
+    power_on();
+    check_id();
+    wait_status(STATUS_MOD_AVAILABLE, 1, 200, "mod domain after power-on");
+    for (int k = 0; k < GAP_RUNS; k++) begin
+      write_words(GAP_ENTRY + k, start[k / (GAP_MAX + 1)]);
+    end
+    calibration_start(GAP_ENTRY, loop_delay[0]);
+    fork
+      prbs_watch();
+    join_none
+
+    for (int k = 0; k < GAP_RUNS; k++) begin
+      int d;
+      int dac_before;
+      d = k / (GAP_MAX + 1);
+      wait_stim(run_begin[k] + 50);
+      reg_write(REG_CAL_CFG, cal_cfg_value(loop_delay[d]));
+      reg_write(REG_CAL_INDEX, GAP_ENTRY + k);
+      if (stim_index + 300 > slot_start[run_first[k]]) begin
+        fail($sformatf("CAL_INDEX %0d was written too late before its slot", GAP_ENTRY + k));
+      end
+      dac_before = dac_cycles;
+      wait_stim(run_read[k]);
+      read_words(GAP_ENTRY + k, after_first[k]);
+      wait_stim(slot_last[run_next[k]] + 80);
+      read_words(GAP_ENTRY + k, after_next[k]);
+      if (dac_cycles - dac_before != length_first[d] + length_next[d]) begin
+        fail($sformatf("entry %0d: the DAC bits were driven for %0d cycles over slots of %0d, %0d and %0d samples, expected %0d",
+                       GAP_ENTRY + k, dac_cycles - dac_before, length_first[d], length_second[k], length_next[d],
+                       length_first[d] + length_next[d]));
+      end
+    end
+
+    differing = 0;
+    for (int d = 0; d < 2; d++) begin
+      int reference;
+      reference = d * (GAP_MAX + 1);
+      note($sformatf("cal_gap LOOP_DELAY %0d: entry %0d starts %0s, reads %0s after a slot of %0d samples alone and %0s after the next of %0d",
+                     loop_delay[d], GAP_ENTRY + reference, words_text(start[d]), words_text(after_first[reference]),
+                     length_first[d], words_text(after_next[reference]), length_next[d]));
+      if (after_first[reference] === start[d] || after_next[reference] === after_first[reference]) begin
+        fail($sformatf("entry %0d: a slot alone left the entry unchanged", GAP_ENTRY + reference));
+      end
+      for (int g = 1; g <= GAP_MAX; g++) begin
+        int k;
+        int equal_first;
+        int equal_next;
+        k = reference + g;
+        equal_first = 0;
+        equal_next = 0;
+        for (int i = 0; i < 4; i++) begin
+          if (after_first[k][i] === after_first[reference][i]) begin
+            equal_first++;
+          end else begin
+            fail($sformatf("entry %0d: %0s reads %08x after a slot followed by another %0d cycles later, %08x after the same slot alone",
+                           GAP_ENTRY + k, entry_word(i), after_first[k][i], g, after_first[reference][i]));
+          end
+          if (after_next[k][i] === after_next[reference][i]) begin
+            equal_next++;
+          end else begin
+            fail($sformatf("entry %0d: %0s reads %08x after the next slot, %08x where the first slot ran alone",
+                           GAP_ENTRY + k, entry_word(i), after_next[k][i], after_next[reference][i]));
+          end
+        end
+        differing += 8 - equal_first - equal_next;
+        note($sformatf("cal_gap LOOP_DELAY %0d gap %0d, second slot of %0d samples: entry %0d reads %0s after the slot (%0d of 4 words equal) and %0s after the next (%0d of 4 equal)",
+                       loop_delay[d], g, length_second[k], GAP_ENTRY + k, words_text(after_first[k]), equal_first,
+                       words_text(after_next[k]), equal_next));
+      end
+    end
+    note($sformatf("cal_gap: %0d of %0d words differ from the slot alone, gaps 1 to %0d at LOOP_DELAY %0d and %0d",
+                   differing, 2 * GAP_MAX * 8, GAP_MAX, loop_delay[0], loop_delay[1]));
+    if (prbs_slots != 2 * GAP_RUNS) begin
+      fail($sformatf("%0d slots drove the DAC bits, expected %0d", prbs_slots, 2 * GAP_RUNS));
+    end
+  endtask
+
+  // hresetn at its minimum length in a calibrating slot, after which the hclk side applies the
+  // reset configuration while the slot runs. The entry must then hold its words from before or
+  // the slot's result under the configuration of its start, which the same slot gives without
+  // the reset on another entry with the same words.
+  localparam int HRESET_SLOT = 600;
+  localparam int HRESET_POINTS = 3;
+  localparam int HRESET_RUNS = 2 * (HRESET_POINTS + 1);
+  localparam int HRESET_ENTRY = 40;
+
+  task automatic cal_hreset_run();
+    int loop_delay [0:1];
+    logic [3:0][31:0] start [0:1];
+    int run_begin [0:HRESET_RUNS-1];
+    int run_slot [0:HRESET_RUNS-1];
+    int sample [0:HRESET_RUNS-1];
+    int applied [0:HRESET_RUNS-1];
+    logic [3:0][31:0] after [0:HRESET_RUNS-1];
+    int stored;
+    int kept;
+
+    own_stim("cal_events");
+    for (int d = 0; d < 2; d++) begin
+      loop_delay[d] = (d == 0) ? $urandom_range(0, 7) : $urandom_range(8, 15);
+      plausible_entry(start[d]);
+      for (int r = 0; r <= HRESET_POINTS; r++) begin
+        int k;
+        k = d * (HRESET_POINTS + 1) + r;
+        run_begin[k] = stim_len;
+        add_idle(OWN_LEAD);
+        run_slot[k] = slot_count;
+        add_slot(0, HRESET_SLOT);
+        sample[k] = (r == 0) ? -1 : $urandom_range(100 + ((r - 1) * 201) / HRESET_POINTS, 99 + (r * 201) / HRESET_POINTS);
+        applied[k] = -1;
+      end
+    end
+    add_idle(OWN_LEAD);
+    note($sformatf("own stim: %0d lines, %0d slots", stim_len, slot_count));
+
+    power_on();
+    check_id();
+    wait_status(STATUS_MOD_AVAILABLE, 1, 200, "mod domain after power-on");
+    for (int k = 0; k < HRESET_RUNS; k++) begin
+      write_words(HRESET_ENTRY + k, start[k / (HRESET_POINTS + 1)]);
+    end
+    calibration_start(HRESET_ENTRY, loop_delay[0]);
+    fork
+      prbs_watch();
+    join_none
+
+    for (int k = 0; k < HRESET_RUNS; k++) begin
+      int d;
+      int first;
+      int last;
+      d = k / (HRESET_POINTS + 1);
+      first = slot_start[run_slot[k]];
+      last = slot_last[run_slot[k]];
+      wait_stim(run_begin[k] + 50);
+      reg_write(REG_CTRL, 32'h1);
+      reg_write(REG_CAL_CFG, cal_cfg_value(loop_delay[d]));
+      reg_write(REG_CAL_INDEX, HRESET_ENTRY + k);
+      wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply before a slot");
+      if (stim_index + 300 > first) begin
+        fail($sformatf("CAL_INDEX %0d was written too late before its slot", HRESET_ENTRY + k));
+      end
+
+      // the reset configuration must reach the mod domain while the slot still runs
+      if (sample[k] >= 0) begin
+        wait_stim(first + sample[k]);
+        @(negedge hclk);
+        hresetn = 1'b0;
+        wait_hclk(RESET_HCLK_CYCLES);
+        hresetn = 1'b1;
+        wait_hclk(2);
+        expect_read(REG_CAL_CFG, 32'hFFFF, 32'h0, "CAL_CFG after hresetn");
+        expect_read(REG_CTRL, 32'h1, 32'h0, "CAL_EN after hresetn");
+        wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply after hresetn in a slot");
+        applied[k] = stim_index - first;
+        if (stim_index + 100 > last) begin
+          fail($sformatf("the reset configuration was applied at sample %0d of a slot of %0d", applied[k], HRESET_SLOT));
+        end
+      end
+
+      wait_stim(last + 80);
+      if (sample[k] >= 0) begin
+        reg_write(REG_CTRL, 32'h1);
+        reg_write(REG_CAL_CFG, cal_cfg_value(loop_delay[d]));
+        reg_write(REG_CAL_INDEX, HRESET_ENTRY + k);
+        wait_status(STATUS_CFG_APPLIED, 1, 200, "configuration apply after a slot with hresetn");
+      end
+      read_words(HRESET_ENTRY + k, after[k]);
+    end
+
+    stored = 0;
+    kept = 0;
+    for (int d = 0; d < 2; d++) begin
+      int reference;
+      reference = d * (HRESET_POINTS + 1);
+      note($sformatf("cal_hreset LOOP_DELAY %0d: entry %0d starts %0s and reads %0s after a slot of %0d samples without a reset",
+                     loop_delay[d], HRESET_ENTRY + reference, words_text(start[d]), words_text(after[reference]), HRESET_SLOT));
+      if (after[reference] === start[d]) begin
+        fail($sformatf("entry %0d: a slot without a reset left the entry unchanged", HRESET_ENTRY + reference));
+      end
+      for (int r = 1; r <= HRESET_POINTS; r++) begin
+        int k;
+        string outcome;
+        k = reference + r;
+        if (after[k] === after[reference]) begin
+          outcome = "the slot's result";
+          stored++;
+        end else if (after[k] === start[d]) begin
+          outcome = "the words from before";
+          kept++;
+        end else begin
+          outcome = "neither";
+          fail($sformatf("entry %0d reads %0s after hresetn at sample %0d of its slot, neither the words from before nor the slot's result %0s",
+                         HRESET_ENTRY + k, words_text(after[k]), sample[k], words_text(after[reference])));
+        end
+        note($sformatf("cal_hreset LOOP_DELAY %0d: hresetn at sample %0d, reset configuration applied by sample %0d, entry %0d reads %0s, %0s",
+                       loop_delay[d], sample[k], applied[k], HRESET_ENTRY + k, words_text(after[k]), outcome));
+      end
+    end
+    note($sformatf("cal_hreset: %0d slots with hresetn, %0d stored the slot's result, %0d kept the words from before, %0d neither",
+                   2 * HRESET_POINTS, stored, kept, 2 * HRESET_POINTS - stored - kept));
+    if (prbs_slots != HRESET_RUNS) begin
+      fail($sformatf("%0d slots drove the DAC bits, expected %0d", prbs_slots, HRESET_RUNS));
+    end
+  endtask
+
   // shift-mode clocking with scan_en low, so the flops capture as in functional mode while
   // each clock mux selects scan_clk and the domain resets follow por_n alone
   task automatic scan_run();
@@ -3366,6 +3728,8 @@ module dfe_tb;
       "ahb": ahb_run();
       "calib": calib_run();
       "cal_events": cal_events_run();
+      "cal_gap": cal_gap_run();
+      "cal_hreset": cal_hreset_run();
       "scan": scan_run();
       default: fail({"unknown test ", test_name});
     endcase

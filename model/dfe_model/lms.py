@@ -71,6 +71,8 @@ class Lms:
         self.blocked = 1
         self.store_req = 0
         self.work_dirty = 0
+        self.advanced = (0, 0)
+        self.slot_cfg = (0, 0, 0, 0)
 
         self.lfsr_i = 0
         self.lfsr_q = 0
@@ -143,17 +145,15 @@ class Lms:
         cal_start = inp["cal_start"]
         mod_stop = inp["mod_stop"]
         y_valid = inp["y_valid"]
-        loop_delay = inp["cfg_loop_delay"]
-        mu_p = inp["cfg_mu_p"]
-        shift_g = inp["cfg_mu_g"] + 2
-        mu_t = inp["cfg_mu_t"]
+        loop_delay, mu_p, mu_g, mu_t = self.slot_cfg
+        shift_g = mu_g + 2
 
         run_now = (inp["cfg_cal_en"] and work_ready and not self.blocked
                    and not mod_stop and self.phase == IDLE)
         begin = cal_valid and cal_start and self.phase == IDLE
         advance = (begin and run_now) or (
             self.phase == SLOT and self.slot_run and cal_valid and not cal_start)
-        step = y_valid and self.slot_run
+        step = y_valid and self.advanced[1] and self.slot_run
         update = self.slot_run
 
         # slot control
@@ -163,11 +163,13 @@ class Lms:
         slot_ran = self.slot_ran
         store_req = 0
         work_dirty = 0
+        slot_cfg = self.slot_cfg
         if self.phase == IDLE:
             if begin:
                 phase = SLOT
                 slot_run = 1 if run_now else 0
                 slot_ran = slot_run
+                slot_cfg = (inp["cfg_loop_delay"], inp["cfg_mu_p"], inp["cfg_mu_g"], inp["cfg_mu_t"])
         elif self.phase == SLOT:
             if mod_stop:
                 slot_run = 0
@@ -318,6 +320,8 @@ class Lms:
         self.blocked = blocked
         self.store_req = store_req
         self.work_dirty = work_dirty
+        self.advanced = (1 if advance else 0, self.advanced[0])
+        self.slot_cfg = slot_cfg
         self.lfsr_i = lfsr_i
         self.lfsr_q = lfsr_q
         self.history = history

@@ -87,6 +87,8 @@
       "+test=fir",
       "+test=profiles",
       "+test=ahb",
+      "+test=mod_reset_access",
+      "+test=stop_access",
       "+test=calib",
       "+test=cal_events",
       "+test=cal_gap",

@@ -192,8 +192,6 @@ module dfe_cmd (
       abandoned <= 1'b0;
       wait_count <= 3'd0;
       ch_ack <= 1'b0;
-      ch_err <= 1'b0;
-      ch_rdata <= 32'd0;
       est_req <= 1'b0;
     end else begin
       if (state != CMD_IDLE && state != CMD_HOLD && !req_s) begin
@@ -211,13 +209,8 @@ module dfe_cmd (
           end
         end
         CMD_EXEC: begin
-          ch_err <= 1'b0;
           case (op)
-            OP_APPLY: begin
-              state <= CMD_DONE;
-            end
-            OP_STATUS: begin
-              ch_rdata <= {16'h0000, drop_count};
+            OP_APPLY, OP_STATUS: begin
               state <= CMD_DONE;
             end
             OP_COEF_READ: begin
@@ -229,13 +222,11 @@ module dfe_cmd (
                 wait_count <= 3'd5;
                 state <= CMD_COEF;
               end else begin
-                ch_err <= 1'b1;
                 state <= CMD_DONE;
               end
             end
             OP_EST_READ, OP_EST_WRITE: begin
               if (slot_active) begin
-                ch_err <= 1'b1;
                 state <= CMD_DONE;
               end else begin
                 est_req <= 1'b1;
@@ -243,16 +234,12 @@ module dfe_cmd (
               end
             end
             default: begin
-              ch_err <= 1'b1;
               state <= CMD_DONE;
             end
           endcase
         end
         CMD_COEF: begin
           wait_count <= wait_count - 3'd1;
-          if (captured) begin
-            ch_rdata <= capture_sel ? coef1_read : coef0_read;
-          end
           if (wait_count == 3'd1) begin
             state <= CMD_DONE;
           end
@@ -260,9 +247,6 @@ module dfe_cmd (
         CMD_EST: begin
           if (est_ack) begin
             est_req <= 1'b0;
-            if (op == OP_EST_READ) begin
-              ch_rdata <= est_rdata;
-            end
             state <= CMD_DONE;
           end
         end
@@ -284,6 +268,35 @@ module dfe_cmd (
           state <= CMD_IDLE;
         end
       endcase
+    end
+  end
+
+  // not reset, so the result holds while hclk may still see ch_ack, up to two of its edges after
+  // a mod reset has cleared it
+  always_ff @(posedge clk) begin
+    if (state == CMD_EXEC) begin
+      case (op)
+        OP_APPLY, OP_STATUS, OP_COEF_READ: begin
+          ch_err <= 1'b0;
+        end
+        OP_COEF_WRITE: begin
+          ch_err <= ~profile_free;
+        end
+        OP_EST_READ, OP_EST_WRITE: begin
+          ch_err <= slot_active;
+        end
+        default: begin
+          ch_err <= 1'b1;
+        end
+      endcase
+    end
+
+    if (state == CMD_EXEC && op == OP_STATUS) begin
+      ch_rdata <= {16'h0000, drop_count};
+    end else if (state == CMD_COEF && captured) begin
+      ch_rdata <= capture_sel ? coef1_read : coef0_read;
+    end else if (state == CMD_EST && est_ack && op == OP_EST_READ) begin
+      ch_rdata <= est_rdata;
     end
   end
 

@@ -99,6 +99,7 @@ module dfe_regs (
   logic [11:0] tau_thr2;
   logic [2:0]  irq_status;
   logic [2:0]  irq_en;
+  logic [118:0] cfg_word;
 
   always_ff @(posedge gclk[IDX_CTRL] or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +208,7 @@ module dfe_regs (
     end
   end
 
-  assign ch_cfg = {
+  assign cfg_word = {
     fir_cfg[6:0],
     fir_cfg[14:8],
     fir_cfg[20:16],
@@ -240,6 +241,9 @@ module dfe_regs (
   logic      dirty;
   logic      applying;
   logic      cmd_pending;
+  logic      channel_open;
+  logic      start_apply;
+  logic      start_command;
 
   dfe_sync u_sync_ack (
     .clk(clk),
@@ -248,13 +252,39 @@ module dfe_regs (
     .q(ack_s)
   );
 
+  // a pending command was accepted while the mod domain was available, so it and the apply in
+  // front of it go ahead while the domain is alive, even once a stop request is registered
+  assign channel_open = settled & ~ack_s & (mod_avail | (cmd_pending & mod_alive_h));
+  assign start_apply = (state == CH_IDLE) & channel_open & dirty & ~cfg_write_hold;
+  assign start_command = (state == CH_IDLE) & channel_open & cmd_pending & ~dirty;
+
+  // not reset, so the payload holds while dfe_cmd may still see ch_req after an hclk reset
+  always_ff @(posedge clk) begin
+    if (start_apply || start_command) begin
+      ch_op <= start_apply ? OP_APPLY : cmd_op;
+      ch_addr <= cmd_addr;
+      ch_wdata <= cmd_wdata;
+    end
+  end
+
+  // the configuration as applied, not reset, for the same reason
+  logic apply_gclk;
+
+  dfe_icg u_icg_apply (
+    .clk(clk),
+    .en(start_apply),
+    .test_en(scan_en),
+    .gclk(apply_gclk)
+  );
+
+  always_ff @(posedge apply_gclk) begin
+    ch_cfg <= cfg_word;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CH_IDLE;
       ch_req <= 1'b0;
-      ch_op <= OP_APPLY;
-      ch_addr <= 9'd0;
-      ch_wdata <= 32'd0;
       dirty <= 1'b1;
       applying <= 1'b0;
       cmd_pending <= 1'b0;
@@ -271,23 +301,17 @@ module dfe_regs (
 
       case (state)
         CH_IDLE: begin
-          if (cmd_pending && !mod_avail) begin
+          if (cmd_pending && !mod_alive_h) begin
             cmd_pending <= 1'b0;
             cmd_done <= 1'b1;
             cmd_fail <= 1'b1;
-          end else if (settled && mod_avail && !ack_s) begin
-            if (dirty && !cfg_write_hold) begin
-              applying <= 1'b1;
-              ch_op <= OP_APPLY;
-              ch_req <= 1'b1;
-              state <= CH_WAIT;
-            end else if (cmd_pending && !dirty) begin
-              ch_op <= cmd_op;
-              ch_addr <= cmd_addr;
-              ch_wdata <= cmd_wdata;
-              ch_req <= 1'b1;
-              state <= CH_WAIT;
-            end
+          end else if (start_apply) begin
+            applying <= 1'b1;
+            ch_req <= 1'b1;
+            state <= CH_WAIT;
+          end else if (start_command) begin
+            ch_req <= 1'b1;
+            state <= CH_WAIT;
           end
         end
         CH_WAIT: begin
@@ -336,7 +360,7 @@ module dfe_regs (
   end
 
   assign cfg_busy = applying;
-  assign chan_idle = (state == CH_IDLE) & ~ack_s & ~ch_req;
+  assign chan_idle = (state == CH_IDLE) & ~ack_s & ~ch_req & ~cmd_pending;
   assign cfg_applied = ~dirty & ~applying;
 
   // read multiplexer

@@ -50,7 +50,7 @@ reason = "single-beat register and memory slave: bursts arrive as single transfe
 # clock-domain crossings, as the specification's interface section describes them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cmd.ch_ack", "u_ofifo.drop_toggle", "u_ofifo.rd_bin[3]", "u_ofifo.rd_gray", "u_ofifo.wr_bin[3]", "u_ofifo.wr_gray", "u_pmc.u_bb.link_report", "u_pmc.u_bb.ready_report", "u_pmc.u_bb.stop_seen", "u_pmc.u_hclk.flush_r", "u_pmc.u_hclk.flush_w", "u_pmc.u_hclk.link_en", "u_pmc.u_hclk.req_bb_q2", "u_pmc.u_hclk.req_mod_q2", "u_pmc.u_mod.drained", "u_pmc.u_mod.link_report", "u_pmc.u_mod.ready_report", "u_pmc.u_mod.slot_toggle", "u_pmc.u_mod.stop_seen", "u_pmc.u_mod.zero_report", "u_regs.ch_req"]
+from = ["u_cmd.ch_ack", "u_ofifo.drop_toggle", "u_ofifo.rd_bin[3]", "u_ofifo.rd_gray", "u_ofifo.wr_bin[3]", "u_ofifo.wr_gray", "u_pmc.u_bb.alive", "u_pmc.u_bb.link_report", "u_pmc.u_bb.ready_report", "u_pmc.u_bb.stop_seen", "u_pmc.u_hclk.flush_r", "u_pmc.u_hclk.flush_w", "u_pmc.u_hclk.link_en", "u_pmc.u_hclk.req_bb_q2", "u_pmc.u_hclk.req_mod_q2", "u_pmc.u_mod.alive", "u_pmc.u_mod.drained", "u_pmc.u_mod.link_report", "u_pmc.u_mod.ready_report", "u_pmc.u_mod.slot_toggle", "u_pmc.u_mod.stop_seen", "u_pmc.u_mod.zero_report", "u_regs.ch_req"]
 reason = "levels, toggles and Gray pointers, each sampled by a two-flop dfe_sync in the receiving domain; a Gray pointer changes by one step at a time"
 [[crossing]]
 scheme = "reset"
@@ -58,19 +58,14 @@ from = ["por_n", "srst_mod_n", "srst_bb_n", "hresetn"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizer of each domain"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_pmc.u_bb.alive", "u_pmc.u_mod.alive"]
-reason = "a domain's alive level clears the far side's synchronizers while that domain is in reset, and is released through them"
-
-[[crossing]]
 scheme = "qualified"
-from = ["u_regs.ch_op", "u_regs.ch_addr", "u_regs.ch_wdata", "u_regs.ctrl", "u_regs.fir_cfg", "u_regs.cal_cfg", "u_regs.cal_index", "u_regs.irc_gamma", "u_regs.irc_phi", "u_regs.profile_en", "u_regs.tau_thr0", "u_regs.tau_thr1", "u_regs.tau_thr2"]
-reason = "four-phase command and configuration payload, held in hclk while the request is up; the mod side captures it on its synchronized request"
+from = ["u_regs.ch_op", "u_regs.ch_addr", "u_regs.ch_wdata", "u_regs.ch_cfg"]
+reason = "four-phase command and configuration payload, not reset and held in hclk while the request is up, an hclk reset included; the mod side captures it on its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cmd.ch_rdata", "u_cmd.ch_err"]
-reason = "command result, held in mod_clk while the acknowledge is up; the hclk side captures it on its synchronized acknowledge"
+reason = "command result, not reset and held in mod_clk while the acknowledge is up, a mod reset included; the hclk side captures it on its synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"

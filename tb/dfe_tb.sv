@@ -903,6 +903,7 @@ module dfe_tb;
   // AHB-Lite master, one transfer at a time, driven on the falling edge of hclk
   bit ahb_lock = 0;
   int ahb_waits;
+  realtime ahb_end;
   bit ahb_error;
   bit ahb_error_at_once;
   bit ahb_aborted;
@@ -1004,6 +1005,7 @@ module dfe_tb;
         end
       end
       ahb_waits = cycles;
+      ahb_end = $realtime;
       ahb_error = hresp;
       ahb_rdata = hrdata;
       ahb_error_at_once = ahb_error && first_error;
@@ -2965,6 +2967,279 @@ module dfe_tb;
     finish_case();
   endtask
 
+  // edges that take an address phase and the first high level of the mod stop request
+  realtime address_phase_time = 0;
+  realtime mod_req_rise_time = 0;
+  realtime mod_ack_rise_time = 0;
+  bit mod_req_level = 0;
+
+  always @(posedge hclk) begin
+    if (hsel && htrans[1] && hready) begin
+      address_phase_time = $realtime;
+    end
+    if (pm_mod_stop_req && !mod_req_level) begin
+      mod_req_rise_time = $realtime;
+    end
+    mod_req_level = pm_mod_stop_req;
+  end
+
+  always @(posedge pm_mod_stop_ack) begin
+    mod_ack_rise_time = $realtime;
+  end
+
+  // srst_mod_n at its minimum length, falling in hclk cycle offset after the address phase of
+  // an access to a coefficient row that holds word
+  task automatic reset_access_point(input bit write, input logic [15:0] address, input logic [31:0] word,
+                                    input int offset, inout string outcomes);
+    logic [31:0] later;
+    string what;
+    what = write ? "write into an enabled profile" : "coefficient read";
+    fork
+      ahb_access(write, address, ~word, 3'd2);
+      begin
+        wait (hsel && htrans == 2'b10);
+        wait_hclk(offset + 1);
+        srst_mod_n = 1'b0;
+        #(min_reset_ns(1, 0));
+        srst_mod_n = 1'b1;
+      end
+    join
+    if (ahb_error) begin
+      outcomes = {outcomes, "E"};
+    end else begin
+      outcomes = {outcomes, "O"};
+      if (write) begin
+        fail($sformatf("%0s at %04x answered OKAY with srst_mod_n from cycle %0d after its address phase",
+                       what, address, offset));
+      end else if (ahb_rdata !== word) begin
+        fail($sformatf("%0s at %04x answered OKAY with %08x, the row holds %08x, srst_mod_n from cycle %0d after its address phase",
+                       what, address, ahb_rdata, word, offset));
+      end
+    end
+    wait_status(STATUS_LINK_UP, 1, 400, "link after a mod reset against an access");
+    reg_read(address, later);
+    if (later !== word) begin
+      fail($sformatf("row at %04x reads %08x after a %0s with srst_mod_n from cycle %0d, expected %08x",
+                     address, later, what, offset, word));
+    end
+  endtask
+
+  task automatic mod_reset_access_run();
+    logic [15:0] address;
+    logic [31:0] word;
+    int answer;
+    string outcomes;
+
+    power_on();
+    wait_status(STATUS_LINK_UP, 1, 200, "link after power-on");
+
+    // a row of profile 3, written while the profile is disabled and then enabled
+    address = COEF1_BASE + 16'h320;
+    word = $urandom | 32'h0100_0001;
+    reg_write(address, word);
+    reg_write(REG_PROFILE_EN, 32'h8);
+    wait_status(STATUS_CFG_APPLIED, 1, 200, "apply of PROFILE_EN");
+    expect_read(address, '1, word, "row before the mod resets");
+    answer = ahb_waits - 1;
+    note($sformatf("coefficient read answers OKAY after %0d wait states", answer));
+
+    outcomes = "";
+    for (int offset = 0; offset <= answer + 4; offset++) begin
+      wait_hclk($urandom_range(2, 9));
+      reset_access_point(0, address, word, offset, outcomes);
+    end
+    note($sformatf("srst_mod_n from cycle 0 to %0d after a coefficient read: %0s", answer + 4, outcomes));
+
+    expect_error(1, address, ~word, 3'd2, 0, "coefficient write into an enabled profile");
+    answer = ahb_waits - 2;
+    note($sformatf("coefficient write into an enabled profile answers ERROR after %0d wait states", answer));
+    outcomes = "";
+    for (int offset = 0; offset <= answer + 4; offset++) begin
+      wait_hclk($urandom_range(2, 9));
+      reset_access_point(1, address, word, offset, outcomes);
+    end
+    note($sformatf("srst_mod_n from cycle 0 to %0d after a coefficient write into an enabled profile: %0s",
+                   answer + 4, outcomes));
+  endtask
+
+  // a mod-domain access whose address phase is taken at hclk edge A, against a mod stop request
+  // first taken at edge A + distance
+  localparam int STOP_LEAD = 6;
+  localparam int ACCESS_DROP_COUNT = 0;
+  localparam int ACCESS_COEF_READ = 1;
+  localparam int ACCESS_EST_WRITE = 2;
+  localparam int ACCESS_COEF_WRITE = 3;
+  localparam int ACCESS_AFTER_APPLY = 4;
+
+  logic [31:0] stop_coef_word;
+  logic [31:0] stop_row_word;
+  logic [31:0] stop_est_word;
+
+  task automatic stop_access_point(input int kind, input int distance, inout string outcomes);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] later;
+    bit write;
+    int measured;
+    int count;
+    string what;
+
+    case (kind)
+      ACCESS_DROP_COUNT: begin
+        what = "DROP_COUNT read";
+        address = REG_DROP_COUNT;
+        write = 0;
+        expected = 32'h0;
+      end
+      ACCESS_COEF_READ: begin
+        what = "coefficient read";
+        address = COEF0_BASE + 16'h3E0;
+        write = 0;
+        expected = stop_coef_word;
+      end
+      ACCESS_EST_WRITE: begin
+        what = "estimate write";
+        address = EST1_BASE + 16'h2F0;
+        write = 1;
+        expected = stop_est_word;
+      end
+      default: begin
+        what = (kind == ACCESS_COEF_WRITE) ? "coefficient write" : "coefficient write behind an apply";
+        address = COEF1_BASE + 16'h3E4;
+        write = 1;
+        expected = stop_row_word;
+      end
+    endcase
+    value = $urandom;
+
+    // the access's address phase is driven at the falling edge STOP_LEAD cycles on, and the
+    // request at the falling edge before A + distance
+    @(negedge hclk);
+    mod_ack_rise_time = 0;
+    fork
+      begin
+        wait_hclk(STOP_LEAD + distance);
+        pm_mod_stop_req = 1'b1;
+      end
+      begin
+        if (kind == ACCESS_AFTER_APPLY) begin
+          // a configuration write, whose apply the access then waits behind
+          wait_hclk(STOP_LEAD - 5);
+          #1;
+          reg_write(REG_IRC_PHI, value & 32'hFFFF);
+        end else begin
+          wait_hclk(STOP_LEAD - 1);
+          #1;
+        end
+        ahb_access(write, address, value, 3'd2);
+      end
+    join
+    measured = int'((mod_req_rise_time - address_phase_time) / HCLK_PERIOD);
+    if (measured != distance) begin
+      fail($sformatf("%0s: stop request first taken at A %0s %0d, meant A %0s %0d", what, measured < 0 ? "-" : "+",
+                     measured < 0 ? -measured : measured, distance < 0 ? "-" : "+", distance < 0 ? -distance : distance));
+    end
+
+    if (ahb_error) begin
+      outcomes = {outcomes, $sformatf(" E%0d", ahb_waits - 2)};
+    end else begin
+      outcomes = {outcomes, $sformatf(" O%0d", ahb_waits - 1)};
+    end
+    if (distance < 0) begin
+      if (!ahb_error || !ahb_error_at_once) begin
+        fail($sformatf("%0s at %04x with the stop request taken %0d edges before its address phase gave %0s after %0d wait states, not ERROR at once",
+                       what, address, -distance, ahb_error ? "ERROR" : "OKAY", ahb_error ? ahb_waits - 2 : ahb_waits - 1));
+      end
+    end else if (ahb_error) begin
+      fail($sformatf("%0s at %04x with the stop request taken %0d edges after its address phase gave ERROR after %0d wait states",
+                     what, address, distance, ahb_waits - 2));
+    end else if (!write && ahb_rdata !== expected) begin
+      fail($sformatf("%0s at %04x with the stop request taken %0d edges after its address phase gave %08x, expected %08x",
+                     what, address, distance, ahb_rdata, expected));
+    end
+
+    // the acknowledge comes only after the accepted access, then mod_clk stops for a while
+    count = 0;
+    while (!pm_mod_stop_ack) begin
+      @(negedge hclk);
+      count++;
+      if (count > 400) begin
+        fail($sformatf("%0s: mod stop not acknowledged within 400 hclk cycles", what));
+        break;
+      end
+    end
+    if (!ahb_error && mod_ack_rise_time <= ahb_end) begin
+      fail($sformatf("%0s: pm_mod_stop_ack rose at %0.1f ns, before the access completed (%0.1f ns)", what,
+                     mod_ack_rise_time, ahb_end));
+    end
+    #(1.0 * $urandom_range(0, 15));
+    mod_run = 0;
+    #(20.0 + 1.0 * $urandom_range(0, 200));
+    mod_run = 1;
+    wait_hclk($urandom_range(1, 4));
+    @(negedge hclk);
+    pm_mod_stop_req = 1'b0;
+    count = 0;
+    while (pm_mod_stop_ack) begin
+      @(negedge hclk);
+      count++;
+      if (count > 400) begin
+        fail($sformatf("%0s: mod stop acknowledge still high 400 hclk cycles after the release", what));
+        break;
+      end
+    end
+    check_link_up(1);
+
+    // a write is performed exactly when it ended with OKAY
+    if (write) begin
+      if (!ahb_error) begin
+        expected = value;
+      end
+      reg_read(address, later);
+      if (later !== expected) begin
+        fail($sformatf("%0s at %04x, stop request taken at A %0s %0d: the word reads %08x after %0s, expected %08x",
+                       what, address, distance < 0 ? "-" : "+", distance < 0 ? -distance : distance, later,
+                       ahb_error ? "ERROR" : "OKAY", expected));
+      end
+      if (kind == ACCESS_EST_WRITE) begin
+        stop_est_word = expected;
+      end else begin
+        stop_row_word = expected;
+      end
+    end
+  endtask
+
+  task automatic stop_access_run();
+    string outcomes;
+    string names [0:4];
+    int last;
+
+    names = '{"a DROP_COUNT read", "a coefficient read", "an estimate write", "a coefficient write",
+              "a coefficient write behind an apply"};
+    power_on();
+    wait_status(STATUS_LINK_UP, 1, 200, "link after power-on");
+
+    // words of profile 3, which stays disabled, and of u_est1
+    stop_coef_word = $urandom | 32'h0100_0001;
+    stop_row_word = $urandom;
+    stop_est_word = $urandom;
+    reg_write(COEF0_BASE + 16'h3E0, stop_coef_word);
+    reg_write(COEF1_BASE + 16'h3E4, stop_row_word);
+    reg_write(EST1_BASE + 16'h2F0, stop_est_word);
+
+    for (int kind = ACCESS_DROP_COUNT; kind <= ACCESS_AFTER_APPLY; kind++) begin
+      last = (kind == ACCESS_AFTER_APPLY) ? 12 : 4;
+      outcomes = "";
+      for (int distance = -3; distance <= last; distance++) begin
+        wait_hclk($urandom_range(2, 9));
+        stop_access_point(kind, distance, outcomes);
+      end
+      note($sformatf("stop request first taken at A - 3 to A + %0d against %0s (response and wait states):%0s",
+                     last, names[kind], outcomes));
+    end
+  endtask
+
   // estimate store read back
   task automatic check_estimates(input string reason, input bit [127:0] skip);
     logic [31:0] data;
@@ -3726,6 +4001,8 @@ module dfe_tb;
       "fir": fir_run();
       "profiles": profiles_run();
       "ahb": ahb_run();
+      "mod_reset_access": mod_reset_access_run();
+      "stop_access": stop_access_run();
       "calib": calib_run();
       "cal_events": cal_events_run();
       "cal_gap": cal_gap_run();

@@ -48,10 +48,14 @@ write. A write into PROFILE_EN is therefore in the mod domain before a later
 coefficient write is checked. A configuration write waits while an apply is in flight,
 because the apply's payload is the register contents.
 
-The hclk side starts no transfer while MOD_AVAILABLE is low (MOD_ALIVE low, the mod
-stop request or acknowledge high), and none in the 8 hclk cycles after its own reset,
-so the mod side sees the request low between any two transfers. If MOD_ALIVE falls
-while a request is high, the hclk side drops the request, answers ERROR, and waits for
+dfe_ahb accepts an access to the mod domain only while MOD_AVAILABLE is high (MOD_ALIVE
+high, the mod stop request and acknowledge low). The hclk side starts an accepted access,
+and the apply in front of it, while MOD_ALIVE is high, even if the stop request has been
+registered since. Without a waiting access it starts an apply only while MOD_AVAILABLE is
+high. It starts no transfer in the 8 hclk cycles after its own reset, so the mod side sees
+the request low between any two transfers. A waiting access keeps the channel busy, so
+the stop acknowledge rises only after it has ended. If MOD_ALIVE falls while an access
+waits or a request is high, the hclk side drops the request, answers ERROR, and waits for
 the acknowledge to fall before the channel is idle again. If the mod side sees the
 request fall before it has answered, it finishes any SRAM or dfe_est operation that it
 has started, does not raise the acknowledge, and returns to idle.
@@ -119,6 +123,15 @@ selects, write enables, masks, addresses and data) are never reset asynchronousl
   of the read side's link flag.
 * est_req and its payload come from asynchronously reset flops of dfe_cmd, so dfe_est
   must pass estimate writes through its own three-stage write path.
+* The channel payload (ch_op, ch_addr and ch_wdata in dfe_regs) and result (ch_err and
+  ch_rdata in dfe_cmd) are not reset. A reset clears ch_req or ch_ack at once, but the far
+  side can still act on the level for up to three of its edges, and then takes the payload
+  or result as it was sent. A power-on value is never used, because each
+  flop is loaded before its level rises and ch_rdata reaches hrdata only on a read, which
+  loads it. An apply sends ch_cfg, a reset-free copy of the configuration registers taken
+  when the apply starts, so an hclk reset during an apply leaves the mod-domain copy
+  either as it was or holding the whole configuration that the apply sent. The apply
+  that follows the reset brings the reset values before the links come up.
 
 A reset of one domain does the following.
 

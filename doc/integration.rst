@@ -434,9 +434,12 @@ sequence is:
 4. The modulator starts a chirp (mod_chirp high). The first word of the chirp carries
    bb_first.
 
-hreadyout is high during reset, and a transfer started while the AHB slave is still in
-reset is delayed, never lost. No port accepts a transfer while the logic behind it is in
-reset.
+hresetn is the AHB-Lite bus reset, so the master issues no transfer to the block while
+hresetn or por_n is low, and a transfer in its data phase when hresetn falls is abandoned
+with hreadyout high and hresp low. hreadyout is high during reset. An address phase
+sampled in the two hclk edges after hresetn and por_n rise, while the AHB slave is still
+in reset, is delayed, never lost. No port accepts a transfer while the logic behind it is
+in reset.
 
 Stop and restart
 ----------------

@@ -333,9 +333,11 @@ memory, except where the table says otherwise.
    * - write to ID, STATUS or DROP_COUNT
      - ERROR at once
    * - FIR_CFG write with DECIM outside 4 to 64, or TAPS outside 1 to DECIM
-     - one wait state, then ERROR, and FIR_CFG keeps its value
+     - one wait state, or the wait for an apply in flight, then ERROR, and FIR_CFG keeps
+       its value
    * - access to DROP_COUNT, a coefficient or an estimate address while the mod domain is
-       stopped, stopping or in reset (MOD_AVAILABLE low)
+       stopped, stopping or in reset, and for 10 hclk cycles after hresetn or por_n rises
+       (MOD_AVAILABLE low)
      - ERROR at once
    * - coefficient write into an enabled profile, or into the profile that the running
        or draining chirp latched
@@ -360,7 +362,8 @@ hreadyout is high during reset. dfe_rst_sync releases the hclk domain two edges 
 hresetn and por_n rise, so a master can start a transfer while the slave is still in
 reset. An address phase sampled in those two edges is kept in reset-free flops, and
 hreadyout stays low until the slave runs and serves the transfer. Such a transfer is
-therefore delayed, never lost.
+therefore delayed, never lost. The master issues no transfer to the block while hresetn
+or por_n is low, as the AHB-Lite bus reset requires.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +383,10 @@ round trip through two synchronizers, the opening of clk_cmd and the operation i
 (seven mod_clk cycles for a coefficient access). An estimate access waits in addition
 for a store or load of dfe_est, and one taken just before a slot starts completes after
 that slot ends. An apply that is needed first adds one more round trip. At nominal
-clocks the unit testbench measured at most 6 hclk cycles for an apply and at most
-20 hclk cycles for a mod-domain access, the latter including an apply.
+clocks an apply takes at most 6 hclk cycles and a coefficient access 14 hclk cycles of
+data phase. A mod-domain access whose address phase follows a configuration write's data
+phase waits for that write's apply and for the apply's handshake to return to idle, and
+takes at most 23 hclk cycles of data phase (22 wait states).
 
 Stop handshake
 --------------
@@ -510,7 +515,9 @@ Where requests meet
      - outcome
    * - AHB access and the LMS engine on an estimate SRAM
      - dfe_est serves the LMS engine first. An AHB access during a slot ends with ERROR.
-       One taken before the slot waits until the slot and its store end.
+       One taken before the slot either completes before the slot, or completes while
+       the slot is ignored, or waits until the slot and its store end. Which of the three
+       occurs depends on the timing of the two and is free.
    * - coefficient write and the chirp's profile selection
      - a chirp selects only enabled profiles and writes go only into disabled ones that
        no running chirp latched, so the two never meet on a row
@@ -526,6 +533,8 @@ Where requests meet
      - ERROR at once
    * - reset of any domain during a stop, flush, apply or access handshake
      - the handshake returns to idle before the hclk side starts another transfer, an
-       interrupted access ends with ERROR, and the flush starts again
+       access interrupted by a mod or bb reset ends with ERROR, and the flush starts
+       again. An access interrupted by the hclk reset (hresetn or por_n) is abandoned,
+       and a mod-domain write may or may not have been performed.
    * - bb_ready and the bb reset
      - bb_valid falls at once, and the read side rule under Resets applies

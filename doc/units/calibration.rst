@@ -119,8 +119,9 @@ Pipeline
 --------
 
 The table gives the edge at which each register takes the value that belongs
-to sample n. The recursion steps at every edge where ``y_valid`` is high in a
-calibrating slot.
+to sample n. The recursion steps at every edge where ``y_valid`` is high for
+one of the calibrating slot's own samples, so y of a slot that starts during
+the drain is ignored.
 
 ================================  ==========  ===============================================
 register                          edge        content
@@ -189,9 +190,16 @@ A slot calibrates when, at ``cal_start``, CAL_EN is set, the working estimates
 are valid for the entry given by CAL_INDEX, no load, store or command is
 pending or running, the previous slot has finished its store, the unit is not
 blocked after a reset, and no mod stop is requested. Otherwise the slot is
-ignored: no DAC bits are driven, nothing adapts and nothing is stored. The
-entry of a calibrating slot is the one its working estimates were loaded from,
-which equals CAL_INDEX at slot start.
+ignored: no DAC bits are driven, nothing adapts and nothing is stored. A
+command that is pending or running at ``cal_start`` therefore makes the slot
+ignored, and one that reaches the unit after ``cal_start`` waits until the slot
+and its store end (Memory commands). Which of the two occurs depends on their
+timing and is free. The entry of a calibrating slot is the one its
+working estimates were loaded from, which equals CAL_INDEX at slot start. A
+slot uses the LOOP_DELAY, MU_P, MU_G and MU_T in force at ``cal_start`` until
+the end of its drain, as it does CAL_INDEX, so a change of CAL_CFG during a
+slot, the reset configuration applied after an hclk reset included, takes
+effect from the next slot.
 
 The working estimates live in the accumulators and the state register between
 slots, so a slot starts from the state and estimates that the previous slot of
@@ -218,7 +226,8 @@ t + 6. The accumulators are loaded as pacc = P 2^14, gacc = G 2^8,
 gcacc = GC 2^8 and tacc = tau 2^12. A load is started whenever CAL_EN is set,
 no slot is active or draining, and the working estimates are not valid for
 CAL_INDEX. This covers the first enable, a change of CAL_INDEX, a reset, and a
-write by command into the entry in use.
+write by command into the entry in use. Clearing CAL_EN marks the working
+estimates invalid, so every enable loads the entry again.
 
 The SRAMs hold no defined value after power-up, so software writes an entry
 by command before it sets CAL_EN with CAL_INDEX pointing at it. Otherwise the
@@ -252,7 +261,8 @@ t + 7), takes the estimates at that edge, and updates ``irc_gamma``,
 ``irc_phi`` and the latched tau together 44 edges later, at e(N + 54) after a
 slot, which is port edge k0 + N + 56. A new start restarts it. The datapath
 latches the words and the profile that are in force at the start of the next
-chirp.
+chirp. A mod reset clears ``irc_gamma``, ``irc_phi`` and the latched tau to zero
+until the next computation.
 
 Stop, reset and index change
 ----------------------------

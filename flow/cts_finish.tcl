@@ -16,7 +16,7 @@ proc dfe_domain_registers {pin} {
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $load]
       set master [get_property $cell ref_name]
-      if {[regexp {__clk(buf|inv)_|__buf_|__inv_|__s?dlclkp_} $master]} {
+      if {[regexp {__clk(buf|inv|dlybuf4s\d+)_|__buf_|__inv_|__s?dlclkp_} $master]} {
         set output [get_pins -of_objects $cell -filter "direction == output"]
         if {$output ne "" && [get_nets -quiet -of_objects $output] ne ""} {
           lappend nets [get_nets -of_objects $output]

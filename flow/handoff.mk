@@ -81,7 +81,13 @@ $(eval $(call handoff_model_rule,ss_100C_1v60,))
 $(eval $(call handoff_model_rule,tt_025C_1v80,$(HANDOFF)/lib/dfe_ss_100C_1v60.lib))
 $(eval $(call handoff_model_rule,ff_n40C_1v95,$(HANDOFF)/lib/dfe_tt_025C_1v80.lib))
 
-# read back: pins per edge, abstract against model and netlist, model against sign-off's port slacks
+# read back: pins per edge, abstract against model and netlist, and each corner's max and min
+# views against sign-off's port slacks at that corner, one session a corner
 handoff-check: $(HANDOFF_VIEWS)
-	HANDOFF=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) $(HANDOFF_OPENROAD) scripts/handoff_check.tcl 2>&1 | tee $(HANDOFF)/check.log
-	@tail -1 $(HANDOFF)/check.log | grep -q '^handoff_check: pass' || { echo "handoff-check failed" >&2; exit 1; }
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF_CORNER=$$corner $(HANDOFF_OPENROAD) scripts/handoff_check.tcl \
+	    > $(HANDOFF)/check_$$corner.log 2>&1 || true; \
+	  tail -1 $(HANDOFF)/check_$$corner.log; \
+	  tail -1 $(HANDOFF)/check_$$corner.log | grep -q "^handoff_check: $$corner pass" || status=1; \
+	done; \
+	[ $$status -eq 0 ] || { echo "handoff-check failed" >&2; exit 1; }

@@ -51,7 +51,11 @@ if {$spef ne ""} {
   puts "parasitics: placement estimate, no SPEF given"
 }
 
+# the functional clocks by default; with the shift-mode SDC, CLOCKS=scan_clk
 set clocks {mod_clk bb_clk hclk}
+if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) ne ""} {
+  set clocks $::env(CLOCKS)
+}
 foreach name $clocks {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} {
@@ -451,19 +455,21 @@ foreach clock $clocks {
 }
 
 # limits
-set latest 0.0
-foreach kind {register sram} {
-  foreach edge {rise fall} {
-    if {[info exists figures(mod_clk,$kind,$edge)]} {
-      set latest [expr {max($latest, [lindex $figures(mod_clk,$kind,$edge) 1])}]
+if {"mod_clk" in $clocks} {
+  set latest 0.0
+  foreach kind {register sram} {
+    foreach edge {rise fall} {
+      if {[info exists figures(mod_clk,$kind,$edge)]} {
+        set latest [expr {max($latest, [lindex $figures(mod_clk,$kind,$edge) 1])}]
+      }
     }
   }
+  set result [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
+  if {$result eq "FAIL"} {
+    incr failures
+  }
+  puts [format "mod_clk insertion %.3f ns, limit %.1f ns %s" $latest $insertion_limit $result]
 }
-set result [expr {$latest <= $insertion_limit ? "PASS" : "FAIL"}]
-if {$result eq "FAIL"} {
-  incr failures
-}
-puts [format "mod_clk insertion %.3f ns, limit %.1f ns %s" $latest $insertion_limit $result]
 foreach clock $clocks {
   foreach edge {rise fall} {
     if {![info exists figures($clock,register,$edge)]} continue
@@ -479,9 +485,10 @@ foreach clock $clocks {
 
 # tree net slew at ss
 set slew_limit 0.5
+set tree_clock [lindex $clocks 0]
 set over {}
 set worst_slew 0.0
-foreach key [array names clock_nets mod_clk,*] {
+foreach key [array names clock_nets $tree_clock,*] {
   set slew [net_slew $clock_nets($key)]
   if {$slew > $slew_limit} {
     lappend over [list $slew [get_full_name $clock_nets($key)]]
@@ -492,13 +499,13 @@ set result [expr {$over eq "" ? "PASS" : "FAIL"}]
 if {$result eq "FAIL"} {
   incr failures
 }
-puts [format "mod_clk tree nets over %.1f ns slew: %d of %d, worst %.3f ns %s" $slew_limit [llength $over] [llength [array names clock_nets mod_clk,*]] $worst_slew $result]
+puts [format "%s tree nets over %.1f ns slew: %d of %d, worst %.3f ns %s" $tree_clock $slew_limit [llength $over] [llength [array names clock_nets $tree_clock,*]] $worst_slew $result]
 foreach net [lrange [lsort -real -decreasing -index 0 $over] 0 2] {
   puts [format "  %7.3f  %s" {*}$net]
 }
 
 # branches
-foreach clock {mod_clk hclk} {
+foreach clock [lsearch -all -inline -regexp $clocks {^(mod_clk|hclk|scan_clk)$}] {
   puts ""
   puts [format "%-38s %5s %7s %7s %6s  %4s %7s %7s  %4s %6s %4s" "$clock branch" regs early late spread sram early late nets slew over]
   set names [lmap key [array names branches $clock,*] {lindex [split $key ,] 1}]
@@ -539,14 +546,14 @@ puts ""
 puts "a branch is the clock gate, or the ungated group buffer, that a sink hangs below; arrivals as in the first table, SRAM pins at their later edge"
 puts "nets, slew and over: clock nets from the branch head down, their worst pin slew at ss_100C_1v60 and the count over $slew_limit ns"
 
-# mod_clk latency by stage
+# latency by stage
 puts ""
-puts "mod_clk latency by stage, earliest and latest sink of each branch"
+puts "$tree_clock latency by stage, earliest and latest sink of each branch"
 puts "each stage: cell delay+wire delay to the next input (load pin arrival minus driver pin arrival); tree levels count from the branch head"
-foreach branch $branch_order(mod_clk) {
+foreach branch $branch_order($tree_clock) {
   foreach kind {register sram} {
-    if {![info exists branch_sorted(mod_clk,$branch,$kind)]} continue
-    set sorted $branch_sorted(mod_clk,$branch,$kind)
+    if {![info exists branch_sorted($tree_clock,$branch,$kind)]} continue
+    set sorted $branch_sorted($tree_clock,$branch,$kind)
     set shown [list [list earliest [lindex $sorted 0]]]
     if {[llength $sorted] > 1} {
       lappend shown [list latest [lindex $sorted end]]

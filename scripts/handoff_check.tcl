@@ -1,4 +1,5 @@
-# usage: openroad -exit -no_init -threads 2 scripts/handoff_check.tcl, with HANDOFF and SIGNOFF_OUT set
+# usage: openroad -exit -no_init -threads 2 scripts/handoff_check.tcl, with HANDOFF, SIGNOFF_OUT and
+# HANDOFF_CORNER set; one session a corner, since a session that loads several models links the last
 set failures 0
 proc problem {message} {
   global failures
@@ -10,18 +11,22 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {HANDOFF SIGNOFF_OUT FLOW_HOME PDK_ROOT} {
+foreach name {HANDOFF SIGNOFF_OUT HANDOFF_CORNER FLOW_HOME PDK_ROOT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set"
   }
 }
 set handoff $::env(HANDOFF)
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set corner $::env(HANDOFF_CORNER)
+if {$corner ni $corners} {
+  stop "HANDOFF_CORNER $corner is not one of $corners"
+}
 set tech_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-set timing $::env(SIGNOFF_OUT)/timing/func/ss_100C_1v60/sta.tsv
+set timing $::env(SIGNOFF_OUT)/timing/func/$corner/sta.tsv
 set files [list $tech_lef $handoff/dfe.lef $handoff/dfe.v $handoff/sdc/dfe_func.sdc $timing]
-foreach corner $corners {
-  lappend files $handoff/lib/dfe_$corner.lib $handoff/lib/dfe_${corner}_min.lib
+foreach view $corners {
+  lappend files $handoff/lib/dfe_$view.lib $handoff/lib/dfe_${view}_min.lib
 }
 foreach file $files {
   if {![file isfile $file]} {
@@ -129,10 +134,10 @@ foreach net {VPWR VGND} {
 
 # models: same pins and directions as the netlist, at every corner, max and min views
 # The models are compared as text, because a session that reads all three links the last.
-foreach corner [concat $corners [lmap corner $corners {string cat $corner _min}]] {
-  set text [read [open $handoff/lib/dfe_$corner.lib]]
-  if {[string first "library (dfe_$corner)" $text] < 0 || [string first {cell ("dfe")} $text] < 0} {
-    problem "$handoff/lib/dfe_$corner.lib is not the library dfe_$corner with the cell dfe"
+foreach view [concat $corners [lmap view $corners {string cat $view _min}]] {
+  set text [read [open $handoff/lib/dfe_$view.lib]]
+  if {[string first "library (dfe_$view)" $text] < 0 || [string first {cell ("dfe")} $text] < 0} {
+    problem "$handoff/lib/dfe_$view.lib is not the library dfe_$view with the cell dfe"
   }
   set seen 0
   set supplies {}
@@ -144,28 +149,28 @@ foreach corner [concat $corners [lmap corner $corners {string cat $corner _min}]
     }
     incr seen
     if {![dict exists $ports $name]} {
-      problem "$name is in the $corner model and not in the netlist"
+      problem "$name is in the $view model and not in the netlist"
     } elseif {$direction ne [dict get $ports $name]} {
-      problem "$name is $direction in the $corner model and [dict get $ports $name] in the netlist"
+      problem "$name is $direction in the $view model and [dict get $ports $name] in the netlist"
     }
   }
   if {$seen != [dict size $ports]} {
-    problem "the $corner model has $seen pins and the netlist [dict size $ports] ports"
+    problem "the $view model has $seen pins and the netlist [dict size $ports] ports"
   }
-  puts "model $corner: $seen signal pins, supplies [lsort $supplies]"
+  puts "model $view: $seen signal pins, supplies [lsort $supplies]"
 }
 
-# one instance of the slow model under the hand-off SDC
+# one instance of this corner's model under the hand-off SDC
 # The model holds nominal delays, so the SDC's derates apply to its arcs as they would to a
 # cell. The SRAMs are inside the model, so their own derate lines are left out. The kit's
-# slow Liberty gives the SDC its port drivers.
-set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Liberty of the same corner gives the SDC its port drivers.
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 if {![file isfile $cell_lib]} {
   stop "missing $cell_lib"
 }
 read_liberty $cell_lib
-read_liberty -max $handoff/lib/dfe_ss_100C_1v60.lib
-read_liberty -min $handoff/lib/dfe_ss_100C_1v60_min.lib
+read_liberty -max $handoff/lib/dfe_$corner.lib
+read_liberty -min $handoff/lib/dfe_${corner}_min.lib
 set top [file join [file dirname $handoff/check] check_top.v]
 set out [open $top w]
 puts $out "module dfe_top ("
@@ -201,7 +206,7 @@ foreach line [split [read [open $handoff/sdc/dfe_func.sdc]] \n] {
   }
 }
 close $out
-set ::dfe_corner ss_100C_1v60
+set ::dfe_corner $corner
 read_sdc $sdc
 
 # sign-off's port slacks at the same corner
@@ -237,7 +242,10 @@ if {[dict size $signoff] == 0} {
 if {![info exists ::mean_arrival]} {
   stop "$handoff/sdc/dfe_func.sdc sets no ::mean_arrival"
 }
-set arrival [dict get $::mean_arrival ss_100C_1v60]
+if {![dict exists $::mean_arrival $corner]} {
+  stop "$handoff/sdc/dfe_func.sdc has no mean arrivals at $corner"
+}
+set arrival [dict get $::mean_arrival $corner]
 set compared 0
 set worst 0.0
 set worst_row ""
@@ -282,13 +290,13 @@ foreach row [lsort -dictionary $rows] {
 dict for {key values} $spread {
   puts [format "apart, %-22s %3d ports, %.3f to %.3f ns" $key [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts [format "compared %d output slacks, largest difference %.3f ns (%s)" $compared $worst $worst_row]
+puts [format "%s: compared %d output slacks, largest difference %.3f ns (%s)" $corner $compared $worst $worst_row]
 if {$compared < 100} {
   problem "only $compared output slacks compared"
 }
 
 if {$failures} {
-  puts "handoff_check: $failures failures"
+  puts "handoff_check: $corner, $failures failures"
   exit 1
 }
-puts "handoff_check: pass"
+puts "handoff_check: $corner pass"

@@ -203,6 +203,55 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
+# gate copies
+# The clock tree copies a clock gate for each group of its sinks, and a copy has no instance in
+# the RTL. It shares its enable (GATE) and scan enable (SCE) sources with the gate that it copies,
+# through buffers that the flow may have added, and takes that gate's activity at GCLK.
+proc gate_source {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    set port [get_ports -quiet -of_objects $net]
+    return [expr {$port eq "" ? "" : [get_full_name $port]}]
+  }
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [get_lib_cells -of_objects $cell]
+  if {[get_property $lib_cell is_buffer]} {
+    return [gate_source [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+  return [get_full_name $driver]
+}
+
+proc gate_key {cell} {
+  lmap name {GATE SCE} {gate_source [get_pins -of_objects $cell -filter "lib_pin_name == $name"]}
+}
+
+set original_gates [dict create]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*" *] {
+  set path [string map {. /} [get_full_name $cell]]
+  if {[dict exists $instances $path] && [dict exists $full_activity $path/GCLK]} {
+    dict lappend original_gates [gate_key $cell] $path/GCLK
+  }
+}
+set gate_copies 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*" *] {
+  set path [string map {. /} [get_full_name $cell]]
+  if {[dict exists $instances $path]} continue
+  set key [gate_key $cell]
+  if {![dict exists $original_gates $key] || [llength [dict get $original_gates $key]] != 1} {
+    puts "UNMATCHED gate copy $path, enable sources {$key}"
+    continue
+  }
+  set bit [dict get $original_gates $key]
+  lappend drivers [list [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] $bit 0]
+  incr gates_annotated
+  incr gate_copies
+}
+puts "ANNOTATION clock gate copies $gate_copies, each with the activity of the gate whose enable sources it shares"
+
 # a vector with a bit that the RTL lacks was re-encoded by synthesis (an FSM made one-hot),
 # so none of its bits is annotated
 set register_count 0
@@ -251,7 +300,7 @@ if {$register_count == 0} {
 set coverage [expr {double($registers_annotated) / $register_count}]
 puts [format "ANNOTATION registers %d of %d (%.2f%%), floor %.0f%%, %d partly matched vectors left out" $registers_annotated $register_count [expr {100.0 * $coverage}] [expr {100.0 * $register_floor}] $vectors_dropped]
 puts "ANNOTATION clock gates $gates_annotated of $gates (GCLK)"
-foreach bit $gate_bits {
+foreach bit [lsort -unique $gate_bits] {
   puts [format "GATE %s full %.4f idle %.4f edges per ns" $bit [lindex [dict get $full_activity $bit] 0] [lindex [dict get $idle_activity $bit] 0]]
 }
 puts "ANNOTATION kit cells and macros named by the RTL $named_cells, output pins $named_pins"

@@ -37,6 +37,8 @@ check xcheck tests/xcheck/run.sh
 check scan_flush scripts/scan_flush.sh "$results/6_final.v"
 check clock_tree env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" \
   timeout 1800 openroad -exit -no_init scripts/clock_tree.tcl
+check clock_tree_shift env ODB="$results/6_final.odb" SPEF="$results/6_final.spef" \
+  SDC=constraints/dfe_shift.sdc CLOCKS=scan_clk timeout 1800 openroad -exit -no_init scripts/clock_tree.tcl
 check idle_power scripts/idle_power.sh "$results/6_final.odb" "$results/6_final.spef"
 check utilization timeout 900 openroad -exit -no_init -python scripts/utilization.py \
   "$results/2_floorplan.odb" "$results/6_final.odb"

@@ -87,12 +87,9 @@
       "+test=fir",
       "+test=profiles",
       "+test=ahb",
-      "+test=mod_reset_access",
-      "+test=stop_access",
+      "+test=races",
       "+test=calib",
       "+test=cal_events",
-      "+test=cal_gap",
-      "+test=cal_hreset",
       "+test=scan"
     ]
   },

@@ -27,7 +27,10 @@ Hand-off views
 build/handoff/NAME/. The parasitics and the clock arrivals are taken from the sign-off run
 on that variant (``SIGNOFF_OUT``, by default build/signoff/dfe), and the build stops when
 that run judged another database or other mode SDCs. ``make handoff-check VARIANT=NAME``
-reads the views back.
+reads the views back and, in one session for each corner, times one instance of that
+corner's max and min models under the hand-off SDC and compares every output's setup and
+hold slack with sign-off's at the same corner. Output hold at ff_n40C_1v95 is therefore
+compared through the ff min view, which the chip uses to sign output hold.
 
 .. list-table::
    :header-rows: 1

@@ -3287,12 +3287,19 @@ module dfe_tb;
 
   int prbs_trace_count = 0;
 
+  bit prbs_watching = 0;
+
   task automatic prbs_watch();
     logic [14:0] lfsr_i;
     logic [16:0] lfsr_q;
     bit bit_i;
     bit bit_q;
     int m;
+    // one watcher for the whole run, however many tests fork it
+    if (prbs_watching) begin
+      return;
+    end
+    prbs_watching = 1;
     forever begin
       @(posedge mod_dac_test_en);
       @(negedge mod_clk);
@@ -3565,6 +3572,8 @@ module dfe_tb;
   int source_len = 0;
 
   task automatic own_stim(input string name);
+    clear_case();
+    prbs_slots = 0;
     load_case(name);
     if (slot_count == 0) begin
       abort({"case ", name, " has no slot"});
@@ -4007,6 +4016,13 @@ module dfe_tb;
       "cal_events": cal_events_run();
       "cal_gap": cal_gap_run();
       "cal_hreset": cal_hreset_run();
+      // the four race tests in one run, each from its own power-on
+      "races": begin
+        mod_reset_access_run();
+        stop_access_run();
+        cal_gap_run();
+        cal_hreset_run();
+      end
       "scan": scan_run();
       default: fail({"unknown test ", test_name});
     endcase

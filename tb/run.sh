@@ -52,7 +52,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload stop_mod stop_bb resets reset_min fir profiles ahb mod_reset_access stop_access calib cal_events cal_gap cal_hreset scan)
+  tests=(workload stop_mod stop_bb resets reset_min fir profiles ahb races calib cal_events scan)
 fi
 
 status=0

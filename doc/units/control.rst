@@ -46,7 +46,7 @@ available, and it always serves the apply before any waiting access. The configu
 is dirty after an hclk reset, while MOD_ALIVE is low, and after every configuration
 write. A write into PROFILE_EN is therefore in the mod domain before a later
 coefficient write is checked. A configuration write waits while an apply is in flight,
-because the apply's payload is the register contents.
+and the apply sends the copy of the registers taken at its start (ch_cfg).
 
 dfe_ahb accepts an access to the mod domain only while MOD_AVAILABLE is high (MOD_ALIVE
 high, the mod stop request and acknowledge low). The hclk side starts an accepted access,

@@ -245,7 +245,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*" *] {
     puts "UNMATCHED gate copy $path, enable sources {$key}"
     continue
   }
-  set bit [dict get $original_gates $key]
+  set bit [lindex [dict get $original_gates $key] 0]
   lappend drivers [list [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"] $bit 0]
   incr gates_annotated
   incr gate_copies

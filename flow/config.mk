@@ -51,6 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_nets.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PLACE_DENSITY = 0.55
+# Routability mode inflated the dense loop model during global placement and pushed part of it
+# over the estimate SRAMs' row into the north strip, so that its recursion's wires ran round
+# the macros (run 50: one net of 421 um between pins routed at 1,721 um, setup -1.84 ns before
+# the ECO). Global routing of that layout used 36% of met1 at most, with no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 # The resizer's own choice for port buffers is clkdlybuf4s15_1, a delay cell that the

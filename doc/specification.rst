@@ -445,9 +445,10 @@ Verification holds the clock tree to these rules.
    * - mod_clk insertion delay, routed
      - 3.5 ns
      - scripts/clock_tree.tcl
-   * - skew at the registers of each clock, routed
+   * - skew at the registers of each clock, routed, scan_clk over every register it
+       clocks in shift mode
      - 0.6 ns
-     - scripts/clock_tree.tcl
+     - scripts/clock_tree.tcl, run a second time with the shift-mode SDC for scan_clk
 
 A run goes on to routing only when the clock tree meets the two limits at clock tree
 synthesis, which leave room for the routed wires. scripts/clock_tree.tcl reports, at clock

@@ -20,6 +20,10 @@ port budgets and model figures below have not been measured again on run 48, and
 must take them from run 48's own hand-off SDCs and models, not from the tables here. Run
 48's sign-off figures and open items are in the README.
 
+Run 51 lays out the RTL with the calibration and control repairs, with the same outline,
+pins, supply straps, ports and modes. Its figures and open items are in the README, and its
+views come from the same ``make signoff``.
+
 Hand-off views
 --------------
 

@@ -321,3 +321,24 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 50
+     - r50_r51_repairs.rst
+     - make signoff of b5dfe5e (the RTL repairs): routability-driven placement spread the loop
+       model over the estimate SRAMs' row; stopped in the second ECO round
+     - -1.336 (sign-off parasitics after one ECO round)
+     - -25.499
+     - +0.053 (func)
+     - 0
+     - 0 (router)
+     -
+   * - 51
+     - r50_r51_repairs.rst
+     - make signoff of 707cba9 (placement without routability mode), stopped after the first
+       ECO round; sign-off by hand: slack met in both modes, electrical open (135 slew pins at
+       ss); clock_tree and clock_tree_shift project checks fail
+     - +0.082 (sign-off, func)
+     - 0
+     - +0.002 (sign-off, shift, ff)
+     - 0
+     - 0 (router and deck)
+     -

@@ -9,94 +9,84 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 48 (release 1.1): macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r48.png)
+![Cells of the routed database of run 51 after its ECO round: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r51.png)
 
 ## Status
 
-The block is not signed off. Release 1.1 is commit e35c0f1, and its figures come from run 48
-(runs/r48_release_1_1.rst): `make signoff NUM_CORES=8` from a clean clone, moved from commit
-f8daf4b to 64e9112 before the clock tree stage and to e35c0f1 before the ECO, with no change
-to the inputs of synthesis, floorplan or placement between them. Sign-off gave
-SIGNOFF OPEN: 27 checks passed, slack and electrical stayed open under their rows in
-signoff/pending, and the record check renewed runs/signoff.csv from this run
-(`--record`). Setup is met in both modes (+0.019 ns at ss_100C_1v60), the loop model's
-recursion included, and the clocks check passes (clock-pin slew 121.3 ps at tt); DRC, LVS,
-antennas, routing, grid, IR drop, equivalence, the rtl check and gate-level simulation pass.
-Of the project checks, the four-state reset simulation, the scan shift of all eight chains,
-utilization and the feed points pass; clock_tree, floorplan and idle power fail, each under
-its row in signoff/pending. The hand-off views were written and their check passes.
+The block is not signed off. The figures below come from run 51 (runs/r50_r51_repairs.rst),
+a clean clone of commit 707cba9 built with `make signoff NUM_CORES=10` and stopped after the
+first of the ECO's two rounds for lack of session time, so its layout is that of
+`make signoff ECO_ROUNDS=1`. Sign-off (`--record -j 12`) and the project checks then ran by
+hand in the same checkout, with signoff/pending as the commit that records the run has it.
+The whole sign-off run reported the slack check as failed only because that file still held
+a slack row, written before the run, under which nothing failed; with the row removed,
+`signoff run --only parasitics,slack,electrical` passes slack (42 of 42) and leaves
+electrical open. The whole run's DRC was still running when these figures were recorded,
+so it has no verdict here and runs/signoff.csv was not renewed; the same layout before its
+ECO passed DRC (0). The hand-off views of run 51 were not written. They were written and
+checked for the same layout before its ECO (variant pre, runs/r50_r51_repairs.rst).
 
-What changed since run 26 (release 1.0's flow with its ECO):
+Setup and hold are met in both modes at every corner (setup +0.082 ns at ss_100C_1v60, the
+loop model's recursion included; hold +0.002 ns in shift mode at ff_n40C_1v95), and the
+clocks check passes. LVS, antennas, routing, grid, IR drop, power, crossings, equivalence,
+the rtl check, gate-level simulation (24 of 24), coverage, mutants and the bench pass. Of the project checks, the
+floorplan check (widest gate copy 540 um), idle power (10.93%), the four-state reset
+simulation, the scan shift of all eight chains, utilization and the feed points pass;
+clock_tree and clock_tree_shift fail, under the clock_tree row in signoff/pending.
 
-- The flow builds the revision-2 mod_clk tree (doc/specification.rst, Clock tree;
-  flow/mod_clk_tree.tcl): gate copies by sink group at their groups' centres, an inverter
-  spine with region drivers, script-built local roots and leaves, and branch balance. At
-  the clock tree stage on run 26's placement it gives mod_clk insertion 3.581 ns and skew
-  0.374 ns against run 26's 4.936 and 0.550 ns there (run 35), above the specification's
-  3.3 ns gate for routing, which no structure of runs 28 to 44 met. It was routed anyway,
-  because run 41 showed the gain for the logic at global routing. `DFE_CLOCK_TREE=gates_at_root`
-  still builds release 1.0's tree.
-- Run 45 routed it from run 26's placement (runs/r45_revision2_routed.rst): no slew pin on a
-  clock net, 83 on two long signal nets full of antenna diodes, setup -0.054 ns, but 202 clock
-  pins over 150 ps at tt on seven leaf nets of 31 sinks. A second ECO round on that layout
-  (run 46) met setup (+0.033 ns) and cleared every slew pin, leaving one SRAM output over its
-  capacitance limit and the leaves' clock-pin slew. The leaves now take at most 20 sinks
-  within 100 um, the ECO runs two rounds, and it buffers every SRAM output above 95% of its
-  capacitance limit.
-- The routed tree loses part of its balance: the branches' latest sinks spread from 2.98 to
-  3.66 ns on run 45's layout, against 0.37 ns of skew at the clock tree stage. A branch
-  balance on sign-off's parasitics in the ECO (`DFE_ECO_BALANCE=1`, run 47) narrowed the
-  spread to 3.08 to 3.54 ns but left more slew pins, and is not the default.
-- Run 27 (runs/r27_script_nets.rst) found why run 14's script-built clock nets extracted
-  partly: a net named like an instance loses its resistors when the timer reads the SPEF.
-  New nets now never take an instance's name.
-- scripts/clock_tree.tcl reports every mod_clk and hclk branch and the latency by stage of
-  each branch's earliest and latest sink, and fails on a mod_clk tree net over 0.5 ns of
-  slew. scripts/check_floorplan.py fails on a mod_clk gate whose sinks span more than
-  700 um.
-- The bench checks all four mod_clk gates edge by edge: the FIR and calibration gates on the
-  SRAM clock pins, and the front-end and command gates through the clock gate model that
-  tb/run.sh writes, which `make ci` now runs. `signoff run signoff/dfe.toml --only
-  bench,mutants` catches 29 of 30 drawn mutants and 19 of 20 in control logic; its own build
-  uses Liberty cell models, so the front-end and command gate checks do not run there. The
-  cmd_count reset mutant of dfe_gate_ctl survives, argued undetectable in tb/README.rst.
+| target | limit | release 1.0 (run 16) | release 1.1 (run 48) | run 51 | source |
+|---|---|---|---|---|---|
+| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | 4.0 | sign-off bench |
+| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | pass | bench stop_mod, stop_bb |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | met (+0.019 ns) | met (+0.082 ns) | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | met (+0.002 ns, shift, ff; func +0.048 ns) | sign-off slack |
+| removal, shift | 0 | no check | no check | no check | sign-off slack |
+| port-register skew | 0.5 ns | met | met | met | sign-off clocks |
+| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (121.3 ps) | met | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 4.144 ns | 3.659 ns | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk / scan_clk (shift mode) | 0.6 ns | 0.797 / 0.774 / 0.021 ns / not measured | 0.928 / 0.267 / 0.029 ns / not measured | 0.533 / 0.593 / 0.069 / 0.978 ns | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 52 / 1 pins over | 135 / 0 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | 10.93% (10.19 / 93.16 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | check passed; its figure was not yet written out | sign-off power |
+| static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.49% (8.81 mV) | 0.50% (8.98 mV, VGND; VPWR 6.98 mV) | sign-off ir |
+| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | DRC still running / pass / 0 / 0 (DRC 0 before the ECO, variant pre) | sign-off |
+| rtl check | pass | pass | pass | pass | sign-off rtl |
+| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
+| utilization at the floorplan | 46% | 45.94% | 45.94% | 45.95% | scripts/utilization.py |
+| die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
+| synthesized cells (size check bar) | 114,000 | 87,009 | 87,009 | 87,013 | sign-off size |
+| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) |  |  |  |
+| coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.8% | sign-off coverage |
+| mutants caught, all / control | 85% / 70% | 93% / 85% | 97% / 95% | 97% / 95% | sign-off mutants |
 
-Open in run 48, each with its row in signoff/pending:
+Open in run 51, each with its row in signoff/pending:
 
-- hold in shift mode at ff_n40C_1v95: 21 endpoints from the AHB inputs miss by up to
-  0.025 ns, and output hold at bb_data[20] by 0.057 ns (0.030 ns at tt); runs 45 and 46 met
-  shift hold (+0.012 ns), and the cause in run 48 is not yet traced. Setup is met in both
-  modes, the loop model's recursion included;
-- slew and capacitance: 52 pins over 0.75 ns at ss_100C_1v60 and 3 at tt, 20 of them on the
-  mod_clk tree (leaf inputs below local roots that drive more, smaller leaves, and one region
-  net at 1.084 ns), and u_hist_i0/u_macro/dout1[20] at 27.84 fF against 27.56;
-- the clock trees (scripts/clock_tree.tcl): mod_clk insertion 4.144 ns against 3.5 ns and
-  skew 0.928 ns against 0.6 ns, because the branch balance made on placement parasitics
-  spreads once routed and one region net took 0.555 ns of wire; hclk skew 0.267 ns and
-  bb_clk 0.029 ns are met;
-- the floorplan check's gate-copy span: the loop model's copy spans 776 x 615 um against
-  700 um.
-- idle power (scripts/idle_power.sh) fails to run on run 48's layout: it annotates gate
-  activity from the RTL simulation by gate instance and finds 16 of 76 clock gates, because
-  the flow's 60 gate copies have no instance in the RTL. Each copy must take the activity of
-  the gate that it copies.
+- slew at ss_100C_1v60: 135 pins over 0.75 ns in each mode (worst u_fir/u_rail_q/_4688_/A,
+  0.851 ns), and no capacitance pin over. The ECO's own view after its sizing read 17 pins,
+  before it rerouted 1,099 nets. The second ECO round, which cleared such pins in run 46, was
+  not run;
+- the clock trees (scripts/clock_tree.tcl): mod_clk insertion 3.659 ns against 3.5 ns, seven
+  mod_clk tree nets over 0.5 ns of slew, and scan_clk skew 0.978 ns in shift mode, because
+  flow/cts_finish.tcl balances each domain's mean scan_clk arrival, so the bb_clk and hclk
+  registers arrive at the mod_clk mean while the mod_clk registers spread above it. mod_clk,
+  hclk and bb_clk skew are met.
 
-Run 46, a second ECO round on run 45's layout with leaves of up to 32 sinks, met setup and
-hold and left one SRAM output over its capacitance limit, but failed the clock-pin slew at
-tt on seven leaves; no run has yet met all of these at once.
+The RTL was frozen at commit 8c6c867 and has changed since in three repairs, each with a
+test of the bench (tb/README.rst): the I rail ties x_i's four constant low bits at its input
+register (310747f); only a calibrating slot's own samples step the loop model, and a slot
+keeps the CAL_CFG of its start (63ff174, test `races`); the command channel's payload and
+result are not reset, an apply sends a copy of the configuration taken at its start, and an
+access accepted before a mod stop request is registered completes (110b054, test `races`).
+At the floorplan the standard cells and taps take 45.95% of the core with the eight SRAMs;
+the outline stays 2665 x 1783 um (1.495:1), the locked die area.
 
-Release 1.0 (commit 06bc78c, run 16) is unchanged; its figures stand in the table below, and
-doc/integration.rst gives its port and model figures beside run 48's sign-off figures.
+Global placement runs without routability mode (flow/config.mk). In run 50, on the same
+netlist, routability mode's inflation spread the loop model over the estimate SRAMs' row,
+and the recursion's wires ran round the macros (setup -1.917 ns at global routing, against
+-0.322 ns in run 51).
 
 dfe is one flat level, so the sign-off command's own timing, on the flat routed layout with
 freshly extracted parasitics, is the block's flat timing. No other timing view is made.
-
-RTL: the RTL was frozen at commit 8c6c867. One change followed, with the sign-off rtl
-check's report as its reason (commit 310747f): x_i's four low bits are always zero, and the
-I rail now ties them at its own input register, so that no register carries a constant bit
-that the check's flat reading of the RTL folds away. At the floorplan the standard cells and
-taps take 612,419 um2 and the eight SRAMs 1,525,700 um2, 45.94% of the core; the outline
-stays 2665 x 1783 um (1.495:1), the locked die area.
 
 The post-route ECO (flow/eco.tcl, `make eco`) runs two rounds, each on sign-off's
 parasitics of the layout that the round before left. A round sizes drivers for slew,
@@ -105,54 +95,29 @@ capacitance limit, splits slow hclk and bb_clk tree nets (a lone far register jo
 leaf of its clock gate; otherwise a clkbuf_16 repeater for up to three far loads, else a copy
 of the driver), gives each new net a wire estimate from its pins' places, repairs setup by
 sizing alone, moves register clock pins between leaves of the same clock gate where that
-raises the worst setup slack (flow/eco_skew.tcl), repairs hold, and reroutes the touched
-nets. It swaps no pins: a swapped pin falls outside its net's extracted network and reads no
-wire delay, which made the ECO's view about 0.25 ns better than the extracted result in runs
-18 and 21. With the revision-1 tree a second round left more slew pins than it cleared (run
-21), and with the revision-2 tree it cleared them (run 46). Of the ECO's clock edits, the
-revision-2 tree still needs the copy of the hclk root buffer (in the first round of runs 45
-and 48); no mod_clk net is split unless `DFE_ECO_MOD_CLK_COPIES=1`, and no register moved to
-another leaf in those runs.
+raises the worst setup slack (flow/eco_skew.tcl), repairs hold in the functional mode, and
+reroutes the touched nets. It swaps no pins, because a swapped pin falls outside its net's
+extracted network and reads no wire delay. `DFE_ECO_MOD_CLK_COPIES=1` also copies slow
+mod_clk tree drivers, and `DFE_ECO_BALANCE=1` balances the mod_clk branches again
+(flow/eco_balance.tcl). `make eco-hold VARIANT=NAME` (flow/eco_hold.tcl) repairs hold with a
+scene for each mode at every corner on sign-off's parasitics. It is not part of `make eco`,
+and no signed-off layout has been through it.
 
-The hand-off timing models now have a min view for each corner (doc/integration.rst).
-write_timing_model writes one arc per output from the longest path, which made output hold
-through the model up to 0.39 ns optimistic in runs 16 to 20. The min view holds the
-earliest arrival at each port.
+The hand-off views have a max and a min timing model for each corner (doc/integration.rst).
+write_timing_model writes one arc per output from the longest path, so the min view holds
+the earliest arrival at each port. `make handoff-check` compares each corner's models with
+sign-off's port slacks at that corner.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
 run-time copy of the SRAM Liberty, and sign-off holds those pins, listed under
 timing.macro_pin, to the SDC's design limit of 0.75 ns.
 
-| target | limit | run 16 (release 1.0) | run 26 (5f04fc9) | run 48 (release 1.1, e35c0f1) | source |
-|---|---|---|---|---|---|
-| throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | 4.0 | sign-off bench |
-| stop and restart, 200 events per domain, bit-exact | pass | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | -0.050 ns | met (+0.019 ns) | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | met (+0.047 ns) | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | sign-off slack |
-| removal, shift | 0 | no check | no check | no check | sign-off slack |
-| port-register skew | 0.5 ns | met | met | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (144.7 ps) | met (121.3 ps) | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 5.228 ns | 4.144 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk | 0.6 ns | 0.797 / 0.774 / 0.021 ns | 0.796 / 0.677 / 0.021 ns | 0.928 / 0.267 / 0.029 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 107 / 1 pins over | 52 / 1 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | 9.95% (9.82 / 98.68 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 77.4 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | sign-off power |
-| static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.50% (8.91 mV, VGND) | 0.49% (8.81 mV) | sign-off ir |
-| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
-| rtl check | pass | pass | pass | pass | sign-off rtl |
-| scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
-| utilization at the floorplan | 46% | 45.94% | 45.94% | 45.94% | scripts/utilization.py |
-| die area | at most 4,751,700 um2 | 4,751,695 um2 | 4,751,695 um2 | 4,751,695 um2 | sign-off goals |
-| synthesized cells (size check bar) | 114,000 | 87,009 | 87,009 | 87,009 | sign-off size |
-| planned cells | about 38,000 | 40,778 (generic mapping, MACS_PER_RAIL = 3, run 01) | |  | |
-| coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.9% | sign-off coverage |
-| mutants caught, all / control | 85% / 70% | 93% / 85% | 93% / 85% | 97% / 95% | sign-off mutants |
-
 ## Release 1.1
 
 Release 1.1 is commit e35c0f1. It is not signed off: run 48 gave SIGNOFF OPEN, with the
-open items listed under Status and in signoff/pending. It differs from release 1.0 in the
+open items listed in its run record (runs/r48_release_1_1.rst). Its RTL lacks the
+calibration and control repairs above. It differs from release 1.0 in the
 mod_clk tree (revision 2), the ECO (two rounds, SRAM outputs near their capacitance limit
 buffered), the bench's checks of all four mod_clk gates and the project's clock tree and
 floorplan checks. To rebuild it:
@@ -168,8 +133,8 @@ files from that commit.
 ## Release 1.0
 
 Release 1.0 is commit 06bc78c. It is not signed off: its one clean-checkout
-`make signoff` (run 16) gave SIGNOFF FAIL, with the open items listed under Status and in
-signoff/pending.
+`make signoff` (run 16) gave SIGNOFF FAIL, with the open items listed in its run record
+(runs/r16_release_build.rst).
 
 It contains the RTL (rtl/), the reference model and its cases (model/, tests/cases/), the
 testbenches (tb/, tests/), the constraints of both modes (constraints/), the flow
@@ -205,15 +170,17 @@ mod_clk gates), the flow through global placement, `signoff run --early` on the 
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, GDS and the post-route ECO in one round (`make flow`), then
+placement, clock tree, routing, GDS and the post-route ECO in two rounds (`make flow`), then
 the whole `signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views
-with their check. It took 2 h 21 min with 8 threads in run 22, with other runs sharing the
-machine for its first hour and a half. After a change that moves the sign-off figures,
+with their check. In run 51, with 10 threads, synthesis to the end of routing took 1 h 57
+min and one ECO round with its finish 60 min; a whole sign-off takes about 25 minutes with
+12 threads. After a change that moves the sign-off figures,
 `signoff run signoff/dfe.toml --record` (or `--only CHECKS --record`) renews
 runs/signoff.csv, which the record check compares against. The project checks measure
 what the sign-off command does not: the four-state reset simulation (tests/xcheck), the
 scan shift of every chain on the final netlist (scripts/scan_flush.sh, tests/scan),
-mod_clk insertion delay and the skew of every clock (scripts/clock_tree.tcl), idle against
+mod_clk insertion delay and the skew of every clock, scan_clk in shift mode included
+(scripts/clock_tree.tcl), idle against
 full-load power (scripts/idle_power.sh, tests/power), utilization as the plan defines it
 (scripts/utilization.py), the IR feed points at the met5 straps' ends
 (scripts/feed_points.py, tests/physcheck), and the floorplan check on the placed and final
@@ -225,6 +192,7 @@ a bad input.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
 | `make signoff` | the whole flow, the sign-off run, the project checks and the hand-off views |
+| `make eco-hold VARIANT=NAME` | hold repair with both modes at every corner on a routed variant (flow/eco_hold.tcl), not part of `make eco` |
 | `make cts VARIANT=NAME DFE_CLOCK_TREE=gates_at_root` | the clock tree stage with release 1.0's revision-1 tree, from NAME's 3_place.odb (the default builds the revision-2 tree, flow/mod_clk_tree.tcl) |
 | `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |
 | `tests/netlist/stop_restart.sh NETLIST SEEDS` | the stop and restart runs on a routed netlist |

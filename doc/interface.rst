@@ -86,7 +86,8 @@ Ports
      - in
      - 1
      -
-     - fabric clock, 50 MHz, always running
+     - fabric clock, 50 MHz, always running, never faster than bb_clk, whose
+       synchronizers must see a request that lasts one hclk cycle
    * - hresetn
      - in
      - 1
@@ -345,7 +346,8 @@ memory, except where the table says otherwise.
    * - estimate access while a calibration slot is active
      - wait states, then ERROR
    * - mod domain reset while an access to it waits
-     - ERROR, and a write may or may not have been performed
+     - ERROR, and a write may or may not have been performed; OKAY with the access
+       performed when dfe_cmd answered before the reset
 
 The profile of coefficient row r is r[7:6] in both coefficient SRAMs. The profile check
 uses the mod-domain copy of PROFILE_EN and dfe_fir's fir_active and fir_profile, in the
@@ -381,12 +383,13 @@ A register write takes effect at the end of the second data-phase cycle, so a re
 whose address phase is that cycle sees the new value. A mod-domain access needs a
 round trip through two synchronizers, the opening of clk_cmd and the operation itself
 (seven mod_clk cycles for a coefficient access). An estimate access waits in addition
-for a store or load of dfe_est, and one taken just before a slot starts completes after
-that slot ends. An apply that is needed first adds one more round trip. At nominal
-clocks an apply takes at most 6 hclk cycles and a coefficient access 14 hclk cycles of
-data phase. A mod-domain access whose address phase follows a configuration write's data
-phase waits for that write's apply and for the apply's handshake to return to idle, and
-takes at most 23 hclk cycles of data phase (22 wait states).
+for a store or load of dfe_est, and one taken just before a slot starts may wait until
+that slot and its store end (Where requests meet). An apply that is needed first adds
+one more round trip. At nominal clocks an apply takes at most 6 hclk cycles and a
+coefficient access 14 hclk cycles of data phase. A mod-domain access whose address
+phase follows a configuration write's data phase waits for that write's apply and for
+the apply's handshake to return to idle, and takes at most 23 hclk cycles of data phase
+(22 wait states).
 
 Stop handshake
 --------------
@@ -533,8 +536,9 @@ Where requests meet
      - ERROR at once
    * - reset of any domain during a stop, flush, apply or access handshake
      - the handshake returns to idle before the hclk side starts another transfer, an
-       access interrupted by a mod or bb reset ends with ERROR, and the flush starts
-       again. An access interrupted by the hclk reset (hresetn or por_n) is abandoned,
-       and a mod-domain write may or may not have been performed.
+       access interrupted by a mod or bb reset ends with ERROR, or OKAY with the access
+       performed when dfe_cmd answered before the reset, and the flush starts again.
+       An access interrupted by the hclk reset (hresetn or por_n) is abandoned, and a
+       mod-domain write may or may not have been performed.
    * - bb_ready and the bb reset
      - bb_valid falls at once, and the read side rule under Resets applies

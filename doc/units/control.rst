@@ -147,7 +147,8 @@ A reset of one domain does the following.
        still high and its conditions hold.
    * - mod (srst_mod_n)
      - The configuration copy returns to its reset values, emission is disarmed,
-       DROP_COUNT is zero and the links go down. A waiting access ends with ERROR. The
+       DROP_COUNT is zero and the links go down. A waiting access ends with ERROR, or
+       OKAY with the access performed when dfe_cmd answered before the reset. The
        configuration is applied again before the links come up.
    * - bb (srst_bb_n)
      - read side link down at once, bb_valid low, FIFO words dropped and counted at the

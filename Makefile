@@ -10,7 +10,7 @@ REPORTS = $(FLOW_WORK)/reports/sky130hd/dfe/$(VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(VARIANT)
 SIGNOFF_CONFIG := signoff/dfe.toml
 
-.PHONY: views synth floorplan place cts route finish eco eco-round eco-hold flow signoff ci ci-flow ci-signoff ci-bench ci-early ci-check clean-flow
+.PHONY: views synth floorplan place cts route finish eco eco-stage eco-round eco-hold eco-clock flow signoff ci ci-flow ci-signoff ci-bench ci-early ci-check clean-flow
 
 # run-time macro views and corner parasitics
 views: $(VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(VIEWS)/layer_rc.tcl
@@ -72,11 +72,12 @@ LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)
 eco:
 	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round; done
 
-# hold repair in both modes on a routed variant (flow/eco_hold.tcl), not part of make eco
-eco-hold:
+# one ECO stage on a routed variant: sign-off's parasitics of 6_final.odb, the stage's script
+# (ECO_SCRIPT), then the finish again
+eco-stage:
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only parasitics --out $(ECO_SPEF)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-	  DFE_ECO_INPUT=$(RESULTS)/6_final.odb DFE_ECO_SDC=$(RESULTS)/6_final.sdc DFE_ECO_LOG=$(LOGS)/5_4_eco_hold.log \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=$(ECO_STEM) \
+	  DFE_ECO_INPUT=$(RESULTS)/6_final.odb DFE_ECO_SDC=$(RESULTS)/6_final.sdc DFE_ECO_LOG=$(LOGS)/$(ECO_STEM).log \
 	  DFE_ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics DFE_ECO_OUTPUT=$(RESULTS)/5_4_eco.odb
 	test -f $(RESULTS)/5_4_eco.odb
 	test -f $(RESULTS)/5_route_before_eco.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
@@ -85,15 +86,16 @@ eco-hold:
 	$(MAKE) finish
 
 eco-round:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --only parasitics --out $(ECO_SPEF)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(ECO_ROUND) \
-	  DFE_ECO_INPUT=$(RESULTS)/6_final.odb DFE_ECO_SDC=$(RESULTS)/6_final.sdc DFE_ECO_LOG=$(LOGS)/5_4_eco_$(ECO_ROUND).log \
-	  DFE_ECO_SPEF_DIR=$(CURDIR)/$(ECO_SPEF)/parasitics DFE_ECO_OUTPUT=$(RESULTS)/5_4_eco.odb
-	test -f $(RESULTS)/5_4_eco.odb
-	test -f $(RESULTS)/5_route_before_eco.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_before_eco.odb
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	rm $(RESULTS)/5_4_eco.odb
-	$(MAKE) finish
+	$(MAKE) --no-print-directory eco-stage ECO_SCRIPT=eco.tcl ECO_STEM=5_4_eco_$(ECO_ROUND)
+
+# hold repair in both modes (flow/eco_hold.tcl), not part of make eco
+eco-hold:
+	$(MAKE) --no-print-directory eco-stage ECO_SCRIPT=eco_hold.tcl ECO_STEM=5_4_eco_hold
+
+# the routed clock trees brought back to their targets, with hold repaired in both modes
+# (flow/eco_clock.tcl)
+eco-clock:
+	$(MAKE) --no-print-directory eco-stage ECO_SCRIPT=eco_clock.tcl ECO_STEM=5_4_eco_clock
 
 flow: views
 	$(MAKE) synth floorplan

@@ -23,7 +23,8 @@ read_sdc $::env(DFE_ECO_SDC)
 set_propagated_clock [all_clocks]
 
 source [file join [file dirname [info script]] eco_parasitics.tcl]
-eco_read_parasitics [lmap corner $corners {list $corner $corner}]
+set eco_scenes [lmap corner $corners {list $corner $corner}]
+eco_read_parasitics $eco_scenes
 
 proc eco_violators {corner} {
   set text [sta::redirect_string_begin; report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 1000000 -no_line_splits -digits 4; sta::redirect_string_end]
@@ -51,13 +52,7 @@ proc eco_report {title} {
 
 eco_report "before"
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  set nets [lmap iterm [$inst getITerms] {
-    expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-  }]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
-}
+set before [eco_snapshot]
 
 # next drive strength of the same function
 proc eco_larger {master} {
@@ -252,17 +247,6 @@ proc eco_buffer {net loads x y master_name {sig_type SIGNAL}} {
   incr ::buffered
 }
 
-proc eco_centre {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-}
-
 foreach pin [concat [dict values $sram_outputs] [lmap entry [dict values $unsizable] {lindex $entry 0}]] {
   set pin_name [get_full_name $pin]
   set iterm [sta::sta_to_db_pin $pin]
@@ -352,9 +336,6 @@ proc eco_clear {x y} {
     }
   }
   return 1
-}
-proc eco_distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 set cloned 0
 proc eco_clone {driver loads x y} {
@@ -485,70 +466,6 @@ foreach entry [dict values $unsizable] {
 }
 puts "eco: $clock_buffers clock nets split, $buffered buffers, $cloned driver copies and $sibling_moves loads moved to a nearer leaf in all"
 
-# The new nets have no extracted parasitics, and would read no wire at all: on run 21's
-# layout (run 23, variant f2) the copies' nets in the clk_fir_regs tree then made hold 0.09 ns
-# optimistic. Each gets a wire estimate from its pins' places until the sign-off extraction,
-# in each corner: a pi model on its driver and an Elmore delay to each load. The wire is
-# the shorter of a star from the driver and the pins' half perimeter grown by a tenth for
-# each load past two, on met3 for a clock net and met2 otherwise, with the values of the
-# flow's layer file (pF and kohm per um; its slow values serve the typical corner too).
-set eco_layer_rc [dict create]
-set reader [open $::env(LAYER_PARASITICS_FILE)]
-foreach line [split [read $reader] \n] {
-  if {[regexp {^set_layer_rc -corner (\S+) -layer (met2|met3) -capacitance (\S+) -resistance (\S+)} $line - corner layer c r]} {
-    dict set eco_layer_rc $corner [expr {$layer eq "met3" ? "CLOCK" : "SIGNAL"}] [list $c $r]
-  }
-}
-close $reader
-foreach corner {slow fast} {
-  foreach kind {CLOCK SIGNAL} {
-    if {![dict exists $eco_layer_rc $corner $kind]} {
-      error "eco: no $corner value for the [expr {$kind eq "CLOCK" ? "met3" : "met2"}] layer in $::env(LAYER_PARASITICS_FILE)"
-    }
-  }
-}
-proc eco_estimate_net {net} {
-  set driver [eco_net_driver $net]
-  if {$driver eq ""} {
-    return
-  }
-  set origin [eco_centre [list $driver]]
-  set star 0.0
-  set loads {}
-  lassign $origin x0 y0
-  lassign $origin x1 y1
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    set point [eco_centre [list $iterm]]
-    set length [expr {[eco_distance $origin $point] / 1000.0}]
-    set star [expr {$star + $length}]
-    set x0 [expr {min($x0, [lindex $point 0])}]
-    set x1 [expr {max($x1, [lindex $point 0])}]
-    set y0 [expr {min($y0, [lindex $point 1])}]
-    set y1 [expr {max($y1, [lindex $point 1])}]
-    set pin_cap 0.0
-    set lib_pins [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
-    if {[llength $lib_pins] > 0} {
-      set pin_cap [get_property [lindex $lib_pins 0] capacitance]
-    }
-    lappend loads [list [sta::find_pin [$iterm getName /]] $length $pin_cap]
-  }
-  set half_perimeter [expr {($x1 - $x0 + $y1 - $y0) / 1000.0}]
-  set wire [expr {min($star, $half_perimeter * (1 + 0.1 * max(0, [llength $loads] - 2)))}]
-  set driver_pin [sta::find_pin [$driver getName /]]
-  set kind [expr {[$net getSigType] eq "CLOCK" ? "CLOCK" : "SIGNAL"}]
-  foreach corner $::corners {
-    lassign [dict get $::eco_layer_rc [expr {$corner eq "ff_n40C_1v95" ? "fast" : "slow"}] $kind] c r
-    sta::set_cmd_scene [sta::find_scene $corner]
-    set longest [lindex [lsort -real -index 1 $loads] end 1]
-    sta::set_pi_model $driver_pin [expr {$c * $wire / 2}] [expr {$r * $longest / 2}] [expr {$c * $wire / 2}]
-    foreach entry $loads {
-      lassign $entry pin length pin_cap
-      sta::set_elmore $driver_pin $pin [expr {$r * $length * ($c * $length / 2 + $pin_cap)}]
-    }
-  }
-  sta::set_cmd_scene [sta::find_scene [lindex $::corners 0]]
-}
 foreach net $eco_new_nets {
   eco_estimate_net $net
 }

@@ -22,15 +22,6 @@ proc eco_is_buffer {inst} {
   expr {[string match *__clkbuf_* [[$inst getMaster] getName]] || [string match *__buf_* [[$inst getMaster] getName]]}
 }
 
-proc eco_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # the first cell above a clock net that is not a buffer (a clock gate or a mux), or the port
 proc eco_leaf_gate {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

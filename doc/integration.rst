@@ -36,6 +36,16 @@ corner's max and min models under the hand-off SDC and compares every output's s
 hold slack with sign-off's at the same corner. Output hold at ff_n40C_1v95 is therefore
 compared through the ff min view, which the chip uses to sign output hold.
 
+Sign-off counts each port budget from the clock arrival at one register near the mean, and
+OpenSTA takes that arrival with the late derate for setup and the early derate for hold. The
+check therefore times the model with its port delays counted from that register's derated
+arrival, as sign-off lists it, instead of the plain mean in the hand-off SDC. On variant
+pre of run 51 at ss_100C_1v60, the clock reaches the hclk reference register 0.066 ns
+later than the mean, and the late derate adds 0.137 ns, so an hclk output has 0.20 ns less
+setup slack under the hand-off SDC than in sign-off. On that variant the hand-off SDC is
+the stricter of the two for outputs at every corner, and sign-off for inputs, by the same
+amounts.
+
 .. list-table::
    :header-rows: 1
 

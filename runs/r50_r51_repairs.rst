@@ -148,3 +148,84 @@ Not done: the second ECO round of ``make eco``; ``make eco-hold`` on this layout
 on variant h1, a copy of run 50's routed database, where it read shift hold +0.048 ns at ff
 before its repair and was stopped in its antenna passes); the hand-off views of the final
 database, written only for variant pre.
+
+Hand-off check of variant pre
+-----------------------------
+
+The check failed at ss_100C_1v60 on every hclk output, with the model pessimistic:
+
+.. code-block:: text
+
+   FAIL pm_bb_stop_ack setup: 7.859 ns through the model, 8.074 ns in sign-off, -0.215 apart, 0.182 allowed
+   apart, output setup hclk       37 ports, -0.215 to -0.195 ns
+   apart, output hold hclk        37 ports, -0.084 to -0.056 ns
+   handoff_check: ss_100C_1v60, 37 failures
+
+pm_bb_stop_ack was traced with ``report_checks -format full_clock_expanded`` through the
+flat design under the mode SDC and sign-off's parasitics, and through the check's model
+instance. The clock-to-output path agrees to 0.011 ns, so no derate is applied twice. The
+whole gap is in the required time. Sign-off counts the port budget from the clock at
+u_regs/tau_thr1[4], the register that it takes as nearest the mean, and OpenSTA takes that
+clock arrival with the late derate for setup and the early derate for hold, with no
+reconvergence credit. The check counted from the plain mean over all hclk registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pm_bb_stop_ack at ss_100C_1v60
+     - flat design, as sign-off times it
+     - check before the fix (model)
+   * - arrival at the port from the hclk edge
+     - 4.170 ns
+     - 4.181 ns
+   * - clock arrival that the budget counts from, setup
+     - 2.843 ns (reference register, late)
+     - 2.640 ns (mean)
+   * - clock arrival that the budget counts from, hold
+     - 2.570 ns (reference register, early)
+     - 2.640 ns (mean)
+   * - setup slack
+     - 8.074 ns
+     - 7.859 ns
+   * - hold slack
+     - 1.128 ns
+     - 1.059 ns
+
+The reference register's arrival is 2.706 ns midway between early and late, 0.066 ns later than
+the mean of 2.640 ns, because no hclk register lies nearer. The late derate adds 0.137 ns,
+and the two give the 0.20 ns on setup. On hold they work against each other (0.070 ns).
+The same rule explains mod_clk (0.161 ns of derate, no offset) and bb_clk (0.072 ns), and
+half the figures at tt_025C_1v80.
+
+scripts/handoff_check.tcl now writes its copy of the hand-off SDC with each port delay
+counted from sign-off's reference arrival, as sign-off's timing report lists it, with the
+late derate for -max and the early derate for -min. The models, the hand-off SDCs and the
+allowance are unchanged. ``make handoff handoff-check VARIANT=pre SIGNOFF_OUT=build/signoff/pre``
+rebuilt the views and gave the following output slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - before: largest difference, failures
+     - after: largest difference, failures
+   * - ss_100C_1v60
+     - -0.215 ns (pm_bb_stop_ack setup), 37
+     - -0.015 ns (irq hold), 0
+   * - tt_025C_1v80
+     - -0.113 ns (pm_bb_stop_ack setup), 0
+     - -0.012 ns (pm_bb_stop_ack setup), 0
+   * - ff_n40C_1v95
+     - -0.069 ns (mod_dac_test_en setup), 0
+     - -0.010 ns (pm_bb_stop_ack setup), 0
+
+The fixed check still fails on bad models at ss_100C_1v60. A copy of the model with the
+pm_bb_stop_ack rise table 0.3 ns slower fails on that port alone (-0.328 ns). A model
+written with the SDC's derates in its session fails on 75 output hold slacks (up to
+-0.538 ns at mod_dac_test[0]). Its max tables are the same as the nominal model's, since
+write_timing_model writes no derate, but its min view is shortened by the derated spread
+between the latest and earliest paths.
+
+The allowance of 5% of the mean arrival and 50 ps was set to absorb the derate on the
+reference arrival, which the check now reproduces. With the largest difference at 0.015 ns,
+it has that margin spare. Input slacks remain for information only.

@@ -198,22 +198,24 @@ close $out
 read_verilog $top
 link_design dfe_top
 
-set sdc [file join [file dirname $handoff/check] check_func.sdc]
-set out [open $sdc w]
-foreach line [split [read [open $handoff/sdc/dfe_func.sdc]] \n] {
-  if {![string match *sky130_sram* $line]} {
-    puts $out $line
-  }
-}
-close $out
-set ::dfe_corner $corner
-read_sdc $sdc
-
-# sign-off's port slacks at the same corner
+# sign-off's port slacks, reference registers and derates at the same corner
 set signoff {}
+set reference_arrival {}
+set derate {}
 set reader [open $timing]
 while {[gets $reader line] >= 0} {
   set fields [split $line \t]
+  if {[lrange $fields 0 1] eq {sdc set_timing_derate} && [string is double -strict [lindex $fields end]]} {
+    if {[llength $fields] != 4} {
+      stop "cannot take one clock-path derate from '[join $fields]' in $timing"
+    }
+    dict set derate [lindex $fields 2] [lindex $fields 3]
+    continue
+  }
+  if {[lindex $fields 0] eq "reference"} {
+    dict set reference_arrival [lindex $fields 1] [lindex $fields 3]
+    continue
+  }
   if {[lindex $fields 0] ne "slack"} continue
   lassign $fields - side role is_port slack end start
   if {$role in {"output setup" "output hold"}} {
@@ -231,14 +233,42 @@ close $reader
 if {[dict size $signoff] == 0} {
   stop "no port slacks in $timing"
 }
+if {![dict exists $derate -early] || ![dict exists $derate -late]} {
+  stop "no design-wide early and late derate in $timing"
+}
+
+# port delays from sign-off's reference register
+# sign-off counts port delays from the clock at one register near the mean arrival, which the
+# timer derates late for -max and early for -min, and the hand-off SDC from the plain mean.
+# the model is timed from sign-off's reference instead, or hclk outputs at ss read 0.2 ns
+# pessimistic. sign-off lists that arrival midway between early and late.
+set delay_line {^(set_(?:input|output)_delay -clock (\S+) -(max|min)) \[expr \{([0-9.]+) ([+-]) \$\w+\}\] (.+)$}
+set scale [expr {2.0 / ([dict get $derate -early] + [dict get $derate -late])}]
+set sdc [file join [file dirname $handoff/check] check_func.sdc]
+set out [open $sdc w]
+foreach line [split [read [open $handoff/sdc/dfe_func.sdc]] \n] {
+  if {[string match *sky130_sram* $line]} continue
+  if {[regexp $delay_line $line - head clock side budget sign objects]} {
+    if {![dict exists $reference_arrival $clock]} {
+      stop "$timing names no reference register of $clock"
+    }
+    set factor [dict get $derate [expr {$side eq "max" ? "-late" : "-early"}]]
+    set latency [expr {[dict get $reference_arrival $clock] * $scale * $factor}]
+    set value [expr {$sign eq "+" ? $budget + $latency : $budget - $latency}]
+    set line [format "%s %.4f %s" $head $value $objects]
+  } elseif {[regexp {^set_(input|output)_delay} $line]} {
+    stop "cannot count '$line' from a reference register"
+  }
+  puts $out $line
+}
+close $out
+set ::dfe_corner $corner
+read_sdc $sdc
 
 # compare
-# Output slacks test the clock-to-output arcs. The budget counts from the mean clock arrival,
-# and sign-off's from one register near that mean, which the derates move by up to 5% of its
-# arrival, so the two may differ by that much and 50 ps for the model's tables. Inputs are
-# listed for information only: sign-off keeps the worst path of each register, so a port's
-# own worst path may be missing from its timing, and the resets carry a maximum delay that
-# the model leaves out.
+# Output slacks test the clock-to-output arcs. Inputs are listed for information only:
+# sign-off keeps the worst path of each register, so a port's own worst path may be missing
+# from its timing, and the resets carry a maximum delay that the model leaves out.
 if {![info exists ::mean_arrival]} {
   stop "$handoff/sdc/dfe_func.sdc sets no ::mean_arrival"
 }

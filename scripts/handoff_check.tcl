@@ -266,16 +266,10 @@ set ::dfe_corner $corner
 read_sdc $sdc
 
 # compare
-# Output slacks test the clock-to-output arcs. Inputs are listed for information only:
-# sign-off keeps the worst path of each register, so a port's own worst path may be missing
-# from its timing, and the resets carry a maximum delay that the model leaves out.
-if {![info exists ::mean_arrival]} {
-  stop "$handoff/sdc/dfe_func.sdc sets no ::mean_arrival"
-}
-if {![dict exists $::mean_arrival $corner]} {
-  stop "$handoff/sdc/dfe_func.sdc has no mean arrivals at $corner"
-}
-set arrival [dict get $::mean_arrival $corner]
+# Output slacks test the clock-to-output arcs, within 50 ps for the model's tables. Inputs are
+# listed for information only: sign-off keeps the worst path of each register, so a port's
+# own worst path may be missing from its timing, and the resets carry a maximum delay that
+# the model leaves out.
 set compared 0
 set worst 0.0
 set worst_row ""
@@ -304,7 +298,7 @@ dict for {key reference} $signoff {
   dict lappend spread "$direction $check $clock" $difference
   if {$direction ne "output"} continue
   incr compared
-  set allowed [expr {0.05 * [dict get $arrival $clock] + 0.05}]
+  set allowed 0.05
   if {abs($difference) > abs($worst)} {
     set worst $difference
     set worst_row [format "%s %s %s: model %.3f ns, sign-off %.3f ns" $port $check $clock $slack $reference]

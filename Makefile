@@ -65,12 +65,16 @@ finish:
 # copy slow clock-net drivers in the hclk and bb_clk trees; DFE_ECO_MOD_CLK_COPIES=1 in the
 # environment copies those of the mod_clk trees too (run 23, variants f2 to f5), and
 # DFE_ECO_BALANCE=1 balances the mod_clk branches again (flow/eco_balance.tcl, run 47).
+# The clock ECO (flow/eco_clock.tcl) follows the rounds, and one more round after it sizes
+# for the slew and setup that its reroute moved (run 53).
 ECO_SPEF = build/signoff/eco_$(VARIANT)
 ECO_ROUNDS ?= 2
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)
 
 eco:
 	for round in $$(seq $(ECO_ROUNDS)); do $(MAKE) --no-print-directory eco-round ECO_ROUND=$$round; done
+	$(MAKE) --no-print-directory eco-clock
+	$(MAKE) --no-print-directory eco-round ECO_ROUND=$$(( $(ECO_ROUNDS) + 1 ))
 
 # one ECO stage on a routed variant: sign-off's parasitics of 6_final.odb, the stage's script
 # (ECO_SCRIPT), then the finish again

@@ -342,3 +342,25 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      -
+   * - 52
+     - r52_r53_clock_eco.rst
+     - the second ECO round on run 51's layout (make signoff of the same flow): SIGNOFF FAIL
+       (slack: one endpoint; electrical: 33 slew and 1 capacitance pins); clock_tree and
+       clock_tree_shift project checks fail
+     - -0.006 (sign-off, func)
+     - -0.006
+     - +0.001 (sign-off, shift, ff)
+     - 0
+     - 0 (router and deck)
+     -
+   * - 53
+     - r52_r53_clock_eco.rst
+     - the clock ECO (flow/eco_clock.tcl) and a third round on run 52's layout: SIGNOFF PASS;
+       clock_tree and clock_tree_shift project checks fail (mod_clk insertion 3.639 ns, 3 tree
+       nets over 0.5 ns, scan_clk skew 0.746 ns)
+     - +0.012 (sign-off, func)
+     - 0
+     - +0.053 (sign-off, func, ff)
+     - 0
+     - 0 (router and deck)
+     - 0.652 mm2 of cells

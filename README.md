@@ -9,47 +9,49 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 51 after its ECO round: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r51.png)
+![Cells of the routed database of run 53: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r53.png)
 
 ## Status
 
-The block is not signed off. The figures below come from run 51 (runs/r50_r51_repairs.rst),
-a clean clone of commit 707cba9 built with `make signoff NUM_CORES=10` and stopped after the
-first of the ECO's two rounds for lack of session time, so its layout is that of
-`make signoff ECO_ROUNDS=1`. Sign-off (`--record -j 12`) and the project checks then ran by
-hand in the same checkout, with signoff/pending as the commit that records the run has it.
-The whole sign-off run reported the slack check as failed only because that file still held
-a slack row, written before the run, under which nothing failed; with the row removed,
-`signoff run --only parasitics,slack,electrical` passes slack (42 of 42) and leaves
-electrical open. The whole run's DRC was still running when these figures were recorded,
-so it has no verdict here and runs/signoff.csv was not renewed; the same layout before its
-ECO passed DRC (0). The hand-off views of run 51 were not written. They were written and
-checked for the same layout before its ECO (variant pre, runs/r50_r51_repairs.rst).
+The sign-off command passes: `signoff run signoff/dfe.toml --record -j 12` on run 53's
+database gave SIGNOFF PASS dfe (29 checks passed). The block is still not signed off,
+because two of the project's own checks fail (clock_tree and clock_tree_shift, below).
 
-Setup and hold are met in both modes at every corner (setup +0.082 ns at ss_100C_1v60, the
-loop model's recursion included; hold +0.002 ns in shift mode at ff_n40C_1v95), and the
-clocks check passes. LVS, antennas, routing, grid, IR drop, power, crossings, equivalence,
-the rtl check, gate-level simulation (24 of 24), coverage, mutants and the bench pass. Of the project checks, the
-floorplan check (widest gate copy 540 um), idle power (10.93%), the four-state reset
-simulation, the scan shift of all eight chains, utilization and the feed points pass;
-clock_tree and clock_tree_shift fail, under the clock_tree row in signoff/pending.
+Run 53 (runs/r52_r53_clock_eco.rst) is the layout that `make signoff` builds with the
+current flow, continued in one build at `NUM_CORES=10`. Synthesis to the first ECO round
+ran from a clean clone of commit 707cba9 (run 51), whose flow inputs the later commits do
+not change up to that round. The second round (run 52), the clock ECO and the third round
+then ran in the same build from the scripts of commit bd94497, and flow/eco.tcl there was
+checked to repeat round 2's decisions on round 1's layout. The figures below come from
+that run. The layout is not yet the result of one clean-checkout `make signoff`.
 
-| target | limit | release 1.0 (run 16) | release 1.1 (run 48) | run 51 | source |
+Setup and hold are met in both modes at every corner (setup +0.012 ns at ss_100C_1v60, in
+the loop model's recursion; hold +0.053 ns at ff_n40C_1v95). No pin is over its slew or
+capacitance limit, and the clocks check passes (clock-pin slew 112.5 ps at tt). DRC, LVS,
+antennas, routing, grid, IR drop, power, crossings, equivalence, the rtl check, gate-level
+simulation (24 of 24), coverage, mutants and the bench pass. Of the project checks, the
+floorplan check, idle power (10.91%), the four-state reset simulation, the scan shift of all
+eight chains, utilization and the feed points pass. The hand-off views of run 53 were
+written and pass the hand-off check at every corner (150 output slacks a corner, largest
+difference 0.015 ns).
+
+| target | limit | release 1.0 (run 16) | release 1.1 (run 48) | run 53 | source |
 |---|---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | 4.0 | sign-off bench |
 | stop and restart, 200 events per domain, bit-exact | pass | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | met (+0.019 ns) | met (+0.082 ns) | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | met (+0.002 ns, shift, ff; func +0.048 ns) | sign-off slack |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | met (+0.019 ns) | met (+0.012 ns) | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | met (+0.053 ns, func, ff; shift +0.072 ns) | sign-off slack |
 | removal, shift | 0 | no check | no check | no check | sign-off slack |
 | port-register skew | 0.5 ns | met | met | met | sign-off clocks |
-| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (121.3 ps) | met | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 4.144 ns | 3.659 ns | scripts/clock_tree.tcl |
-| clock skew at the registers: mod_clk / hclk / bb_clk / scan_clk (shift mode) | 0.6 ns | 0.797 / 0.774 / 0.021 ns / not measured | 0.928 / 0.267 / 0.029 ns / not measured | 0.533 / 0.593 / 0.069 / 0.978 ns | scripts/clock_tree.tcl |
-| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 52 / 1 pins over | 135 / 0 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | 10.93% (10.19 / 93.16 mW) | scripts/idle_power.sh |
-| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | check passed; its figure was not yet written out | sign-off power |
+| clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (121.3 ps) | met (112.5 ps) | sign-off clocks |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 4.144 ns | 3.639 ns (SRAM clock pins, fall edge; registers 3.586 ns) | scripts/clock_tree.tcl |
+| clock skew at the registers: mod_clk / hclk / bb_clk / scan_clk (shift mode) | 0.6 ns | 0.797 / 0.774 / 0.021 ns / not measured | 0.928 / 0.267 / 0.029 ns / not measured | 0.532 / 0.595 / 0.066 / 0.746 ns | scripts/clock_tree.tcl |
+| mod_clk tree nets over 0.5 ns of slew at ss | 0 |  | 10 | 3 (worst 0.532 ns) | scripts/clock_tree.tcl |
+| slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 52 / 1 pins over | 0 / 0 pins over | sign-off electrical |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | 10.91% (10.16 / 93.19 mW) | scripts/idle_power.sh |
+| power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | 75.1 mW | sign-off power |
 | static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.49% (8.81 mV) | 0.50% (8.98 mV, VGND; VPWR 6.98 mV) | sign-off ir |
-| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | DRC still running / pass / 0 / 0 (DRC 0 before the ECO, variant pre) | sign-off |
+| DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
 | rtl check | pass | pass | pass | pass | sign-off rtl |
 | scan chains shifted on the final netlist | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 | scripts/scan_flush.sh |
 | utilization at the floorplan | 46% | 45.94% | 45.94% | 45.95% | scripts/utilization.py |
@@ -59,17 +61,18 @@ clock_tree and clock_tree_shift fail, under the clock_tree row in signoff/pendin
 | coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.8% | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 93% / 85% | 97% / 95% | 97% / 95% | sign-off mutants |
 
-Open in run 51, each with its row in signoff/pending:
+Open in run 53, under the clock_tree row in signoff/pending:
 
-- slew at ss_100C_1v60: 135 pins over 0.75 ns in each mode (worst u_fir/u_rail_q/_4688_/A,
-  0.851 ns), and no capacitance pin over. The ECO's own view after its sizing read 17 pins,
-  before it rerouted 1,099 nets. The second ECO round, which cleared such pins in run 46, was
-  not run;
-- the clock trees (scripts/clock_tree.tcl): mod_clk insertion 3.659 ns against 3.5 ns, seven
-  mod_clk tree nets over 0.5 ns of slew, and scan_clk skew 0.978 ns in shift mode, because
-  flow/cts_finish.tcl balances each domain's mean scan_clk arrival, so the bb_clk and hclk
-  registers arrive at the mod_clk mean while the mod_clk registers spread above it. mod_clk,
-  hclk and bb_clk skew are met.
+- mod_clk insertion 3.639 ns against 3.5 ns. The latest register branch is the loop model's
+  (3.586 ns), which the clock ECO cannot move earlier without failing setup on the paths
+  from the pole registers into the state registers, and the SRAM clock pins' falling edge
+  (3.639 ns) is the latest sink, since the ECO times the rising edge alone;
+- three mod_clk tree nets over 0.5 ns of slew (worst mod_clk_region_11_clk, 0.532 ns). Two
+  macro branches kept their long gate nets (mod_clk_gate_cal_18 0.530 ns,
+  mod_clk_gate_fir_26), because antenna diodes on those nets made the clock ECO skip them;
+- scan_clk skew 0.746 ns in shift mode against 0.6 ns. The clock ECO set the three
+  domains' windows to 0.604 ns on sign-off's extraction, which the project check, on the
+  flow's extraction, reads 0.142 ns wider.
 
 The RTL was frozen at commit 8c6c867 and has changed since in three repairs, each with a
 test of the bench (tb/README.rst): the I rail ties x_i's four constant low bits at its input
@@ -99,14 +102,21 @@ raises the worst setup slack (flow/eco_skew.tcl), repairs hold in the functional
 reroutes the touched nets. It swaps no pins, because a swapped pin falls outside its net's
 extracted network and reads no wire delay. `DFE_ECO_MOD_CLK_COPIES=1` also copies slow
 mod_clk tree drivers, and `DFE_ECO_BALANCE=1` balances the mod_clk branches again
-(flow/eco_balance.tcl). `make eco-hold VARIANT=NAME` (flow/eco_hold.tcl) repairs hold with a
-scene for each mode at every corner on sign-off's parasitics. It is not part of `make eco`,
-and no signed-off layout has been through it.
+(flow/eco_balance.tcl). After the two rounds, the clock ECO (flow/eco_clock.tcl, `make
+eco-clock`) works on sign-off's parasitics in both modes: a clkbuf_16 root under each gate
+copy that drives a macro pair's leaf buffers, the mod_clk branches' balance cells swapped for
+faster ones where a branch's latest sink is over 3.40 ns and setup allows, the bb_clk and
+hclk scan_clk delay chains set by whole stages to the narrowest shift-mode window, and hold
+repaired in both modes. One more round then sizes for the slew and setup that its reroute
+moved. `make eco-hold VARIANT=NAME` (flow/eco_hold.tcl) repairs hold with a scene for each
+mode at every corner on sign-off's parasitics. It is not part of `make eco`, and no
+signed-off layout has been through it.
 
 The hand-off views have a max and a min timing model for each corner (doc/integration.rst).
 write_timing_model writes one arc per output from the longest path, so the min view holds
 the earliest arrival at each port. `make handoff-check` compares each corner's models with
-sign-off's port slacks at that corner.
+sign-off's port slacks at that corner, with the port delays counted from sign-off's
+reference register at its derated arrival, and holds each output within 50 ps.
 
 OpenSTA does not accept set_max_transition on pins (STA-0100), so the SDC cannot state the
 plan's 0.12 ns limit on the SRAM address and mask pins. The flow applies it through a
@@ -170,11 +180,12 @@ mod_clk gates), the flow through global placement, `signoff run --early` on the 
 and scan check `scripts/check_floorplan.py`. It takes about 20 minutes with 8 threads.
 
 `make signoff` rebuilds every result from a clean checkout: synthesis, floorplan,
-placement, clock tree, routing, GDS and the post-route ECO in two rounds (`make flow`), then
-the whole `signoff run signoff/dfe.toml`, the project's own checks, and the hand-off views
-with their check. In run 51, with 10 threads, synthesis to the end of routing took 1 h 57
-min and one ECO round with its finish 60 min; a whole sign-off takes about 25 minutes with
-12 threads. After a change that moves the sign-off figures,
+placement, clock tree, routing, GDS and the post-route ECO (two rounds, the clock ECO and a
+third round, `make flow`), then the whole `signoff run signoff/dfe.toml`, the project's own
+checks, and the hand-off views with their check. In runs 51 to 53, with 10 threads,
+synthesis to the end of routing took 1 h 57 min, an ECO round with its finish 15 to 60 min
+(60 min where the router's DRT-1231 retry reroutes nearly every net), and the clock ECO 20
+min; a whole sign-off takes about 30 minutes with 12 threads. After a change that moves the sign-off figures,
 `signoff run signoff/dfe.toml --record` (or `--only CHECKS --record`) renews
 runs/signoff.csv, which the record check compares against. The project checks measure
 what the sign-off command does not: the four-state reset simulation (tests/xcheck), the
@@ -192,6 +203,7 @@ a bad input.
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish`, `make eco` | flow stages under build/flow; from placement on, each starts from the saved database of the one before |
 | `make signoff` | the whole flow, the sign-off run, the project checks and the hand-off views |
+| `make eco-clock VARIANT=NAME` | the clock ECO alone on a routed variant (flow/eco_clock.tcl), part of `make eco` |
 | `make eco-hold VARIANT=NAME` | hold repair with both modes at every corner on a routed variant (flow/eco_hold.tcl), not part of `make eco` |
 | `make cts VARIANT=NAME DFE_CLOCK_TREE=gates_at_root` | the clock tree stage with release 1.0's revision-1 tree, from NAME's 3_place.odb (the default builds the revision-2 tree, flow/mod_clk_tree.tcl) |
 | `make handoff VARIANT=NAME HANDOFF_RUN="run NN"`, `make handoff-check` | the views for chip integration from a routed and signed-off variant, into build/handoff/NAME (doc/integration.rst) |

@@ -101,8 +101,11 @@ The clock ECO measures on sign-off's extraction, scripts/clock_tree.tcl on the f
 reads 7.525 ns on the first and 7.333 ns on the second (u_fir/u_rail_q/operand[1][14]), so
 the window that the ECO set at 0.604 ns reads 0.746 ns in the project check. The SRAM clock
 pins' rising edge came 0.38 ns earlier with the macro roots (3.659 to 3.282 ns), but the ECO
-times the rising edge alone, and their falling edge (3.639 ns) is now the latest mod_clk
-sink.
+times the rising edge alone, and the extra stage moved the falling edge later at five of the
+six pairs that it rooted (mod_clk_gate_fir_30: 3.542 to 3.639 ns, now the latest mod_clk
+sink; fir_29 3.362 to 3.478 ns; fir_28 alone earlier, 3.660 to 3.441 ns), while it took
+their nets' slew from up to 0.688 ns to at most 0.234 ns. fir_30's branch has no balance cell
+to trim.
 
 Sign-off of run 53's final database, by hand with ``--record -j 12`` (29 minutes), with the
 pending row for electrical removed, since nothing failed under it in ``signoff run --only

@@ -414,6 +414,14 @@ than their placement estimates, while a region driver with a long wire and the b
 behind it come out slower. On run 45's layout the branches' latest sinks spread from 2.98 to
 3.66 ns, and the skew at the registers rose from 0.37 ns at clock tree synthesis to 0.69 ns.
 
+The post-route clock ECO (flow/eco_clock.tcl) corrects the routed trees on sign-off's
+parasitics after the ECO rounds. It puts a clkbuf_16 root beside each SRAM pair's gate copy,
+swaps the balance cells of every branch whose latest sink is later than 3.40 ns for faster
+ones where setup allows, and adds or removes whole clkbuf_16 stages in the bb_clk and hclk
+scan_clk delay chains, so that the three domains' shift-mode windows overlap. In run 53 it
+left the loop model's branch at 3.59 ns, since moving it earlier fails setup on the paths
+from the pole registers into the state registers.
+
 The skew at the registers is the 0.2 ns branch window plus the spread within one local
 tree, about 0.2 ns, which gives 0.4 ns against 0.6 ns. Between branches that part at the
 root, the derates add 0.05 ns for each nanosecond of clock path that the two do not share.

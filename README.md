@@ -26,8 +26,9 @@ checked to repeat round 2's decisions on round 1's layout. The figures below com
 that run. The layout is not yet the result of one clean-checkout `make signoff`.
 
 Setup and hold are met in both modes at every corner (setup +0.012 ns at ss_100C_1v60, in
-the loop model's recursion; hold +0.053 ns in the functional mode at ff_n40C_1v95, +0.072 ns in shift mode). No pin is over its slew or
-capacitance limit, and the clocks check passes (clock-pin slew 112.5 ps at tt). DRC, LVS,
+the loop model's recursion; hold at ff_n40C_1v95 +0.053 ns in the functional mode and
++0.072 ns in shift mode). No pin is over its slew or capacitance limit, and the clocks
+check passes (clock-pin slew 112.5 ps at tt). DRC, LVS,
 antennas, routing, grid, IR drop, power, crossings, equivalence, the rtl check, gate-level
 simulation (24 of 24), coverage, mutants and the bench pass. Of the project checks, the
 floorplan check, idle power (10.91%), the four-state reset simulation, the scan shift of all

@@ -141,5 +141,14 @@ delays counted from sign-off's reference register (commit 69b1f6a) and outputs h
 50 ps: 150 output slacks a corner, largest difference -0.015 ns at ss_100C_1v60 (irq hold),
 0.011 ns at tt_025C_1v80 and 0.010 ns at ff_n40C_1v95.
 
+Variant clk2, not part of the flow: the clock ECO again on run 52's layout with two changes
+to it, antenna diodes left out of the test for a macro pair's net, and the SRAM clock pins'
+falling edge counted in each branch's latest sink. It rooted all eight pairs and made 26
+swaps. scripts/clock_tree.tcl on its finished layout (before any further round) read the
+same insertion, 3.636 ns at mod_clk_gate_fir_30's falling edge, which has no balance cell to
+trim, and 2 tree nets over 0.5 ns (mod_clk_region_11_clk 0.540 ns, the loop model's local
+root mod_clk_local_root_450_clk 0.512 ns) instead of 3. The changes were not taken into the
+flow, so that ``make signoff`` keeps building run 53's layout.
+
 Not done: a clean-checkout ``make signoff`` of the current flow, which would take about four
 and a half hours on this machine with the three rounds and the clock ECO.

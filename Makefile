@@ -66,7 +66,7 @@ finish:
 # environment copies those of the mod_clk trees too (run 23, variants f2 to f5), and
 # DFE_ECO_BALANCE=1 balances the mod_clk branches again (flow/eco_balance.tcl, run 47).
 # The clock ECO (flow/eco_clock.tcl) follows the rounds, and one more round after it sizes
-# for the slew and setup that its reroute moved (run 53).
+# for the slew and setup that its reroute moved (runs 53 and 54).
 ECO_SPEF = build/signoff/eco_$(VARIANT)
 ECO_ROUNDS ?= 2
 LOGS = $(FLOW_WORK)/logs/sky130hd/dfe/$(VARIANT)

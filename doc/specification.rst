@@ -418,8 +418,8 @@ The post-route clock ECO (flow/eco_clock.tcl) corrects the routed trees on sign-
 parasitics after the ECO rounds. It puts a clkbuf_16 root beside each SRAM pair's gate copy,
 swaps the balance cells of every branch whose latest sink is later than 3.40 ns for faster
 ones where setup allows, and adds or removes whole clkbuf_16 stages in the bb_clk and hclk
-scan_clk delay chains, so that the three domains' shift-mode windows overlap. In run 53 it
-left the loop model's branch at 3.59 ns, since moving it earlier fails setup on the paths
+scan_clk delay chains, so that the three domains' shift-mode windows overlap. In runs 53 and
+54 it left the loop model's branch at 3.59 ns, since moving it earlier fails setup on the paths
 from the pole registers into the state registers.
 
 The skew at the registers is the 0.2 ns branch window plus the spread within one local

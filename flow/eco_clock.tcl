@@ -33,7 +33,8 @@ proc eco_free_name {prefix} {
 # nets slewed up to 0.687 ns at ss_100C_1v60 and their SRAM pins were the latest mod_clk
 # sinks. A clkbuf_16 beside the gate takes the leaves, as a local root does in a register
 # branch. The gate's output moves to a net of its own, since the old net's extracted wire
-# would still load it.
+# would still load it. Antenna diodes on the gate's net stay with the gate (run 53 skipped
+# two pairs whose nets had them).
 set roots 0
 foreach gate [$block getInsts] {
   if {![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]]} continue
@@ -42,12 +43,15 @@ foreach gate [$block getInsts] {
   if {$net eq "NULL"} continue
   set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
   set leaves {}
+  set others 0
   foreach load $loads {
     if {[regexp {^mod_clk_macro_leaf_[0-9]+$} [[$load getInst] getName]]} {
       lappend leaves $load
+    } elseif {![string match *__diode_* [[[$load getInst] getMaster] getName]]} {
+      incr others
     }
   }
-  if {[llength $loads] < 2 || [llength $leaves] != [llength $loads]} continue
+  if {[llength $leaves] < 2 || $others > 0} continue
 
   set name [eco_free_name mod_clk_macro_root]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
@@ -90,9 +94,10 @@ proc eco_domain_registers {mux} {
 # The budget is 3.5 ns from the port at ss_100C_1v60 with the derates, less 0.1 ns for the
 # reroute. Branches only move earlier, and none below the earliest register, so the skew
 # cannot grow, and no move takes the worst setup slack below the lower of its value before
-# and 0.03 ns.
+# and 0.03 ns. SRAM clock pins count at both edges, as in scripts/clock_tree.tcl.
 set eco_arrival_scene func_ss_100C_1v60
 set port_arrival [eco_late_rise [get_ports mod_clk]]
+set eco_fall_edges 1
 set eco_balance_ceiling [expr {$port_arrival + 3.40}]
 set earliest 1e9
 foreach pin [eco_domain_registers u_mod_clk_mux/u_mux] {

@@ -78,7 +78,8 @@ proc eco_net_driver_of {inst} {
 }
 
 # With both modes loaded a pin's arrival property is the later mode's, so a session with
-# several modes names the scene to measure in eco_arrival_scene.
+# several modes names the scene to measure in eco_arrival_scene. With eco_fall_edges set, an
+# SRAM clock pin also counts its falling edge, which its read data follows.
 proc eco_late_rise {pin} {
   if {![info exists ::eco_arrival_scene]} {
     return [get_property $pin arrival_max_rise]
@@ -89,11 +90,18 @@ proc eco_late_rise {pin} {
   set latest ""
   foreach line [split $text \n] {
     if {[string trim $line] eq ""} continue
-    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line - clock mark rise_early rise_late]} {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line - clock mark rise_early rise_late fall_early fall_late]} {
       error "eco: unparsed report_arrival line at [get_full_name $pin]: $line"
     }
     if {$mark eq "^" && $rise_late ne "---" && ($latest eq "" || $rise_late > $latest)} {
       set latest $rise_late
+    }
+    if {[info exists ::eco_fall_edges] && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+        && $mark eq "v" && $fall_late ne "---"} {
+      set fall [expr {$fall_late - [lindex [[sta::find_clock $clock] waveform] 1] * 1e9}]
+      if {$latest eq "" || $fall > $latest} {
+        set latest $fall
+      }
     }
   }
   if {$latest eq ""} {

@@ -364,3 +364,15 @@ estimate. From run 06 on, clocks are propagated through the built tree.
      - 0
      - 0 (router and deck)
      - 0.652 mm2 of cells
+   * - 54
+     - r52_r53_clock_eco.rst
+     - the clock ECO with diodes left out of the macro pair test and the SRAM falling edge
+       counted, and a third round, on run 52's layout: SIGNOFF PASS; clock_tree and
+       clock_tree_shift project checks fail (mod_clk insertion 3.636 ns, 2 tree nets over
+       0.5 ns, scan_clk skew 0.746 ns)
+     - +0.009 (sign-off, func)
+     - 0
+     - +0.051 (sign-off, func, ff)
+     - 0
+     - 0 (router and deck)
+     - 0.652 mm2 of cells

@@ -1,7 +1,7 @@
-Runs 52 and 53: the second ECO round, and the clock ECO
-=======================================================
+Runs 52 to 54: the second ECO round, and the clock ECO
+======================================================
 
-Both runs continue run 51's build (a clean clone of 707cba9, ``NUM_CORES=10``), whose stages
+The runs continue run 51's build (a clean clone of 707cba9, ``NUM_CORES=10``), whose stages
 up to the first ECO round are those of the current flow, since no flow input changed after
 707cba9 up to the first ECO round. Every stage below ran at ``NUM_CORES=10`` in that build.
 
@@ -141,14 +141,51 @@ delays counted from sign-off's reference register (commit 69b1f6a) and outputs h
 50 ps: 150 output slacks a corner, largest difference -0.015 ns at ss_100C_1v60 (irq hold),
 0.011 ns at tt_025C_1v80 and 0.010 ns at ff_n40C_1v95.
 
-Variant clk2, not part of the flow: the clock ECO again on run 52's layout with two changes
-to it, antenna diodes left out of the test for a macro pair's net, and the SRAM clock pins'
-falling edge counted in each branch's latest sink. It rooted all eight pairs and made 26
-swaps. scripts/clock_tree.tcl on its finished layout (before any further round) read the
-same insertion, 3.636 ns at mod_clk_gate_fir_30's falling edge, which has no balance cell to
-trim, and 2 tree nets over 0.5 ns (mod_clk_region_11_clk 0.540 ns, the loop model's local
-root mod_clk_local_root_450_clk 0.512 ns) instead of 3. The changes were not taken into the
-flow, so that ``make signoff`` keeps building run 53's layout.
+Run 54: the clock ECO with two repairs
+--------------------------------------
+
+Run 53 showed two faults of the clock ECO. An antenna diode on a gate's net is a load that is
+not a macro leaf, so the test for a macro pair's net failed at mod_clk_gate_cal_18 and
+mod_clk_gate_fir_26, and cal_18's net stayed at 0.530 ns of slew. The ECO also timed the SRAM
+clock pins at their rising edge alone, while scripts/clock_tree.tcl counts both edges. Both
+were repaired (diodes stay on the gate's net; with ``eco_fall_edges`` an SRAM pin's latest
+arrival includes its falling edge), and run 54 ran ``make eco-clock`` again on a copy of run
+52's final database (variant clk2, in a clone of 62aa7f9 with the repair) and then the third
+round, at ``NUM_CORES=10``.
+
+.. code-block:: text
+
+   eco clock: 8 macro branch roots
+   eco balance: 68 mod_clk branches, latest sinks 3.191 .. 3.701 ns, target 3.673 ns
+   eco balance: 26 swaps, 0 delay cells added, latest sinks 3.146 .. 3.678 ns
+   eco scan, after: skew 0.604 ns
+   eco: 66 cells added, 106 resized or moved, 267 nets to reroute
+   (round 3) eco: 1 cells added, 11 resized or moved, 32 nets to reroute
+
+The target of 3.673 ns is mod_clk_gate_fir_30's falling edge, a branch with no balance cell,
+so the insertion stayed at 3.636 ns in scripts/clock_tree.tcl. The tree nets over 0.5 ns went
+from 3 to 2 (mod_clk_region_11_clk 0.540 ns, a region driver's net, and the loop model's local
+root mod_clk_local_root_450_clk 0.512 ns). Skews and the scan_clk window are as in run 53.
+
+Sign-off of run 54's final database with ``--record -j 12`` (28 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed, 1702 s
+   figures: ... power_mw=75.111 period_ns=12.121 setup_slack_ns=0.00907 hold_slack_ns=0.051115
+   SIGNOFF PASS dfe: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.009 ns at ss (the loop model's recursion, u_lms/u_model/state[31] to state[5]), hold
++0.051 ns in the functional mode and +0.072 ns in shift mode at ff, clock-pin slew 112.46 ps
+at tt, IR drop 0.50% (8.98 mV, VGND), power 75.1 mW with the SRAMs on their typical Liberty
+(an estimate). runs/signoff.csv holds run 54's figures. Project checks: 6 passed (idle power
+10.90%), clock_tree and clock_tree_shift failed, with the figures above. Run 54 is the layout
+of the flow as committed with the repair. Its hand-off views (``make handoff handoff-check
+VARIANT=clk2 SIGNOFF_OUT=build/signoff/clk2``, 15 views) pass the hand-off check at every
+corner, with the same largest differences as run 53's (-0.015, 0.011 and 0.010 ns).
 
 Not done: a clean-checkout ``make signoff`` of the current flow, which would take about four
 and a half hours on this machine with the three rounds and the clock ECO.

@@ -9,47 +9,48 @@ between chirps with a PRBS and an LMS loop model. It has eight 256x32 SRAMs, fou
 (mod_clk, bb_clk, hclk, scan_clk), per-domain reset and clock stop, and is hardened as
 one flat level, `dfe`.
 
-![Cells of the routed database of run 53: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r53.png)
+![Cells of the routed database of run 54: macros grey, channel blockages pale, calibration red, estimate store orange, FIR blue, IRC green, CIC purple, FIFO pink, AHB and registers cyan](runs/routed_r54.png)
 
 ## Status
 
-The sign-off command passes: `signoff run signoff/dfe.toml --record -j 12` on run 53's
-database gave SIGNOFF PASS dfe (29 checks passed). The block is still not signed off,
-because two of the project's own checks fail (clock_tree and clock_tree_shift, below).
+The sign-off command passes: `signoff run signoff/dfe.toml --record -j 12` on run 54's
+database gave SIGNOFF PASS dfe (29 checks passed), as it did on run 53's. The block is
+still not signed off, because two of the project's own checks fail (clock_tree and
+clock_tree_shift, below).
 
-Run 53 (runs/r52_r53_clock_eco.rst) is the layout that `make signoff` builds with the
+Run 54 (runs/r52_r53_clock_eco.rst) is the layout that `make signoff` builds with the
 current flow, continued in one build at `NUM_CORES=10`. Synthesis to the first ECO round
 ran from a clean clone of commit 707cba9 (run 51), whose flow inputs the later commits do
-not change up to that round. The second round (run 52), the clock ECO and the third round
-then ran in the same build from the scripts of commit bd94497, and flow/eco.tcl there was
-checked to repeat round 2's decisions on round 1's layout. The figures below come from
-that run. The layout is not yet the result of one clean-checkout `make signoff`.
+not change up to that round. The second round (run 52) then ran from the scripts of commit
+bd94497, and the clock ECO and the third round on a copy of run 52's database from those of
+commit d707301. flow/eco.tcl of bd94497 was checked to repeat round 2's decisions on round
+1's layout. The figures below come from run 54. The layout is not yet the
+result of one clean-checkout `make signoff`.
 
-Setup and hold are met in both modes at every corner (setup +0.012 ns at ss_100C_1v60, in
-the loop model's recursion; hold at ff_n40C_1v95 +0.053 ns in the functional mode and
+Setup and hold are met in both modes at every corner (setup +0.009 ns at ss_100C_1v60, in
+the loop model's recursion; hold at ff_n40C_1v95 +0.051 ns in the functional mode and
 +0.072 ns in shift mode). No pin is over its slew or capacitance limit, and the clocks
-check passes (clock-pin slew 112.5 ps at tt). DRC, LVS,
-antennas, routing, grid, IR drop, power, crossings, equivalence, the rtl check, gate-level
-simulation (24 of 24), coverage, mutants and the bench pass. Of the project checks, the
-floorplan check, idle power (10.91%), the four-state reset simulation, the scan shift of all
-eight chains, utilization and the feed points pass. The hand-off views of run 53 were
-written and pass the hand-off check at every corner (150 output slacks a corner, largest
-difference 0.015 ns).
+check passes (clock-pin slew 112.5 ps at tt). DRC, LVS, antennas, routing, grid, IR drop,
+power, crossings, equivalence, the rtl check, gate-level simulation (24 of 24), coverage,
+mutants and the bench pass. Of the project checks, the floorplan check, idle power
+(10.90%), the four-state reset simulation, the scan shift of all eight chains, utilization
+and the feed points pass. The hand-off views of run 54 were written and pass the hand-off
+check at every corner (150 output slacks a corner, largest difference 0.015 ns).
 
-| target | limit | release 1.0 (run 16) | release 1.1 (run 48) | run 53 | source |
+| target | limit | release 1.0 (run 16) | release 1.1 (run 48) | run 54 | source |
 |---|---|---|---|---|---|
 | throughput, mod_clk cycles per word at D = 4 | 4.0 | 4.0 | 4.0 | 4.0 | sign-off bench |
 | stop and restart, 200 events per domain, bit-exact | pass | pass | pass | pass | bench stop_mod, stop_bb |
-| setup, func, ss_100C_1v60 | 0 | -0.438 ns | met (+0.019 ns) | met (+0.012 ns) | sign-off slack |
-| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | met (+0.053 ns, func, ff; shift +0.072 ns) | sign-off slack |
+| setup, func, ss_100C_1v60 | 0 | -0.438 ns | met (+0.019 ns) | met (+0.009 ns) | sign-off slack |
+| hold, func and shift, every corner | 0 | -0.040 ns (ff), 4 endpoints | -0.057 ns (shift, ff), 21 endpoints and 3 outputs | met (+0.051 ns, func, ff; shift +0.072 ns) | sign-off slack |
 | removal, shift | 0 | no check | no check | no check | sign-off slack |
 | port-register skew | 0.5 ns | met | met | met | sign-off clocks |
 | clock-pin slew at tt | 150 ps | 7 pins, 185 ps | met (121.3 ps) | met (112.5 ps) | sign-off clocks |
-| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 4.144 ns | 3.639 ns (SRAM clock pins, fall edge; registers 3.586 ns) | scripts/clock_tree.tcl |
+| mod_clk insertion delay, ss with derates | 3.5 ns | 5.218 ns | 4.144 ns | 3.636 ns (SRAM clock pins, fall edge; registers 3.586 ns) | scripts/clock_tree.tcl |
 | clock skew at the registers: mod_clk / hclk / bb_clk / scan_clk (shift mode) | 0.6 ns | 0.797 / 0.774 / 0.021 ns / not measured | 0.928 / 0.267 / 0.029 ns / not measured | 0.532 / 0.595 / 0.066 / 0.746 ns | scripts/clock_tree.tcl |
-| mod_clk tree nets over 0.5 ns of slew at ss | 0 |  | 10 | 3 (worst 0.532 ns) | scripts/clock_tree.tcl |
+| mod_clk tree nets over 0.5 ns of slew at ss | 0 |  | 10 | 2 (worst 0.540 ns) | scripts/clock_tree.tcl |
 | slew / capacitance at ss_100C_1v60 | 0.75 ns | 893 / 10 pins over | 52 / 1 pins over | 0 / 0 pins over | sign-off electrical |
-| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | 10.91% (10.16 / 93.19 mW) | scripts/idle_power.sh |
+| idle power over full-load standard-cell power, typical corner | 15% | 9.92% (9.78 / 98.64 mW) | not measured: the check annotates 16 of 76 clock gates, since the 60 gate copies have no activity of their own | 10.90% (10.16 / 93.20 mW) | scripts/idle_power.sh |
 | power on the workload, SRAMs at their Liberty (estimate) |  | 77.5 mW, 43.8 mW of it SRAM | 75.5 mW, 43.8 mW of it SRAM | 75.1 mW | sign-off power |
 | static IR drop per rail | 3% | 0.50% (8.91 mV, VGND) | 0.49% (8.81 mV) | 0.50% (8.98 mV, VGND; VPWR 6.98 mV) | sign-off ir |
 | DRC / LVS / antennas / router | 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | 0 / pass / 0 / 0 | sign-off |
@@ -62,15 +63,14 @@ difference 0.015 ns).
 | coverage, lines / branches | 90% | 98.4% / 97.9% | 98.4% / 97.9% | 98.4% / 97.8% | sign-off coverage |
 | mutants caught, all / control | 85% / 70% | 93% / 85% | 97% / 95% | 97% / 95% | sign-off mutants |
 
-Open in run 53, under the clock_tree row in signoff/pending:
+Open in run 54, under the clock_tree row in signoff/pending:
 
-- mod_clk insertion 3.639 ns against 3.5 ns. The latest register branch is the loop model's
-  (3.586 ns), which the clock ECO cannot move earlier without failing setup on the paths
-  from the pole registers into the state registers, and the SRAM clock pins' falling edge
-  (3.639 ns) is the latest sink, since the ECO times the rising edge alone;
-- three mod_clk tree nets over 0.5 ns of slew (worst mod_clk_region_11_clk, 0.532 ns). Two
-  macro branches kept their long gate nets (mod_clk_gate_cal_18 0.530 ns,
-  mod_clk_gate_fir_26), because antenna diodes on those nets made the clock ECO skip them;
+- mod_clk insertion 3.636 ns against 3.5 ns. The latest sink is an SRAM clock pin's falling
+  edge below mod_clk_gate_fir_30, whose branch has no balance cell to trim, and the latest
+  register branch is the loop model's (3.586 ns), which the clock ECO cannot move earlier
+  without failing setup on the paths from the pole registers into the state registers;
+- two mod_clk tree nets over 0.5 ns of slew (mod_clk_region_11_clk 0.540 ns, a region
+  driver's net, and the loop model's local root mod_clk_local_root_450_clk 0.512 ns);
 - scan_clk skew 0.746 ns in shift mode against 0.6 ns. The clock ECO set the three
   domains' windows to 0.604 ns on sign-off's extraction, which the project check, on the
   flow's extraction, reads 0.142 ns wider.

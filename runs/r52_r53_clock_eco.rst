@@ -123,8 +123,8 @@ parasitics,slack,electrical,clocks`` before:
 
 Hold was +0.053 ns at ff in the functional mode and +0.072 ns in shift mode, the clock-pin
 slew at tt 112.46 ps, IR drop 0.50% (8.98 mV, VGND), and power 75.1 mW on the workload
-with the SRAMs on their typical Liberty (an estimate). runs/signoff.csv holds run 53's
-figures.
+with the SRAMs on their typical Liberty (an estimate). runs/signoff.csv was renewed from run 53
+and again from run 54.
 
 Project checks (scripts/project_checks.sh clk): 6 passed (floorplan, xcheck, scan_flush, idle
 power 10.91%, utilization, feed points), 2 failed (clock_tree and clock_tree_shift, with the

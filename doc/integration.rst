@@ -44,7 +44,8 @@ pre of run 51 at ss_100C_1v60, the clock reaches the hclk reference register 0.0
 later than the mean, and the late derate adds 0.137 ns, so an hclk output has 0.20 ns less
 setup slack under the hand-off SDC than in sign-off. On that variant the hand-off SDC is
 the stricter of the two for outputs at every corner, and sign-off for inputs, by the same
-amounts.
+amounts. Counted that way, each output slack through the model must lie within 50 ps of
+sign-off's (the release 1.0 table below gives the allowance of that time).
 
 .. list-table::
    :header-rows: 1

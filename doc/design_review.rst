@@ -229,7 +229,7 @@ synthesis only, and the bench runs not at all.
      - dfe_input has a second register stage, as the signal path section already gave, so
        the first sample reaches the CIC at the first gated edge.
      - ``workload`` (two chirps at D = 4, bb_ready always high), ``fir`` (13 chirps at
-       D = 64 to 5), ``profiles`` (the nine chirps that have a profile), ``calib`` (three chirps):
+       D = 64 to 5), ``profiles`` (the nine chirps that have a profile), ``calib`` (four chirps):
        every word taken equal to the model's in data and bb_ovld, and every listed word
        taken, so the first word of each chirp is checked with the others. mod_data is random
        between chirps, so a lost or extra sample changes the word.

@@ -290,6 +290,12 @@ def image_ratio(words, chirp):
 CALIB_LOOP = dict(pole=complex(440, -52) / 512, loop_gain=2300 + 2000j, delay=2, tau=0.3,
                   q_gain_error=0.04, q_phase_error=0.03)
 CALIB_START = dict(pole=(400, 0), gain=(9600, 8000), image_gain=(0, 0), tau=2048, state=(0, 0))
+# An entry whose image gain is larger than its gain, selected after the calibration. Both of its
+# IRC quotients have bit 16 set, bit 15 clear and bit 0 set, so gamma and phi saturate at
+# 32767 and -32768 while a divider that lost bit 16 would give 1311 and -14855.
+CALIB_SATURATED_ENTRY = 99
+CALIB_SATURATED = dict(pole=(400, 0), gain=(9000, -3000), image_gain=(5500, 14100), tau=0x700,
+                       state=(0, 0))
 
 
 def case_calib():
@@ -301,7 +307,9 @@ def case_calib():
     profiles = {profile: lowpass(MACS_PER_RAIL * taps, cutoff) for profile, cutoff in enumerate(cutoffs)}
     thresholds = (0x200, 0x400, 0x600)
 
-    case.setup(entry_writes(entry, **CALIB_START) + [(PROFILE_EN, 0)] + load_profiles(profiles, taps) + [
+    case.setup(entry_writes(entry, **CALIB_START)
+               + entry_writes(CALIB_SATURATED_ENTRY, **CALIB_SATURATED)
+               + [(PROFILE_EN, 0)] + load_profiles(profiles, taps) + [
         (FIR_CFG, fir_cfg(decim, taps, 15)),
         (IRC_GAMMA, 0), (IRC_PHI, 0),
         (CAL_CFG, 2 | (8 << 4) | (10 << 8) | (9 << 12)),
@@ -325,6 +333,8 @@ def case_calib():
     case.stream.append(tone_data(tone_length, frequency, 4.5, phase=1.0, **mismatch), chirp=1)
     case.gap(200)
     case.stream.append(tone_data(tone_length, frequency, 4.5, phase=2.0, **mismatch), chirp=1)
+    case.gap(200, [(CAL_INDEX, CALIB_SATURATED_ENTRY)])
+    case.chirp(800)
     case.facts.update(decim=decim, taps=taps, entry=entry, thresholds=thresholds, loop=CALIB_LOOP,
                       start=CALIB_START, cutoffs=cutoffs)
     case.check = check_calib
@@ -339,6 +349,22 @@ def check_calib(case, words, records, block):
                       profile=[record.config.profile for record in records])
     if before < -35 or max(after) > before - 15:
         raise ValueError(f"calib: image {before:.1f} dB before and {after} dB after calibration")
+    check_saturated_quotients(CALIB_SATURATED["gain"], CALIB_SATURATED["image_gain"])
+    if len(records) != 4 or (records[3].config.gamma, records[3].config.phi) != (32767, -32768):
+        raise ValueError("calib: the last chirp does not take the saturated IRC words of entry "
+                         f"{CALIB_SATURATED_ENTRY}")
+
+
+def check_saturated_quotients(gain, image_gain):
+    """Both divider quotients of an entry lie in [65536, 98304) and are odd."""
+    g_re, g_im = gain
+    gc_re, gc_im = image_gain
+    power = g_re * g_re + g_im * g_im
+    for name, numerator in (("gamma", gc_re * g_re - gc_im * g_im), ("phi", gc_re * g_im + gc_im * g_re)):
+        quotient = (abs(numerator) * 65536 + power // 2) // power
+        if not (65536 <= quotient < 98304 and quotient % 2):
+            raise ValueError(f"calib: the {name} quotient {quotient} of the saturated entry "
+                             "does not have bits 16 and 0 set and bit 15 clear")
 
 
 CAL_EVENT_ENTRIES = (3, 21, 46, 77, 127)
